@@ -107,6 +107,7 @@ module lrc_tracker_context
 
   lrc_context_64x28 u_context_low (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(granted || drain),
     .write_enable(!granted),
     .address(port_address),
@@ -116,6 +117,7 @@ module lrc_tracker_context
 
   lrc_context_64x28 u_context_high (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(granted || drain),
     .write_enable(!granted),
     .address(port_address),

@@ -295,6 +295,7 @@ module lrc_tracker_retire
 
   lrc_queue_32x46 u_queue (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(queue_fetch),
     .read_address(queue_read),
     .read_data(queue_data),
