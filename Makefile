@@ -44,20 +44,20 @@ ROUTE_CORES := 8
 report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
   REPORT_STAGE=$(1) REPORT_MODE=$(2) RUN_LOG_NAME_STEM=$(1)_report_$(2)
 
-.PHONY: $(foreach stage,cts route final views,$(addprefix $(stage)-,$(PARTITIONS)))
+.PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
 
-$(addprefix cts-,$(PARTITIONS)): cts-%:
+$(addprefix cts-,$(LEVELS)): cts-%:
 	$(ORFS) clean_cts
 	$(ORFS) cts
 	$(call report,4_cts,flow)
 
-$(addprefix route-,$(PARTITIONS)): route-%:
+$(addprefix route-,$(LEVELS)): route-%:
 	$(ORFS) clean_route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) grt
 	$(call report,5_1_grt,flow)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-$(addprefix final-,$(PARTITIONS)): final-%:
+$(addprefix final-,$(LEVELS)): final-%:
 	$(ORFS) clean_finish
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	$(call report,6_final,func)

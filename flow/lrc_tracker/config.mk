@@ -23,3 +23,15 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_tracker.tcl
 # top (the south lanes' height and the channel under the tracker), so none
 # faces the clock trunk's channel between lane 3 and the tracker
 export WEST_PINS_FROM = 60
+
+# supply: the macro column's straps at half the stock pitch, and the core's M5
+# straps reaching past the rows next to the macros, since the tracker's
+# sign-off found the static drop at the macros and in the last row under them
+# (2.2% against 1%; both mended in a trial on the routed database)
+export MACRO_STRAP_PITCH = 0.54
+export PDN_MACRO_HALO = 1
+
+# repair: sign-off found a few input-port paths 8 ps short and a 91-load net
+# 5 ps over the slew limit at FF, so both get margin here
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10

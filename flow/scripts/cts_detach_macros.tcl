@@ -5,9 +5,11 @@
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# only the SRAMs: at the top the partitions are blocks too, and keep their pins
 set ::detached_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
     lappend ::detached_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
 }

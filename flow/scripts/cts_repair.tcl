@@ -16,80 +16,83 @@ proc output_of {inst} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# buffers of the ungated tree that drive clock gates, found from the clock port
+# a level without detached macro clock pins (the top) skips this step
 set leaf_buffers {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    # the builder's dummy loads drive nothing, and a bank fed from the port
-    # itself would be clocked far ahead of the gates
-    set output_net [[output_of $inst] getNet]
-    if {$output_net eq "NULL"} {
-      continue
-    }
-    lappend nets $output_net
-    foreach load [$output_net getITerms] {
-      if {$net ne [[$block findBTerm clk] getNet]
-          && [string match ICG* [[[$load getInst] getMaster] getName]]} {
-        lappend leaf_buffers $inst
-        break
+if {[llength $::detached_clock_pins]} {
+  # buffers of the ungated tree that drive clock gates, found from the clock port
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      # the builder's dummy loads drive nothing, and a bank fed from the port
+      # itself would be clocked far ahead of the gates
+      set output_net [[output_of $inst] getNet]
+      if {$output_net eq "NULL"} {
+        continue
+      }
+      lappend nets $output_net
+      foreach load [$output_net getITerms] {
+        if {$net ne [[$block findBTerm clk] getNet]
+            && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+          lappend leaf_buffers $inst
+          break
+        }
       }
     }
   }
-}
-if {![llength $leaf_buffers]} {
-  utl::error FLW 952 "no buffer of the clock tree drives a clock gate"
-}
+  if {![llength $leaf_buffers]} {
+    utl::error FLW 952 "no buffer of the clock tree drives a clock gate"
+  }
 
-set pins_by_macro [dict create]
-foreach pin $::detached_clock_pins {
-  dict lappend pins_by_macro [lindex $pin 0] [lindex $pin 1]
-}
+  set pins_by_macro [dict create]
+  foreach pin $::detached_clock_pins {
+    dict lappend pins_by_macro [lindex $pin 0] [lindex $pin 1]
+  }
 
-set index 0
-dict for {macro_name pin_names} $pins_by_macro {
-  set macro [$block findInst $macro_name]
-  set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index 0
+  dict for {macro_name pin_names} $pins_by_macro {
+    set macro [$block findInst $macro_name]
+    set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set nearest ""
-  set best 0
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
+    set nearest ""
+    set best 0
+    foreach leaf $leaf_buffers {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
     }
-  }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "bank_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "bank_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [output_of $buffer] connect $net
-  foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $net
-  }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "bank_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "bank_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [output_of $buffer] connect $net
+    foreach pin_name $pin_names {
+      [$macro findITerm $pin_name] connect $net
+    }
 
-  # next to the pins, on the channel side; detailed placement legalizes it
-  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 953 [format "%s clocked from the input of %s, %.1f um away" \
-    $macro_name [$nearest getName] [expr {double($best) / $dbu}]]
-  incr index
+    # next to the pins, on the channel side; detailed placement legalizes it
+    set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 953 [format "%s clocked from the input of %s, %.1f um away" \
+      $macro_name [$nearest getName] [expr {double($best) / $dbu}]]
+    incr index
+  }
+  global_connect
 }
-global_connect
 
 # Constraints again, now that the tree is built, so that the port delays count
 # from the registers' mean clock arrival.
