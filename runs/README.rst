@@ -213,3 +213,12 @@ parasitics once routed.
      - 0
      - 0
      - 1,513.4
+   * - `tracker-signoff-1 <tracker-signoff-1.rst>`_
+     - ``lrc_tracker``
+     - GDS and whole sign-off, SIGNOFF FAIL
+     - -7.7
+     - -23.5
+     - +6.2
+     - not read
+     - 1 (M4 spacing)
+     - 7,451.9 (sign-off's cell area)

@@ -14,30 +14,34 @@ with 31 SRAM macros.
 ![Placed top level](runs/lrc_scrub-place.png)
 
 The engine is **not signed off**. The base revision is placed at every
-level and the lane is routed and passes its own sign-off; the tracker's and the top's clock trees,
+level and the lane is routed and passes its own sign-off. The tracker
+reached GDS once and failed its first whole sign-off on five checks
+(runs/tracker-signoff-1.rst); its next run, with the SRAM clocks gated and
+a denser supply at the macros, is not built yet. The top's clock tree,
 routing and sign-off are open. The final revision (in-engine localization)
 is not built yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. The lane and tracker runs were made on the sources of commit 30a6c04,
+runs/. The lane and tracker runs up to tracker-cts-1 were made on the sources of commit 30a6c04,
+tracker-signoff-1 on those of b9c6fa8 (before the SRAM clock gates of d8ceb97),
 the top's on those of a6500fd with the partitions' views of that time. A
 figure marked placed is an estimate before the clock tree and routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane routed: setup +32.8 ps, hold +8.0 ps (FF); tracker placed: +26.9 ps; top placed: +95.8 ps | lane-route-2, tracker-place-5, top-place-6 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane routed: setup +32.8 ps, hold +8.0 ps (FF); tracker routed: setup -7.7 ps, hold +6.2 ps (FF); top placed: +95.8 ps | lane-route-2, tracker-signoff-1, top-place-6 |
 | throughput | at least 96.5 transfers per 100 cycles | 97.11 | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | lane alone: mean 166.5 ps at SS; top tree not built | lane-route-2 |
 | skew over all flip-flops | at most 100 ps | lane alone: 26.1 ps at SS; top not built | lane-route-2 |
-| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker and top not analysed | lane-route-2 |
+| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker 2.22% VDD, 2.01% VSS at 25.1 mW (fails); top not analysed | lane-route-2, tracker-signoff-1 |
 | SLVT share | at most 28% of cells | lane 23.9%, tracker 8.0% placed, top 8.8% placed | lane-route-2, tracker-place-5, top-place-6 |
 | partition utilization | 50% for lanes and tracker (base) | lane 52.1% routed, tracker 49.5% placed | lane-route-2, tracker-place-5 |
 | outline | about 2:1, long side east-west | 363.8 x 167.4 um (2.17) | top-place-6 |
 | cells | about 106,000 planned for the base | lanes 4 x 10,441 routed, tracker 37,597 placed, top 7,923 placed | lane-route-2, tracker-place-5, top-place-6 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks); tracker and top not run whole | lane-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks); tracker: SIGNOFF FAIL (routing, ir, slack, electrical, record); top not run whole | lane-signoff-1, tracker-signoff-1 |
 
 ## Status
 
@@ -54,9 +58,13 @@ Closed:
 
 Open:
 
-- Clock tree, routing and GDS of the tracker and the top, and the whole
-  sign-off run of both. The tracker's first clock tree needed more hold
-  buffers than the repair allows (runs/tracker-cts-1.rst).
+- The tracker's sign-off. Its first GDS failed on 15 slew pins at FF
+  (0.325 ns against 0.32), setup -7.7 ps on input-port paths, one M4 spacing
+  marker at a context macro, static IR drop of 2.2% at the SRAMs, and the
+  missing record (runs/tracker-signoff-1.rst). The SRAM clock gates, the
+  denser macro supply and the repair margins that answer them are committed
+  but not yet run through the flow.
+- Clock tree, routing, GDS and sign-off of the top.
 - Flat timing across the levels (no script yet), and the scan shift
   simulation of the tracker and the top, which need their final netlists.
   The scan check passes on the lane's two chains, and the four-state reset
