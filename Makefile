@@ -167,3 +167,41 @@ check-utilization-test:
 	! openroad -python -exit scripts/check_utilization.py --odb "$(call check_odb,lrc_lane)" \
 	  --max 40 > $(CHECK_WORK)/utilization_test.log
 	grep '^FAIL  utilization' $(CHECK_WORK)/utilization_test.log
+
+# flat timing across the hierarchy from every level's final netlist and
+# parasitics, one session a corner and a mode
+FLAT_WORK := $(CHECK_WORK)/flat
+print_libs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) print-$(2) \
+  | sed 's/^[A-Z_]*: //'
+flat_args = --netlist $(call results,lrc_scrub)/6_final.v --spef $(call results,lrc_scrub)/6_final.spef \
+  --block lrc_lane $(call results,lrc_lane)/6_final.v $(call results,lrc_lane)/6_final.spef \
+  --block lrc_tracker $(call results,lrc_tracker)/6_final.v $(call results,lrc_tracker)/6_final.spef \
+  --shift-sdc constraints/lrc_scrub.shift.sdc \
+  --slow-libs $(FLAT_WORK)/slow_libs.txt --fast-libs $(FLAT_WORK)/fast_libs.txt
+
+.PHONY: flat-libs flat-timing flat-timing-test
+
+flat-libs:
+	mkdir -p $(FLAT_WORK)
+	{ $(call print_libs,lrc_lane,SLOW_LIB_FILES); $(call print_libs,lrc_tracker,SLOW_LIB_FILES); } \
+	  | tr ' ' '\n' | grep . | sort -u > $(FLAT_WORK)/slow_libs.txt
+	{ $(call print_libs,lrc_lane,FAST_LIB_FILES); $(call print_libs,lrc_tracker,FAST_LIB_FILES); } \
+	  | tr ' ' '\n' | grep . | sort -u > $(FLAT_WORK)/fast_libs.txt
+
+flat-timing: flat-libs
+	python3 scripts/flat_timing.py $(flat_args) --func-sdc constraints/lrc_scrub.func.sdc \
+	  --work $(FLAT_WORK)/run | tee $(FLAT_WORK)/flat_timing.txt
+
+# a clock of 600 ps, which no level is built for, must fail on setup
+flat-timing-test: flat-libs
+	sed 's/-period 943/-period 600/' constraints/lrc_scrub.func.sdc > $(FLAT_WORK)/func_600ps.sdc
+	! python3 scripts/flat_timing.py $(flat_args) --func-sdc $(FLAT_WORK)/func_600ps.sdc \
+	  --work $(FLAT_WORK)/test > $(FLAT_WORK)/flat_timing_test.txt
+	grep -q '^FAIL  slow func  setup' $(FLAT_WORK)/flat_timing_test.txt
+
+# every level from a clean checkout to GDS, the sign-off command on each, and
+# the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

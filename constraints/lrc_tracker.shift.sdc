@@ -16,8 +16,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # scan_en is held high for the whole of a shift, so every clock gate is open and every scan
-# flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# flip-flop takes its scan input. The constant goes on the flip-flops' scan enables and not
+# on the port: with its SE pin constant, OpenSTA disables the CLK to GCLK arc of the kit's
+# clock gate, which would take every gated flip-flop out of the analysis. The clock gates'
+# SE pins stay free, so their clocks pass whatever the enables do.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
