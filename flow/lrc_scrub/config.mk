@@ -33,3 +33,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 50}
 
 # routing: M7 crosses the partitions north-south, M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: the builder's own delay buffers overshot the balance between the
+# partitions and the top's registers by up to 200 ps, so it builds the tree
+# without them and cts_balance.tcl sets the delays from measured arrivals
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+  -delay_buffer_derate 0
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
+export CTS_DIRECT_PARTITIONS = u_tracker
