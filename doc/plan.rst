@@ -403,12 +403,12 @@ test enable on ``scan_en``.
 Floorplan
 ---------
 
-The die is 363.8 um by 167.4 um (2.17:1), long side east-west, and the data
+The die is 366.2 um by 167.4 um (2.19:1), long side east-west, and the data
 flows from west to east. Its width follows from the partitions' outlines,
 which are sized from their netlists at 50% utilization: each lane is
-109.7 um by 65.1 um and the tracker about 90 um by 155 um. The tracker holds
+109.7 um by 65.1 um and the tracker 92.2 um by 155.0 um. The tracker holds
 twice the cells that the first estimate gave it (42 um by 155 um), which
-widens the die by about 20 um.
+widens the die by about 50 um.
 
 .. code-block:: text
 
@@ -453,11 +453,46 @@ other gap between partitions is a plain channel of at most 10 um. The
 channel along the south edge under the tracker and the channel between
 lane 3 and the tracker carry the clock trunk and are kept free of cells.
 
-Outlines are set at RTL freeze from the base netlist at 50% utilization for
-the lanes and the tracker, counting standard cells, taps and macros over the
-core area on the routed database. The final revision keeps every outline,
-every pin position and the partitions' places at the top, and may use up to
-56% in the lanes and 55% in the tracker.
+Outlines are frozen with the RTL. Each partition's core holds its base
+netlist at 50% utilization, counting standard cells (each flip-flop at the
+size of its scan twin), taps and macros, from the synthesized netlist of
+the freeze. The core has a 1.08 um margin to the die on every side, and is
+rounded up to whole sites (0.054 um) and rows (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, macros and taps (um2)
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+   * - ``lrc_lane``
+     - 1,367.3 + 1,966.3 (seven 128x64 banks) + about 48 (1,392 taps)
+     - 107.514 x 62.910, height over width 0.584 as planned
+     - 109.674 x 65.070
+     - 7,136.5
+   * - ``lrc_tracker``
+     - 6,521.2 + 277.7 (two 64x28, one 32x46) + about 84 (2,825 taps)
+     - 90.072 x 152.820, the planned height
+     - 92.232 x 154.980
+     - 14,294.1
+   * - ``lrc_scrub``
+     - the partitions' outlines, placed as above
+     - 364.068 x 165.240
+     - 366.228 x 167.400 (2.19:1)
+     - 61,306.6
+
+The top's width is the margin, the 20 um ingress column, two lanes with an
+8.64 um channel between them, the trunk channel of at least 8.64 um (the
+tracker's origin lies on a 0.432 um grid, common to the sites and the M5
+tracks, so that its pins stay on the top's tracks), the tracker and the
+15 um egress column; its height is the taller of two lanes around the 20 um
+spine and the tracker over the trunk channel, with 1.62 um gaps at the
+edges. The flow holds the frozen cores (``OUTLINE_CORE``) and stops if a
+netlist fills more than 56% of a lane's core or 55% of the tracker's. The
+final revision keeps every outline, every pin position and the partitions'
+places at the top.
 
 Timing budgets
 --------------

@@ -13,5 +13,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeregfile_128x64.lib
 
 # floorplan: 125 x 73 um in the plan
 export OUTLINE_ASPECT = 0.584
+# frozen with the RTL: the base netlist at 50% (die 109.674 x 65.070 um)
+export OUTLINE_CORE = 107.514 62.910
+export OUTLINE_MAX_UTILIZATION = 56
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_lane.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_lane.tcl

@@ -36,7 +36,11 @@ proc on_grid {value pitch} {
 }
 set lane_west [on_grid [expr {$margin + $ingress_width}] $site_width]
 set lane_east [on_grid [expr {$lane_west + $lane_width + $lane_channel}] $site_width]
-set tracker_x [on_grid [expr {$lane_east + $lane_width + $trunk_channel}] $site_width]
+# The tracker's pins sit on its own M5 tracks (48 nm apart), so its origin
+# lies on a grid of both the site and the M5 pitch (432 nm), or its clock pin
+# falls between the top's tracks and has no access point (DRT-0073). The lanes'
+# x positions come out on that pitch from the site grid already.
+set tracker_x [on_grid [expr {$lane_east + $lane_width + $trunk_channel}] 0.432]
 set core_right [on_grid [expr {$tracker_x + $tracker_width + $egress_width}] $site_width]
 set die_width [expr {$core_right + $margin}]
 

@@ -1,6 +1,8 @@
 # Cells, taps and macros fill OUTLINE_UTILIZATION percent of the core, at the
 # aspect OUTLINE_ASPECT (height over width) or the height OUTLINE_HEIGHT. Flops
 # count at the size of their scan twin, which replaces them after the floorplan.
+# Once the outline is frozen, OUTLINE_CORE gives the core's width and height,
+# and the netlist's share of it is reported and held to OUTLINE_MAX_UTILIZATION.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -44,6 +46,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set site_width 0.054
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+
+# the frozen outline
+if {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
+  lassign $::env(OUTLINE_CORE) width height
+  set share [expr {100.0 * ($cell_area + $macro_area + $tap_count * $tap_area) / ($width * $height)}]
+  puts [format "outline: frozen core %.3f x %.3f um, netlist at %.1f%% of it" $width $height $share]
+  if {[info exists ::env(OUTLINE_MAX_UTILIZATION)] && $share > $::env(OUTLINE_MAX_UTILIZATION)} {
+    utl::error FLW 990 [format "the netlist fills %.1f%% of the frozen core, over %s%%" \
+      $share $::env(OUTLINE_MAX_UTILIZATION)]
+  }
+}
 set margin $::env(OUTLINE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
