@@ -41,3 +41,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -delay_buffer_derate 0
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
 export CTS_DIRECT_PARTITIONS = u_tracker
+export CTS_EAST_OF = u_tracker

@@ -186,15 +186,82 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 978 "$removed delay buffers of the tree builder removed"
 
-# The partitions named in CTS_DIRECT_PARTITIONS (the tracker, whose own tree is
-# the longest and which stands next to the clock port) leave the built tree and
-# are fed from the port through a chain of their own, one buffer for every
-# 60 um or part of it; the rest of the tree is then delayed to match them.
+# The builder's clusters take no account of the partitions, so some of its nets
+# run from the spine to the egress column across the tracker, which no wire of
+# M1 to M6 can cross: global routing took them round it, 200 ps late. Every
+# clock load east of the partition named in CTS_EAST_OF whose driver stands
+# west of it moves to a feed of its own from the clock port, which stands at
+# that corner: one buffer for each net that it leaves, all driven by one
+# buffer at the port.
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+if {[info exists ::env(CTS_EAST_OF)] && $::env(CTS_EAST_OF) ne ""} {
+  set wall [$block findInst $::env(CTS_EAST_OF)]
+  set east_x [[$wall getBBox] xMax]
+  set moves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $port_net} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {$driver_x >= $east_x} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box xMin] >= $east_x} {
+        dict lappend moves [$net getName] $iterm
+      }
+    }
+  }
+  if {[dict size $moves]} {
+    set root [odb::dbInst_create $block $buffer_master clock_east_root]
+    $root setLocation [expr {$east_x + 2 * $dbu}] [expr {$port_y + 2 * $dbu}]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $port_net
+    set root_net [odb::dbNet_create $block clock_east_root]
+    $root_net setSigType CLOCK
+    [$root findITerm Y] connect $root_net
+    set index 0
+    dict for {name iterms} $moves {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set buffer [odb::dbInst_create $block $buffer_master clock_east_$index]
+      $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $root_net
+      set net [odb::dbNet_create $block clock_east_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      utl::info FLW 983 "[llength $iterms] clock loads of $name east of $::env(CTS_EAST_OF) fed from the port"
+      incr index
+    }
+  }
+}
+
+# The partitions named in CTS_DIRECT_PARTITIONS (the tracker, whose own tree is
+# the longest and which stands next to the clock port) leave the built tree and
+# are fed from the port through a chain of their own, one buffer for every
+# 60 um or part of it; the rest of the tree is then delayed to match them.
 foreach name [expr {[info exists ::env(CTS_DIRECT_PARTITIONS)] ? $::env(CTS_DIRECT_PARTITIONS) : {}}] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -228,6 +295,43 @@ detailed_placement
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+# The least delay that every branch below a driver needs (a large figure for
+# a branch without groups), or -1 when a branch reaches a sink that is not in
+# a group of its own.
+proc balance_subtree_need {inst deficits} {
+  set name [$inst getName]
+  if {[dict exists $::balance_memo $name]} {
+    return [dict get $::balance_memo $name]
+  }
+  if {[dict exists $deficits $name]} {
+    set need [dict get $deficits $name]
+  } else {
+    set need 1e9
+    set output [balance_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      set need -1
+    } else {
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output || ![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set load_output [balance_output $load]
+        if {[[$load getMaster] isBlock] || [dict exists $::balance_registers [$load getName]]} {
+          set need -1
+          break
+        }
+        if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+          continue
+        }
+        set need [expr {min($need, [balance_subtree_need $load $deficits])}]
+      }
+    }
+  }
+  dict set ::balance_memo $name $need
+  return $need
+}
+
 set added 0
 set isolated 0
 set leaves [dict create]
@@ -251,35 +355,119 @@ for {set pass 0} {$pass < 30} {incr pass} {
       }
     }
   }
+  if {[info exists ::env(CTS_BALANCE_DEBUG)]} {
+    dict for {name group} $groups {
+      if {[lindex $group 0] > $target + 100} {
+        puts [format "balance: pass %d late group {%s} driver %s %.1f" $pass $name [lindex $group 2] [lindex $group 0]]
+      }
+    }
+  }
   utl::info FLW 974 [format "pass %d: %d leaf groups, mean arrivals %.1f to %.1f ps, target %.1f" \
     $pass [dict size $groups] $earliest $latest $target]
   set inserted 0
+  set smallest [lindex $delay_cells end 1]
+  # first, every group that needs delay and shares its driver gets a buffer of
+  # its own, and is measured again in the next pass
+  set deficits [dict create]
   dict for {name group} $groups {
     lassign $group arrival sink_iterms driver_name
     set deficit [expr {$target - $arrival}]
-    set smallest [lindex $delay_cells end 1]
+    if {$deficit > $tolerance && $deficit >= $smallest} {
+      set leaf [balance_isolate $driver_name $sink_iterms]
+      if {[$leaf getName] ne $driver_name} {
+        incr isolated
+        incr inserted
+        continue
+      }
+    }
+    dict set deficits $driver_name $deficit
+  }
+  if {$inserted} {
+    estimate_parasitics -placement
+    continue
+  }
+  # Then each delay goes as high in the tree as it can: in front of the
+  # highest driver whose every branch needs at least that much, so that a
+  # clock gate is delayed with the registers behind it and keeps its enable's
+  # timing. A branch that ends in no group (a dummy load) needs nothing.
+  set ::balance_memo [dict create]
+  set ::balance_registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set ::balance_registers [get_full_name $cell] 1
+  }
+  set done [dict create]
+  dict for {leaf_name deficit} $deficits {
     if {$deficit <= $tolerance || $deficit < $smallest} {
       continue
     }
-    # a group that gets a buffer of its own is measured again before its delay
-    if {[info exists ::env(CTS_BALANCE_DEBUG)]} {
-      puts [format "balance: pass %d group {%s} driver %s arrival %.1f deficit %.1f" \
-        $pass $name $driver_name $arrival $deficit]
+    set node [$block findInst $leaf_name]
+    set need $deficit
+    while {1} {
+      set input [balance_input $node]
+      set parent [[$input getNet] getFirstOutput]
+      if {$parent eq "NULL" || $parent eq ""} {
+        break
+      }
+      set parent [$parent getInst]
+      set parent_need [balance_subtree_need $parent $deficits]
+      if {$parent_need < $smallest} {
+        break
+      }
+      set node $parent
+      set need $parent_need
     }
-    set leaf [balance_isolate $driver_name $sink_iterms]
-    if {[$leaf getName] ne $driver_name} {
-      incr isolated
-      incr inserted
+    if {[dict exists $done [$node getName]]} {
       continue
     }
-    set input [balance_input $leaf]
-    foreach choice $delay_cells {
-      lassign $choice cell delay
-      if {$deficit >= $delay} {
+    # a node below one that gets a delay this pass waits for the next
+    set above 0
+    set probe $node
+    while {1} {
+      set parent [[[balance_input $probe] getNet] getFirstOutput]
+      if {$parent eq "NULL" || $parent eq ""} {
+        break
+      }
+      set probe [$parent getInst]
+      if {[dict exists $done [$probe getName]]} {
+        set above 1
         break
       }
     }
-    lassign [$leaf getLocation] x y
+    if {$above} {
+      continue
+    }
+    dict set done [$node getName] $need
+  }
+  # the delays go in once the whole tree is read, and none below another
+  dict for {node_name need} $done {
+    set node [$block findInst $node_name]
+    set probe $node
+    set above 0
+    while {1} {
+      set parent [[[balance_input $probe] getNet] getFirstOutput]
+      if {$parent eq "NULL" || $parent eq ""} {
+        break
+      }
+      set probe [$parent getInst]
+      if {[dict exists $done [$probe getName]]} {
+        set above 1
+        break
+      }
+    }
+    if {$above} {
+      continue
+    }
+    if {[info exists ::env(CTS_BALANCE_DEBUG)]} {
+      puts [format "balance: pass %d delay %.1f ps in front of %s" $pass $need $node_name]
+    }
+    foreach choice $delay_cells {
+      lassign $choice cell delay
+      if {$need >= $delay} {
+        break
+      }
+    }
+    set input [balance_input $node]
+    lassign [$node getLocation] x y
     set buffer [insert_buffer -buffer_cell $cell \
       -load_pins [list [balance_sta_pin $input]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
