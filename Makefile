@@ -63,6 +63,16 @@ $(addprefix final-,$(LEVELS)): final-%:
 	$(call report,6_final,func)
 	$(call report,6_final,shift)
 
+# ECO on the routed database, then finishing again: fill, extraction, netlist,
+# GDS and the reports
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(ORFS) do-gds
+	$(call report,6_final,func)
+	$(call report,6_final,shift)
+
 # hand-off views from the final database, one corner a session; the timing
 # views come from the flow constraints without set_driving_cell, whose cell the
 # timing model would count into every arc

@@ -528,6 +528,21 @@ the top's register groups, with a short branch at the corner for the egress
 column. The top's tree is balanced to the insertion delay that each
 partition's run reports.
 
+As built, the tree builder makes the top's tree without its own delay
+buffers, and a script after it (``flow/scripts/cts_balance.tcl``) sets the
+balance from measured arrivals:
+
+- the tracker, whose own tree is the longest (about 285 ps at SS against the
+  200 ps planned) and which stands next to the clock pin, is fed from the
+  pin through two buffers of its own;
+- the clock loads of the egress column, east of the tracker, are fed from
+  the pin as well, since a net of the builder that reached them from the
+  spine had to go round the tracker;
+- every other leaf group (the sinks of one leaf driver, a partition counting
+  at its pin plus the insertion of its view) is delayed to the latest
+  group's mean arrival, each delay in front of the highest driver whose
+  every branch needs it, so that a clock gate is delayed with its registers.
+
 .. code-block:: text
 
    pin to partition clock pin    350 ps at most

@@ -42,3 +42,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
 export CTS_DIRECT_PARTITIONS = u_tracker
 export CTS_EAST_OF = u_tracker
+
+# finishing: the final report's IR analysis needs M8 and M9 resistances
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
