@@ -45,3 +45,5 @@ export CTS_EAST_OF = u_tracker
 
 # finishing: the final report's IR analysis needs M8 and M9 resistances
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
+# the partitions' layouts, from their hand-off views, go into the top's GDS
+export ADDITIONAL_GDS = $(BLOCK_VIEWS)/lrc_lane.gds $(BLOCK_VIEWS)/lrc_tracker.gds

@@ -17,13 +17,14 @@ load_design 5_route.odb 5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
 
 # Timing as the final report reads it: the functional constraints against the
-# built tree (the port budgets count from its mean arrival), with the routes
-# extracted as finishing extracts them, at every corner. A threshold swap
-# changes no wire, so the extraction stays valid through the ECO.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+# built tree (the port budgets count from its mean arrival), with the final
+# extraction (6_final.spef) at every corner. A threshold swap changes no wire,
+# so that extraction serves the ECO. Extracting here instead would reorder the
+# database's wires (OpenRCX), which the GDS merge then joined and dropped.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  utl::error FLW 966 "the ECO needs the final extraction $spef"
+}
 set ::clock_tree_built 1
 read_sdc [string map {.flow.sdc .func.sdc} $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
