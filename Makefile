@@ -201,7 +201,8 @@ flat-libs:
 
 flat-timing: flat-libs
 	python3 scripts/flat_timing.py $(flat_args) --func-sdc constraints/lrc_scrub.func.sdc \
-	  --work $(FLAT_WORK)/run | tee $(FLAT_WORK)/flat_timing.txt
+	  --work $(FLAT_WORK)/run > $(FLAT_WORK)/flat_timing.txt; \
+	  status=$$?; cat $(FLAT_WORK)/flat_timing.txt; exit $$status
 
 # a clock of 600 ps, which no level is built for, must fail on setup
 flat-timing-test: flat-libs

@@ -159,7 +159,7 @@ proc balance_isolate {name sink_iterms} {
   set count [llength $sink_iterms]
   set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins \
     -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
-    -buffer_name clock_group -net_name clock_group]
+    -buffer_name clock_group -net_name clock_group_net]
   set inst [sta::sta_to_db_inst $buffer]
   [[balance_output $inst] getNet] setSigType CLOCK
   return $inst
@@ -229,7 +229,7 @@ if {[info exists ::env(CTS_EAST_OF)] && $::env(CTS_EAST_OF) ne ""} {
     $root setLocation [expr {$east_x + 2 * $dbu}] [expr {$port_y + 2 * $dbu}]
     $root setPlacementStatus PLACED
     [$root findITerm A] connect $port_net
-    set root_net [odb::dbNet_create $block clock_east_root]
+    set root_net [odb::dbNet_create $block clock_east_root_net]
     $root_net setSigType CLOCK
     [$root findITerm Y] connect $root_net
     set index 0
@@ -245,7 +245,7 @@ if {[info exists ::env(CTS_EAST_OF)] && $::env(CTS_EAST_OF) ne ""} {
       $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $root_net
-      set net [odb::dbNet_create $block clock_east_$index]
+      set net [odb::dbNet_create $block clock_east_${index}_net]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
       foreach iterm $iterms {
@@ -282,7 +282,7 @@ foreach name [expr {[info exists ::env(CTS_DIRECT_PARTITIONS)] ? $::env(CTS_DIRE
       [expr {int($port_y + $fraction * ($pin_y - $port_y))}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_direct_${name}_$index"]
+    set net [odb::dbNet_create $block "clock_direct_${name}_${index}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
@@ -471,7 +471,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
     set buffer [insert_buffer -buffer_cell $cell \
       -load_pins [list [balance_sta_pin $input]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_balance -net_name clock_balance]
+      -buffer_name clock_balance -net_name clock_balance_net]
     [[balance_output [sta::sta_to_db_inst $buffer]] getNet] setSigType CLOCK
     incr added
     incr inserted

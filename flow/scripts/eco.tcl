@@ -120,4 +120,20 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 utl::info FLW 965 [format "ECO: %d cells swapped; worst setup %.1f ps, hold %.1f ps after" \
   $swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# A net that shares its name with an instance stops Verilog readers (a wire and
+# a cell of one name); such nets get a suffix. Earlier clock-tree scripts named
+# their buffers and nets alike.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+utl::info FLW 968 "ECO: $renamed nets renamed apart from the instances of the same name"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
