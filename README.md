@@ -13,35 +13,34 @@ with 31 SRAM macros.
 
 ![Placed top level](runs/lrc_scrub-place.png)
 
-The engine is **not signed off**. The base revision is placed at every
-level and the lane is routed and passes its own sign-off. The tracker
-reached GDS once and failed its first whole sign-off on five checks
-(runs/tracker-signoff-1.rst); its next run, with the SRAM clocks gated and
-a denser supply at the macros, is not built yet. The top's clock tree,
-routing and sign-off are open. The final revision (in-engine localization)
-is not built yet.
+The engine is **not signed off**. Every level of the base revision has been
+built to GDS and run through the whole sign-off: the lane passes
+(SIGNOFF PASS, lane-signoff-2); the tracker's and the top's verdicts are in
+tracker-signoff-2 and top-signoff-1 (see Status). The final revision
+(in-engine localization) is not built yet. RTL is frozen at commit d8ceb97
+(see RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. The lane and tracker runs up to tracker-cts-1 were made on the sources of commit 30a6c04,
-tracker-signoff-1 on those of b9c6fa8 (before the SRAM clock gates of d8ceb97),
-the top's on those of a6500fd with the partitions' views of that time. A
-figure marked placed is an estimate before the clock tree and routing.
+runs/. All runs of this table were built on the sources of commit 1a5ac06 or
+earlier commits with the same RTL (d8ceb97) and the same flow for that level;
+the tracker's final database is its routed database after the scripted ECO
+(22 threshold swaps), and the top's is its routed database after the name ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane routed: setup +32.8 ps, hold +8.0 ps (FF); tracker routed: setup -7.7 ps, hold +6.2 ps (FF); top placed: +95.8 ps | lane-route-2, tracker-signoff-1, top-place-6 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF); tracker: setup +13.3, hold +5.9 ps (FF); top alone: setup +21.8, hold -16.4 ps (FF, misses); flat: setup +9.6, hold -18.8 ps (misses) | lane-signoff-2, tracker-route-2, top-route-1, flat-timing-1 |
 | throughput | at least 96.5 transfers per 100 cycles | 97.11 | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | lane alone: mean 166.5 ps at SS; top tree not built | lane-route-2 |
-| skew over all flip-flops | at most 100 ps | lane alone: 26.1 ps at SS; top not built | lane-route-2 |
-| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker 2.22% VDD, 2.01% VSS at 25.1 mW (fails); top not analysed | lane-route-2, tracker-signoff-1 |
-| SLVT share | at most 28% of cells | lane 23.9%, tracker 8.0% placed, top 8.8% placed | lane-route-2, tracker-place-5, top-place-6 |
-| partition utilization | 50% for lanes and tracker (base) | lane 52.1% routed, tracker 49.5% placed | lane-route-2, tracker-place-5 |
-| outline | about 2:1, long side east-west | 363.8 x 167.4 um (2.17) | top-place-6 |
-| cells | about 106,000 planned for the base | lanes 4 x 10,441 routed, tracker 37,597 placed, top 7,923 placed | lane-route-2, tracker-place-5, top-place-6 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks); tracker: SIGNOFF FAIL (routing, ir, slack, electrical, record); top not run whole | lane-signoff-1, tracker-signoff-1 |
+| clock insertion | at most 595 ps to every flip-flop | 456.3 ps at SS (flat, late derate) | flat-timing-1 |
+| skew over all flip-flops | at most 100 ps | 95.6 ps at SS, 97.2 ps at FF (flat) | flat-timing-1 |
+| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker and top: see their sign-off records | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
+| SLVT share | at most 28% of cells | lane 23.9%, tracker 11.3%, top 11.4% | lane-route-2, tracker-route-2, top-route-1 |
+| partition utilization | 50% for lanes and tracker (base) | netlists at 49.9% (lane) and 50% (tracker) of their frozen cores; after the tree and repairs: lane 52.1%, tracker 56.8% | doc/plan.rst, lane-route-2, tracker-route-2 |
+| outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
+| cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 46,279, top 10,827: 98,870 | lane-route-2, tracker-route-2, top-route-1 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS; tracker and top: see Status | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
 
 ## Status
 
@@ -49,28 +48,50 @@ Closed:
 
 - Interface specification, plan and design review, with every review finding
   covered by a named bench run or left to the final revision.
-- RTL of every level at full size, with 48 open slots.
+- RTL of every level at full size, with 48 open slots; RTL freeze.
 - Testbench: all twelve runs pass; mutants 29 of 30 and 16 of 20 in control;
-  line coverage 99.3%, branch coverage 98.7%.
-- Placement of every level at 943 ps within the 5% target.
-- The lane through routing, GDS and hand-off views, with SIGNOFF PASS on
-  its own (runs/lane-signoff-1.rst).
+  line coverage 99.3%, branch coverage 98.7%; coverage runs in CI (`make test`).
+- The lane to GDS and hand-off views with SIGNOFF PASS (lane-signoff-2).
+- The tracker to GDS and hand-off views, its last setup miss closed by the
+  scripted ECO on the routed database (`make eco-lrc_tracker`,
+  tracker-route-2).
+- The top to GDS: clock tree (own balance, top-cts-1), routing with no
+  overflow and no DRC violation left in the router, fill and GDS with the
+  partitions' layouts (top-route-1).
+- Flat timing across the levels in OpenSTA: insertion 456.3 ps and skew
+  95.6 ps, both within their limits (flat-timing-1).
+- `make signoff` rebuilds every level from a clean checkout and runs the
+  sign-off command and the own checks (`scripts/signoff_all.sh`); it has not
+  been run end to end in one go, only its parts.
 
 Open:
 
-- The tracker's sign-off. Its first GDS failed on 15 slew pins at FF
-  (0.325 ns against 0.32), setup -7.7 ps on input-port paths, one M4 spacing
-  marker at a context macro, static IR drop of 2.2% at the SRAMs, and the
-  missing record (runs/tracker-signoff-1.rst). The SRAM clock gates, the
-  denser macro supply and the repair margins that answer them are committed
-  but not yet run through the flow.
-- Clock tree, routing, GDS and sign-off of the top.
-- Flat timing across the levels (no script yet), and the scan shift
-  simulation of the tracker and the top, which need their final netlists.
-  The scan check passes on the lane's two chains, and the four-state reset
-  check and the utilization and SLVT check pass (`make check-scan-lrc_lane`,
-  `check-reset-x`, `check-utilization-LEVEL`).
-- RTL freeze and the final revision.
+- Hold at the top: -16.4 ps at FF on the top alone (ingress column scan
+  shift paths between register groups 80 ps apart after routing) and -18.8 ps
+  flat (tracker report register to the top's egress). Hold buffers need a
+  placed and routed ECO, which no scripted stage does yet.
+- The tracker's and the top's remaining sign-off misses, listed in
+  tracker-signoff-2 and top-signoff-1 and in signoff/pending where the
+  command needs it.
+- Scan shift simulation of the top: its chains run through every partition
+  and have not been simulated yet. The lane's two chains pass
+  (`make check-scan-lrc_lane`), and so do the tracker's two chains of 4,905
+  flip-flops each on its final netlist (`SCAN_TIMEOUT=3600 make
+  check-scan-lrc_tracker`, about 35 minutes; with the default ten-minute
+  limit the check timed out and failed).
+- The tracker's own clock tree is 244 to 306 ps at SS, over the 200 ps the
+  plan gives a partition; the top allows for it (doc/plan.rst, Clocking).
+- The final revision.
+
+## RTL freeze
+
+The RTL is frozen at commit d8ceb97 (the last change to rtl/: the tracker's
+SRAM clock gates, which the tracker's IR drop called for). The outlines are
+frozen with it and derived in doc/plan.rst (Floorplan): lane core
+107.514 x 62.910 um (die 7,136.5 um2), tracker core 90.072 x 152.820 um (die
+14,294.1 um2), top die 366.228 x 167.400 um (61,306.6 um2). From here an RTL
+change needs a reason from a report, a review finding or a failing test,
+written in its commit.
 
 ## Documents
 
@@ -106,7 +127,10 @@ level. It takes about 20 minutes on 15 cores. Other targets:
 | target | does |
 |---|---|
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | flow stages of `lrc_lane`, `lrc_tracker` or `lrc_scrub` |
-| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | a partition's clock tree, routing, and final database with GDS |
+| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | a level's clock tree, routing, and final database with GDS |
+| `make eco-LEVEL` | the scripted ECO on the routed database (threshold swaps on setup misses, net names), then fill, extraction and GDS again |
+| `make flat-timing`, `flat-timing-test` | flat timing across every level's final netlist and SPEF, and its bad case |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks |
 | `make views-LEVEL` | a partition's hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) from its final database |
 | `make views-early` | the partitions' views from their latest database, for the top |
 | `make early-LEVEL`, `early-synth-LEVEL` | early sign-off on the placed database or the netlist |
