@@ -77,7 +77,7 @@ Open:
   and have not been simulated yet. The lane's two chains pass
   (`make check-scan-lrc_lane`), and so do the tracker's two chains of 4,905
   flip-flops each on its final netlist (`SCAN_TIMEOUT=3600 make
-  check-scan-lrc_tracker`, about 35 minutes; with the default ten-minute
+  check-scan-lrc_tracker`, about 22 minutes; with the default ten-minute
   limit the check timed out and failed).
 - The tracker's own clock tree is 244 to 306 ps at SS, over the 200 ps the
   plan gives a partition; the top allows for it (doc/plan.rst, Clocking).
