@@ -222,3 +222,57 @@ parasitics once routed.
      - not read
      - 1 (M4 spacing)
      - 7,451.9 (sign-off's cell area)
+   * - `lane-signoff-2 <lane-signoff-2.rst>`_
+     - ``lrc_lane``
+     - rebuilt, GDS and whole sign-off, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,513.4 (sign-off's cell area)
+   * - `tracker-route-2 <tracker-route-2.rst>`_
+     - ``lrc_tracker``
+     - rebuilt, GDS and ECO
+     - +13.3
+     - 0
+     - +5.9
+     - 0
+     - 1 left by the router
+     - 7,544.0
+   * - `tracker-signoff-2 <tracker-signoff-2.rst>`_
+     - ``lrc_tracker``
+     - whole sign-off, SIGNOFF FAIL (routing, record)
+     - +13.3
+     - 0
+     - +5.9
+     - 0
+     - 1 (M4 spacing)
+     - 7,486.8 (sign-off's cell area)
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - ``lrc_scrub``
+     - clock tree, own balance
+     - +10.4
+     - 0
+     - +7.6
+     - not run
+     - not run
+     - 1,938.8
+   * - `top-route-1 <top-route-1.rst>`_
+     - ``lrc_scrub``
+     - GDS
+     - +27.5
+     - 0
+     - -15.1
+     - 0
+     - 0 left by the router
+     - 1,952.2
+   * - `flat-timing-1 <flat-timing-1.rst>`_
+     - every level, flat
+     - routed, extracted
+     - +9.6
+     - 0
+     - -18.8
+     - not read
+     - not read
+     - not read

@@ -11,7 +11,7 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Placed top level](runs/lrc_scrub-place.png)
+![Routed top level with the partitions (top-route-1)](runs/lrc_scrub-final.png)
 
 The engine is **not signed off**. Every level of the base revision has been
 built to GDS and run through the whole sign-off: the lane passes
