@@ -15,8 +15,9 @@ with 31 SRAM macros.
 
 The engine is **not signed off**. Every level of the base revision has been
 built to GDS and run through the whole sign-off: the lane passes
-(SIGNOFF PASS, lane-signoff-2); the tracker's and the top's verdicts are in
-tracker-signoff-2 and top-signoff-1 (see Status). The final revision
+(SIGNOFF PASS, lane-signoff-2); the tracker fails on one router DRC marker
+and its unrecorded figures (tracker-signoff-2), the top on eight checks
+(top-signoff-1; see Status). The final revision
 (in-engine localization) is not built yet. RTL is frozen at commit d8ceb97
 (see RTL freeze).
 
@@ -35,12 +36,12 @@ the tracker's final database is its routed database after the scripted ECO
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | 456.3 ps at SS (flat, late derate) | flat-timing-1 |
 | skew over all flip-flops | at most 100 ps | 95.6 ps at SS, 97.2 ps at FF (flat) | flat-timing-1 |
-| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker and top: see their sign-off records | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
+| static IR drop | 1% for a partition, 2% for the top | lane 0.82% at 76.6 mW; tracker 0.45% VDD, 0.60% VSS at 14.0 mW; top 9.64% VDD, 6.43% VSS at 312.4 mW (fails) | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
 | SLVT share | at most 28% of cells | lane 23.9%, tracker 11.3%, top 11.4% | lane-route-2, tracker-route-2, top-route-1 |
 | partition utilization | 50% for lanes and tracker (base) | netlists at 49.9% (lane) and 50% (tracker) of their frozen cores; after the tree and repairs: lane 52.1%, tracker 56.8% | doc/plan.rst, lane-route-2, tracker-route-2 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 46,279, top 10,827: 98,870 | lane-route-2, tracker-route-2, top-route-1 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS; tracker and top: see Status | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS; tracker: SIGNOFF FAIL (routing, record); top: SIGNOFF FAIL (structure, crossings, ir, drc, slack, electrical, levels, record) | lane-signoff-2, tracker-signoff-2, top-signoff-1 |
 
 ## Status
 
