@@ -31,6 +31,14 @@ export MACRO_PLACE_HALO = 2 2
 # width to reach a row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 50}
 
+# repair: the ingress data runs about 115 um from the west edge to the lanes,
+# and a BUFx2 that repair_design placed for the estimated wire drove 0.373 ns
+# at SS once routed (top-signoff-2, limit 0.32 ns), so the repairs before
+# routing and in the routed ECO keep 20% of the limit in hand
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ECO_SLEW_MARGIN = 20
+
 # routing: M7 crosses the partitions north-south, M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
 

@@ -62,6 +62,8 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+# hold buffers can drive what the slew repair left at its limit
+repair_design -slew_margin $slew_margin
 eco_report "after repair"
 
 # new and resized cells are placed; the others stay locked
