@@ -18,6 +18,14 @@ if {[llength $scan_flops]} {
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 
+# The partitions' timing views set no slew limit on their pins, while the cells
+# behind them (input and output buffers, flip-flops) take at most the library's
+# 320 ps. With the design's limit, a top wire into a partition pin, or a top load
+# on a partition output, is held to it like any cell pin: unlimited, a scan input
+# arrived at the tracker with 561 ps and the tracker's verdict outputs drove the
+# lanes with up to 460 ps (global route of the top, estimated parasitics).
+set_max_transition 320 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
