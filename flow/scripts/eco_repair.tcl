@@ -32,9 +32,31 @@ proc eco_report {label} {
 }
 eco_report before
 
+# signal nets in the router's last markers are routed again with the ECO's
+set marker_nets [dict create]
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach name [regexp -all -inline {net:\S+} [read $stream]] {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 975 "router marker on $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} {
+      dict set marker_nets $name $net
+    }
+  }
+  close $stream
+}
+utl::info FLW 976 "ECO: [dict size $marker_nets] signal nets in the router's markers"
+
 # nothing to do leaves the routed database as it is
 if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0} {
+    && [sta::max_capacitance_violation_count] == 0 && [dict size $marker_nets] == 0} {
   utl::info FLW 974 "ECO: no hold, slew or capacitance repair needed"
   exit
 }
@@ -109,6 +131,9 @@ foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     utl::error FLW 972 "ECO removed $name"
   }
+}
+dict for {name net} $marker_nets {
+  dict set dirty $name $net
 }
 dict for {name net} $dirty {
   set wire [$net getWire]
