@@ -511,6 +511,12 @@ budgets: 380 ps of input delay on ``in_*``, 425 ps of output delay on
 ``reverify_*``, 515 ps on ``report_*`` and 472 ps on the other ports. Every
 top port is registered next to its pin.
 
+The partitions' timing views carry no slew limit on their pins, so the
+top's constraints set the design's limit, the library's 320 ps, which holds
+every partition pin as well: a top wire into a partition, or a top load on
+a partition's output, then gets the repair that a cell pin would (top-route-2
+found 21 partition pins over 320 ps without it).
+
 Clocking
 --------
 
