@@ -348,3 +348,66 @@ parasitics once routed.
      - not read
      - not read
      - not read
+   * - `top-route-2 <top-route-2.rst>`_
+     - ``lrc_scrub``
+     - detailed route (superseded by top-route-3)
+     - -68.1 (flow, global route, estimated)
+     - -68.1
+     - +10.0 (global route, estimated)
+     - 0
+     - 1 short left by the router
+     - 1,968.9 (global route)
+   * - `top-route-3 <top-route-3.rst>`_
+     - ``lrc_scrub``
+     - GDS
+     - +18.4
+     - 0
+     - -2.6
+     - 0
+     - 0 left by the router
+     - 1,984.2
+   * - `top-eco-2 <top-eco-2.rst>`_
+     - ``lrc_scrub``
+     - GDS after the placed ECO and the grid built again
+     - +17.2
+     - 0
+     - +9.1
+     - 0
+     - 0 left by the router
+     - 1,992.7
+   * - `top-signoff-3 <top-signoff-3.rst>`_
+     - ``lrc_scrub``
+     - whole sign-off, SIGNOFF FAIL on electrical (slew) and clocks (port skew), open: ir
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,846.3 (sign-off's cell area)
+   * - `top-scan-2 <top-scan-2.rst>`_
+     - every level
+     - scan shift through twelve chains, SCAN PASS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `flat-timing-2 <flat-timing-2.rst>`_
+     - every level, flat
+     - FLAT TIMING FAIL: skew 123.4 ps (SS), hold -25.1 ps at ports
+     - +2.8
+     - not read
+     - -25.1 (SS), -4.0 (FF)
+     - not read
+     - not read
+     - not read
+   * - `flat-ir-2 <flat-ir-2.rst>`_
+     - every level, flat
+     - static IR drop, FLAT_IR PASS (2.14% VDD, 2.87% VSS)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
