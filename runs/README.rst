@@ -582,3 +582,21 @@ parasitics once routed.
      - 0
      - 0
      - 1,883.2
+   * - `tracker-place-6 <tracker-place-6.rst>`_
+     - ``lrc_tracker``
+     - global route with one site of cell padding; first pass of detailed routing 25,879 violations (tracker-route-7)
+     - +8.6
+     - 0
+     - +4.5 (estimated, FF)
+     - 0
+     - see tracker-route-7
+     - 7,433.6
+   * - `tracker-final-1 <tracker-final-1.rst>`_
+     - ``lrc_tracker`` final revision
+     - global route, 52.8% placed
+     - +3.8
+     - 0
+     - +4.0 (estimated, FF)
+     - 0
+     - not run
+     - 8,036.2

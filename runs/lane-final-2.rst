@@ -27,5 +27,14 @@ Own checks on this build:
    PASS  build/lrc_lane/results/asap7/lrc_lane/final/6_final.odb: 146 pins, 0 partition places against flow/pins/lrc_lane.pins
 
 The frozen check (ports, pins and outline against the base's final
-database) passed within the sign-off. Scan shift on this netlist was started
-at the end of the session and its result is not recorded here.
+database) passed within the sign-off. Scan shift through both chains of this
+netlist (``make REVISION=final check-scan-lrc_lane``, run in the next session
+on the same database, 49 s):
+
+.. code-block:: text
+
+   SCAN chain 0: 923 flops, 923 inverting stages, 923 stitched
+   SCAN chain 1: 922 flops, 922 inverting stages, 922 stitched
+   SCAN chain 0: 64 bits after 923 shifts, 0 wrong, inverted
+   SCAN chain 1: 64 bits after 922 shifts, 0 wrong, true
+   SCAN PASS

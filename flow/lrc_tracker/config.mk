@@ -56,6 +56,13 @@ export MIN_CLK_ROUTING_LAYER = M3
 # hold buffers on the placement's stitch.
 export SCAN_RESTITCH = 1
 
+# placement: one free site each side of every cell. Detailed routing's first
+# pass over the packed scan flip-flops left 13,079 violations at 60% in 28 min
+# on 10 threads without it (tracker-route-5), and 11,443 in 32 min on 8
+# threads with it (tracker-place-6), at 48.9% placed.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # repair: sign-off found a few input-port paths 8 ps short and a 91-load net
 # 5 ps over the slew limit at FF, so both get margin here
 export SETUP_SLACK_MARGIN = 10

@@ -1,0 +1,33 @@
+tracker-final-1
+===============
+
+The tracker's final revision (in-engine localization) from the final sources
+(``make final-src``), in the base's outline and pin map, with the flow of
+this commit: one site of cell padding (tracker-place-6), the tree of
+tracker-cts-3 and the scan chains stitched after the tree. Placement, tree
+and global route ran on one thread beside other runs. Detailed routing has
+not run.
+
+.. code-block:: text
+
+   synthesis  42,896 cells, 6,467.4 um2 (base 38,566 cells, 5,952.0 um2: +11.2%, +8.7%)
+   3_place    worst slack 25.1 ps, 41,486 cells (10,336 flip-flops), 52.8% placed
+   4_cts      slow: insertion 323.1 to 357.1 ps, fast: 204.5 to 230.0 ps
+   5_1_grt    slow: setup 3.8 ps, hold 29.0 ps; fast: hold 4.0 ps
+              slow: insertion 335.1 to 372.7 ps (37.6 ps), mean 350.5
+              fast: insertion 216.8 to 248.4 ps (31.6 ps), mean 228.4
+              46,866 cells (SLVT 14.3%), 60.4% (not judged); no overflow
+
+Own checks on the placed database:
+
+.. code-block:: text
+
+   PASS  utilization 52.78% placed, at most 55%
+   PASS  SLVT 3108 of 41486 cells (7.5%) placed, at most 28%
+   PASS  build/lrc_tracker/results/asap7/lrc_tracker/final/3_place.odb: 297 pins, 0 partition places against flow/pins/lrc_tracker.pins
+
+The tree spreads within the plan's 40 ps at both corners after global
+routing. The base's first pass of detailed routing took an hour on ten
+threads at 56.0% (tracker-route-7); this build is 4.4 points denser, so its
+route is expected to take longer, and it did not fit this session beside the
+base's.
