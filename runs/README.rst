@@ -600,3 +600,30 @@ parasitics once routed.
      - 0
      - not run
      - 8,036.2
+   * - `tracker-route-7 <tracker-route-7.rst>`_
+     - ``lrc_tracker``
+     - detailed routing, 178 violations after five passes (still running at this record)
+     - +8.6 (global route)
+     - 0
+     - +4.5 (estimated, FF)
+     - 0
+     - 178 (unfinished)
+     - 7,433.6
+   * - `tracker-grt-1 <tracker-grt-1.rst>`_
+     - ``lrc_tracker``
+     - trial: global route with less of M2 and M3, first pass of detailed routing to 70%
+     - -2.8
+     - -2.8
+     - +5.4 (estimated, FF)
+     - 0
+     - 8,852 at 70% of the first pass
+     - 7,433.1
+   * - `top-route-8 <top-route-8.rst>`_
+     - ``lrc_scrub``
+     - routed, no violation; finishing and ECO wait for the tracker's views
+     - +6.4 (global route)
+     - 0
+     - +3.4 (estimated, FF)
+     - 0
+     - 0
+     - 2,106.4

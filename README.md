@@ -20,24 +20,32 @@ corner (SIGNOFF FAIL, top-signoff-3), and flat timing across the levels
 failed on skew and port hold (flat-timing-2). The lane passes again from an
 empty build folder on a new machine (SIGNOFF PASS, lane-signoff-5).
 
-The tracker's detailed routing is the base's bottleneck. Its first pass
-takes an hour on ten threads and leaves about 30,000 violations
-(tracker-route-5), where a lane's takes ten minutes on four threads, and no
-build of the tracker's present tree has finished routing, so the tracker at
-the head of main is not signed off and the top has had no sign-off run with
-its new clock structure. Taking the tree builder's buffers out below the
-tracker's clock gates (tracker-cts-4) saved 2,774 cells but made the first
-pass slower (tracker-route-6), so it was not kept. The markers are those of
-pin access between the closely packed scan flip-flops, which fill 26% of the
-tracker's core. Cell padding at placement is the next change, measured by
-the first pass of detailed routing.
+The tracker's detailed routing is the base's bottleneck. With one free site
+beside every cell (tracker-place-6) its first pass left 25,879 violations in
+1 h 04 min on ten threads, against 30,318 without (tracker-route-5), and the
+following passes left 5,535, 4,378, 634 and 178 (tracker-route-7, 4 h 59 min
+to that point); the route had not ended when this commit was made, so the
+tracker at the head of main is still not signed off. The cause in the global
+route is layer use: M3 carries 61% of its capacity and M2 47%, while M4 to
+M6 carry 22%, 21% and 4%. Offering less of M2 and M3 to the global router
+moved a fifth of their demand up with no overflow, and the first pass then
+left 23% fewer violations for 25% less processor time at 70% (trial
+tracker-grt-1); that setting is the next change to the flow, not yet in it.
+
+The top with its clock structure routed to no violation on the tracker's
+globally routed views (top-route-8: setup +6.4 ps, hold +3.4 ps at FF after
+global route, instance means within 5.9 ps at SS and 2.6 ps at FF, seven
+passes in 2 h 50 min on four threads). Its ECO and sign-off wait for the
+tracker's routed views.
 
 The final revision (in-engine localization) now has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane places
 at 55.3% against 56% and routes clean (lane-final-1); the static drop in the
 row under the banks' halo that failed its first sign-off is fixed in its
 grid, and the lane's final revision passes (SIGNOFF PASS, lane-final-2,
-0.34% VDD). Its tracker places at 52.7% against 55%. The final
+0.34% VDD), and scan shift passes through both chains of its netlist. Its
+tracker places at 52.8% against 55% and its tree spreads 37.6 ps at SS and
+31.6 ps at FF after global routing (tracker-final-1). The final
 revision's bench passes on RTL with the tracker's properties (final-cov-2).
 
 ## Targets and results
@@ -45,8 +53,11 @@ revision's bench passes on RTL with the tracker's properties (final-cov-2).
 Figures come from the runs named in the last column, whose records are in
 runs/. The sign-off figures of the tracker and the top come from builds on
 the RTL of d8ceb97: the tracker's flow is that of commit 5f54f01 and the
-top's that of commit 9cba4ec. The lane's (lane-signoff-5, lane-final-2, tracker-route-5 and -6, tracker-cts-4, top-clock-3), and those of
-tracker-cts-3, top-clock-2 and final-cov-2, come from this README's commit;
+top's that of commit 9cba4ec. Those of tracker-place-6, tracker-route-7,
+tracker-grt-1, tracker-final-1 and top-route-8 come from this README's
+commit; the lane's (lane-signoff-5, lane-final-2, tracker-route-5 and -6,
+tracker-cts-4, top-clock-3), and those of
+tracker-cts-3, top-clock-2 and final-cov-2, from commit 4548ff5;
 those of tracker-cts-2, top-clock-1, top-ir-a to top-ir-c, top-route-4,
 lane-ir-4 and final-cov from commit 0be551d.
 
@@ -137,19 +148,14 @@ Closed:
 
 Open:
 
-- The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3)
-  has not finished detailed routing in any build: 30,318 violations after a
-  first pass of 1 h 04 min on ten threads (tracker-route-5), 8,190 after
-  the second in tracker-route-4. Its ECO, views and sign-off have not run.
-  The tree without the builder's buffers below the gates routed slower
-  still (tracker-route-6) and is not used. A trial with one site of cell
-  padding at placement was started at the end of this commit's session and
-  has no result.
-- The top with the new structure: global route without overflow, setup
-  +5.6 ps and hold +10.1 ps at FF (top-route-7); detailed routing stuck at
-  4 markers (two clock nets 15 nm from a supply shape on M3), so it now
-  stops after its sixth pass and the routed ECO routes those nets again.
-  Its ECO and sign-off wait for the tracker's final views.
+- The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3,
+  one site of cell padding) has not finished detailed routing: 178
+  violations after five passes (tracker-route-7), the route still running
+  when this commit was made. Its ECO, views and sign-off have not run. Less
+  of M2 and M3 offered to global routing (tracker-grt-1) is the next change.
+- The top with the new structure routed to no violation (top-route-8) on
+  the tracker's globally routed views. Its finishing, ECO and sign-off wait
+  for the tracker's routed views.
 - Slew at the top: 5 pins over 0.32 ns at SS in top-signoff-3. The top now
   gets repeaters every 80 um at placement (415 on 402 nets in top-route-4)
   and the routed ECO repeats on each new extraction; neither has reached a
@@ -169,11 +175,10 @@ Open:
   top structure have not reached flat timing.
 - The lane keeps the placement's scan stitch (455 hold buffers); the stitch
   after the tree was not tried there.
-- The final revision's lane passes sign-off (lane-final-2); its scan shift
-  has not been run.
-  its tracker is placed at 52.7% and has no tree or route, and its top is
-  not built. `make check-revision` has run only with the base against
-  itself and on its bad cases.
+- The final revision's lane passes sign-off and scan shift (lane-final-2).
+  Its tracker is placed at 52.8% and globally routed (tracker-final-1) and
+  has no detailed route; its top is not built. `make check-revision` has
+  run only with the base against itself and on its bad cases.
 - `make signoff`, which now covers both revisions, has not been run end to
   end in one go. With the tracker's detailed routing as it is, one run
   takes longer than a working session.
