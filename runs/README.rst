@@ -602,12 +602,12 @@ parasitics once routed.
      - 8,036.2
    * - `tracker-route-7 <tracker-route-7.rst>`_
      - ``lrc_tracker``
-     - detailed routing, 178 violations after five passes (still running at this record)
+     - detailed routing, 57 violations after six passes (still running at this record)
      - +8.6 (global route)
      - 0
      - +4.5 (estimated, FF)
      - 0
-     - 178 (unfinished)
+     - 57 (unfinished)
      - 7,433.6
    * - `tracker-grt-1 <tracker-grt-1.rst>`_
      - ``lrc_tracker``

@@ -26,6 +26,12 @@ top's route on four.
    * - 4
      - 178
      - 29 min 31 s (2 h 56 min)
+   * - 5
+     - 57
+     - 17 min 37 s (42 min)
+
+The seventh pass was running when this record was written, 5 h 16 min into
+the route, and the route has no result here.
 
 Against tracker-route-5 (no padding, same tree), the first pass left 15%
 fewer violations in the same time; the second pass took 1 h 28 min, where

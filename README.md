@@ -23,7 +23,7 @@ empty build folder on a new machine (SIGNOFF PASS, lane-signoff-5).
 The tracker's detailed routing is the base's bottleneck. With one free site
 beside every cell (tracker-place-6) its first pass left 25,879 violations in
 1 h 04 min on ten threads, against 30,318 without (tracker-route-5), and the
-following passes left 5,535, 4,378, 634 and 178 (tracker-route-7, 4 h 59 min
+following passes left 5,535, 4,378, 634, 178 and 57 (tracker-route-7, 5 h 16 min
 to that point); the route had not ended when this commit was made, so the
 tracker at the head of main is still not signed off. The cause in the global
 route is layer use: M3 carries 61% of its capacity and M2 47%, while M4 to
@@ -70,7 +70,7 @@ lane-ir-4 and final-cov from commit 0be551d.
 | skew over all flip-flops | at most 100 ps | 123.4 ps at SS, 111.1 ps at FF (flat, miss); the tracker's own tree spread 116 ps routed (tracker-route-3), and the rebuild's 32.4 ps at SS and 24.2 ps at FF over every clock pin after global routing; the top's structure holds every instance's mean within 1.7 ps (SS) and 6.0 ps (FF) of one target | flat-timing-2, tracker-cts-3, top-clock-2 |
 | static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% with the new grid's feed points (lane-signoff-4); tracker 0.45% VDD, 0.60% VSS; top as judged by the command 5.63% VDD, 4.39% VSS on the old grid, 2.39% VDD, 2.54% VSS on the new grid (three design attempts, miss); flat own analysis 2.14% VDD, 2.87% VSS on the old grid, 1.94% VDD, 1.69% VSS on the new one, with the top's share 1.53% and 1.37% against 2% | lane-signoff-4, tracker-signoff-3, top-signoff-3, top-ir-c |
 | SLVT share | at most 28% of cells | lane 23.9%, tracker 10.9%, top 10.9% | lane-route-2, tracker-route-3, top-eco-2 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 49.61% (tracker-route-3's build) and 48.79% (the rebuild); routed, not judged: lane 52.08%, tracker 57.25% | lane-route-2, tracker-route-3, tracker-cts-2 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 49.61% (tracker-route-3's build), 48.79% (the rebuild) and 48.9% (with cell padding); final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 52.08%, tracker 57.25% | lane-route-2, tracker-route-3, tracker-cts-2, tracker-place-6, lane-final-2, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 46,975, top 11,262: 100,001 | lane-route-2, tracker-route-3, top-eco-2 |
 | sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5, rebuilt from this commit); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF PASS on the RTL of d8ceb97, not yet on this commit's; top: SIGNOFF FAIL on slew (5 pins, worst 0.356 ns) and port skew (54.5 ps at FF), open on IR | lane-signoff-4, tracker-signoff-3, top-signoff-3 |
@@ -149,8 +149,8 @@ Closed:
 Open:
 
 - The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3,
-  one site of cell padding) has not finished detailed routing: 178
-  violations after five passes (tracker-route-7), the route still running
+  one site of cell padding) has not finished detailed routing: 57
+  violations after six passes (tracker-route-7), the route still running
   when this commit was made. Its ECO, views and sign-off have not run. Less
   of M2 and M3 offered to global routing (tracker-grt-1) is the next change.
 - The top with the new structure routed to no violation (top-route-8) on
