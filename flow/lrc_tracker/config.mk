@@ -63,6 +63,10 @@ export SCAN_RESTITCH = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# global routing offers less of M2 and M3 and more of M4 to M6 than the
+# platform's even 0.25 (grt_layers.tcl, tracker-grt-1)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
+
 # repair: sign-off found a few input-port paths 8 ps short and a 91-load net
 # 5 ps over the slew limit at FF, so both get margin here
 export SETUP_SLACK_MARGIN = 10
