@@ -627,3 +627,12 @@ parasitics once routed.
      - 0
      - 0
      - 2,106.4
+   * - `top-final-1 <top-final-1.rst>`_
+     - ``lrc_scrub`` final revision
+     - trial: global route without repair, for diagnosis
+     - -394.8 (global route)
+     - not read
+     - -242.4 (estimated, FF)
+     - 0
+     - not run
+     - 2,207.1

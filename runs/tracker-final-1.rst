@@ -31,3 +31,15 @@ routing. The base's first pass of detailed routing took an hour on ten
 threads at 56.0% (tracker-route-7); this build is 4.4 points denser, so its
 route is expected to take longer, and it did not fit this session beside the
 base's.
+
+Global route again with the flow's layer setting (grt_layers.tcl: 0.45 of
+M2 and M3, 0.15 of M4 to M6), on the same placement and tree, one thread:
+
+.. code-block:: text
+
+   5_1_grt    slow: setup 5.8 ps, hold 32.5 ps; fast: hold 9.1 ps
+              slow: insertion 334.5 to 373.7 ps (39.2 ps), mean 349.9
+              fast: insertion 215.6 to 242.0 ps (26.4 ps), mean 227.3
+              46,860 cells (SLVT 14.4%), 60.4% (not judged); no overflow
+              demand M2 123,292 (54.6%), M3 224,360 (72.4%), M4 132,739 (33.4%),
+              M5 151,925 (41.9%), M6 25,221 (10.0%) of the adjusted capacity
