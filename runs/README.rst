@@ -627,6 +627,15 @@ parasitics once routed.
      - 0
      - 0
      - 2,106.4
+   * - `tracker-route-8 <tracker-route-8.rst>`_
+     - ``lrc_tracker``
+     - detailed routing with the layer setting, 18 violations after seven passes in one knot of clock gates (still running at this record)
+     - -2.8 (global route)
+     - -2.8
+     - +5.4 (estimated, FF)
+     - 0
+     - 18 (unfinished)
+     - 7,433.6
    * - `top-final-1 <top-final-1.rst>`_
      - ``lrc_scrub`` final revision
      - trial: global route without repair, for diagnosis

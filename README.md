@@ -20,17 +20,18 @@ corner (SIGNOFF FAIL, top-signoff-3), and flat timing across the levels
 failed on skew and port hold (flat-timing-2). The lane passes again from an
 empty build folder on a new machine (SIGNOFF PASS, lane-signoff-5).
 
-The tracker's detailed routing is the base's bottleneck. With one free site
-beside every cell (tracker-place-6) its first pass left 25,879 violations in
-1 h 04 min on ten threads, against 30,318 without (tracker-route-5), and the
-following passes left 5,535, 4,378, 634, 178 and 57 (tracker-route-7, 5 h 16 min
-to that point); the route had not ended when this commit was made, so the
-tracker at the head of main is still not signed off. The cause in the global
-route is layer use: M3 carries 61% of its capacity and M2 47%, while M4 to
-M6 carry 22%, 21% and 4%. Offering less of M2 and M3 to the global router
-moved a fifth of their demand up with no overflow, and the first pass then
-left 23% fewer violations for 25% less processor time at 70% (trial
-tracker-grt-1); that setting is the next change to the flow, not yet in it.
+The tracker's detailed routing is the base's bottleneck. Global routing now
+offers less of M2 and M3 and more of M4 to M6 (flow/scripts/grt_layers.tcl),
+and with it the route on fourteen threads left 20,367, 3,536, 2,876, 223, 43,
+18 and 18 violations after passes 0 to 6, in 4 h 11 min, against 25,879 to 57
+after six passes in 5 h 16 min on ten threads before (tracker-route-8,
+tracker-route-7). The route had not ended when this commit was made, so the
+tracker at the head of main is still not signed off. The last 18 markers lie
+in one spot where 22 arrival-clock gate copies of different slot rows and 26
+clock buffers sit within 5 x 3.5 um, since each row's copy is put by its
+registers and many rows' registers of the same bit columns are placed
+together there. Spacing the clock gates apart before the tree's
+legalization is the next change, not yet in the flow.
 
 The top with its clock structure routed to no violation on the tracker's
 globally routed views (top-route-8: setup +6.4 ps, hold +3.4 ps at FF after
@@ -44,18 +45,25 @@ at 55.3% against 56% and routes clean (lane-final-1); the static drop in the
 row under the banks' halo that failed its first sign-off is fixed in its
 grid, and the lane's final revision passes (SIGNOFF PASS, lane-final-2,
 0.34% VDD), and scan shift passes through both chains of its netlist. Its
-tracker places at 52.8% against 55% and its tree spreads 37.6 ps at SS and
-31.6 ps at FF after global routing (tracker-final-1). The final
-revision's bench passes on RTL with the tracker's properties (final-cov-2).
+tracker places at 52.8% against 55% and its tree spreads 39.2 ps at SS and
+26.4 ps at FF after global routing with the new layer setting
+(tracker-final-1). The final top is built to its clock structure (instance
+means within 3.6 ps at SS, top-final-1), but at global routing its clock
+branch along the spine and some head-slot nets fall to M2 and M3 in the
+channel between the lane rows, whose middle 6 um carry 40% more M2 and 32% more M4
+wire than the base's, and timing reads -394.8 ps setup and -242.4 ps hold
+there. The final revision's bench passes on RTL with the tracker's
+properties (final-cov-2).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
 runs/. The sign-off figures of the tracker and the top come from builds on
 the RTL of d8ceb97: the tracker's flow is that of commit 5f54f01 and the
-top's that of commit 9cba4ec. Those of tracker-place-6, tracker-route-7,
-tracker-grt-1, tracker-final-1 and top-route-8 come from this README's
-commit; the lane's (lane-signoff-5, lane-final-2, tracker-route-5 and -6,
+top's that of commit 9cba4ec. Those of tracker-route-8 and top-final-1 and the
+second global route of tracker-final-1 come from this README's commit;
+those of tracker-place-6, tracker-route-7, tracker-grt-1, tracker-final-1's
+first global route and top-route-8 from commit 1dcf40e; the lane's (lane-signoff-5, lane-final-2, tracker-route-5 and -6,
 tracker-cts-4, top-clock-3), and those of
 tracker-cts-3, top-clock-2 and final-cov-2, from commit 4548ff5;
 those of tracker-cts-2, top-clock-1, top-ir-a to top-ir-c, top-route-4,
@@ -149,10 +157,10 @@ Closed:
 Open:
 
 - The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3,
-  one site of cell padding) has not finished detailed routing: 57
-  violations after six passes (tracker-route-7), the route still running
-  when this commit was made. Its ECO, views and sign-off have not run. Less
-  of M2 and M3 offered to global routing (tracker-grt-1) is the next change.
+  one site of cell padding, the new global-route layer setting) has not
+  finished detailed routing: 18 violations after seven passes, all in one
+  knot of clock gates (tracker-route-8), the route still running when this
+  commit was made. Its ECO, views and sign-off have not run.
 - The top with the new structure routed to no violation (top-route-8) on
   the tracker's globally routed views. Its finishing, ECO and sign-off wait
   for the tracker's routed views.
@@ -177,7 +185,11 @@ Open:
   after the tree was not tried there.
 - The final revision's lane passes sign-off and scan shift (lane-final-2).
   Its tracker is placed at 52.8% and globally routed (tracker-final-1) and
-  has no detailed route; its top is not built. `make check-revision` has
+  has no detailed route. Its top is built through global routing on the
+  tracker's clock-tree views (top-final-1) and misses setup by 394.8 ps
+  and hold by 242.4 ps there, from wires pushed to M2 and M3 in the
+  spine channel; the structure's clock branches kept to M4 and up and the
+  head-slot logic placed out of the channel are the next changes. `make check-revision` has
   run only with the base against itself and on its bad cases.
 - `make signoff`, which now covers both revisions, has not been run end to
   end in one go. With the tracker's detailed routing as it is, one run
