@@ -629,12 +629,12 @@ parasitics once routed.
      - 2,106.4
    * - `tracker-route-8 <tracker-route-8.rst>`_
      - ``lrc_tracker``
-     - detailed routing with the layer setting, 18 violations after seven passes in one knot of clock gates (still running at this record)
+     - detailed routing with the layer setting: no violation after eight passes, 4 h 49 min on 14 threads
      - -2.8 (global route)
      - -2.8
      - +5.4 (estimated, FF)
      - 0
-     - 18 (unfinished)
+     - 0 (router)
      - 7,433.6
    * - `top-final-1 <top-final-1.rst>`_
      - ``lrc_scrub`` final revision

@@ -40,6 +40,9 @@ slow setup -2.8 ps at one endpoint (left to the ECO), fast hold +5.4 ps.
    * - 6
      - 18
      - 13 min 54 s (14 min, one worker)
+   * - 7
+     - 0
+     - 27 min 33 s (4 h 19 min)
 
 Six passes took 4 h 11 min here against 5 h 16 min for six passes of
 tracker-route-7 on ten threads, with fewer violations after each. The
@@ -69,7 +72,11 @@ row's register group lands in the same place for many rows. All 57 of
 tracker-route-7's markers after its pass 5 lay within x 0 to 20 um, y 20 to
 40 um, around the same spot.
 
-The seventh pass was running when this record was written, 4 h 26 min into
-the route; the route has no result here. The knot of clock gates is the
-next change: spacing the clock gates and clock buffers apart before the
-tree's legalization, so that no spot takes the gates of every row.
+The eighth pass (pass 7) cleared them: the route ended with no violation
+after 4 h 48 min 47 s of detailed routing (53 h 32 min of processor time;
+the stage 4 h 50 min 51 s), 336,815 um of wire and 530,921 vias, and wrote
+5_route.odb at 22:06. Finishing, the ECO, the views and the sign-off had not
+run when this record was written. The knot of clock gates cost the last
+three passes (57 min for 18 markers); spacing the clock gates and clock
+buffers apart before the tree's legalization, so that no spot takes the
+gates of many rows, is the next change to the tree.

@@ -22,16 +22,18 @@ empty build folder on a new machine (SIGNOFF PASS, lane-signoff-5).
 
 The tracker's detailed routing is the base's bottleneck. Global routing now
 offers less of M2 and M3 and more of M4 to M6 (flow/scripts/grt_layers.tcl),
-and with it the route on fourteen threads left 20,367, 3,536, 2,876, 223, 43,
-18 and 18 violations after passes 0 to 6, in 4 h 11 min, against 25,879 to 57
-after six passes in 5 h 16 min on ten threads before (tracker-route-8,
-tracker-route-7). The route had not ended when this commit was made, so the
-tracker at the head of main is still not signed off. The last 18 markers lie
-in one spot where 22 arrival-clock gate copies of different slot rows and 26
-clock buffers sit within 5 x 3.5 um, since each row's copy is put by its
-registers and many rows' registers of the same bit columns are placed
-together there. Spacing the clock gates apart before the tree's
-legalization is the next change, not yet in the flow.
+and with it the tracker at the head of main routed to no violation on
+fourteen threads: 20,367, 3,536, 2,876, 223, 43, 18, 18 and 0 violations
+after passes 0 to 7, in 4 h 49 min, against 25,879 to 57 after six passes in
+5 h 16 min on ten threads before (tracker-route-8, tracker-route-7). Its
+finishing, ECO, views and sign-off had not run when this commit was made,
+so the tracker at the head of main is still not signed off. The last 18
+markers lay in one spot where 22 arrival-clock gate copies of different
+slot rows and 26 clock buffers sit within 5 x 3.5 um, since each row's copy
+is put by its registers and many rows' registers of the same bit columns
+are placed together there; they cost the last three passes (57 min).
+Spacing the clock gates apart before the tree's legalization is the next
+change to the tree, not yet in the flow.
 
 The top with its clock structure routed to no violation on the tracker's
 globally routed views (top-route-8: setup +6.4 ps, hold +3.4 ps at FF after
@@ -157,10 +159,9 @@ Closed:
 Open:
 
 - The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3,
-  one site of cell padding, the new global-route layer setting) has not
-  finished detailed routing: 18 violations after seven passes, all in one
-  knot of clock gates (tracker-route-8), the route still running when this
-  commit was made. Its ECO, views and sign-off have not run.
+  one site of cell padding, the new global-route layer setting) is routed
+  with no router violation (tracker-route-8); its finishing, ECO, views and
+  sign-off have not run.
 - The top with the new structure routed to no violation (top-route-8) on
   the tracker's globally routed views. Its finishing, ECO and sign-off wait
   for the tracker's routed views.
