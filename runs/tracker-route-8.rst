@@ -80,3 +80,18 @@ run when this record was written. The knot of clock gates cost the last
 three passes (57 min for 18 markers); spacing the clock gates and clock
 buffers apart before the tree's legalization, so that no spot takes the
 gates of many rows, is the next change to the tree.
+
+Finishing on the routed database (``make final-lrc_tracker``), read in the
+functional mode with the extraction (6_final_report_func):
+
+.. code-block:: text
+
+   slow: setup -0.9 ps (TNS -0.9), hold 31.7 ps
+   fast: setup 116.5 ps, hold 2.4 ps
+   slow: insertion 312.2 to 348.3 ps (36.1 ps), mean 327.9, over 9,741 register clock pins
+   fast: insertion 198.9 to 230.9 ps (32.0 ps), mean 211.9
+   42,586 cells (SLVT 14.4%), 7,433.1 um2, 56.0% routed (not judged)
+
+The setup miss of 0.9 ps is left to the scripted ECO (threshold swaps),
+which had not run when this record was written. Layout:
+runs/lrc_tracker-route.png (the flow's final picture of this database).

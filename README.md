@@ -25,8 +25,10 @@ offers less of M2 and M3 and more of M4 to M6 (flow/scripts/grt_layers.tcl),
 and with it the tracker at the head of main routed to no violation on
 fourteen threads: 20,367, 3,536, 2,876, 223, 43, 18, 18 and 0 violations
 after passes 0 to 7, in 4 h 49 min, against 25,879 to 57 after six passes in
-5 h 16 min on ten threads before (tracker-route-8, tracker-route-7). Its
-finishing, ECO, views and sign-off had not run when this commit was made,
+5 h 16 min on ten threads before (tracker-route-8, tracker-route-7). Finished and
+extracted, it reads setup -0.9 ps at one endpoint at SS and hold +2.4 ps at
+FF, with the tree spreading 36.1 ps at SS and 32.0 ps at FF; its ECO, views
+and sign-off had not run when this commit was made,
 so the tracker at the head of main is still not signed off. The last 18
 markers lay in one spot where 22 arrival-clock gate copies of different
 slot rows and 26 clock buffers sit within 5 x 3.5 um, since each row's copy
