@@ -99,7 +99,12 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# a level without its own setting places with the tool's defaults
+set dp_args {}
+if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+  set dp_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+detailed_placement {*}$dp_args
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
