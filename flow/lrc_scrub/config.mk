@@ -31,6 +31,19 @@ export MACRO_PLACE_HALO = 2 2
 # width to reach a row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 50}
 
+# The final revision's top has 13% more cells, and at the base's target
+# density of 0.60 global placement packed the coefficient table's 31 clock
+# gates and their trees into 8 x 7 um on the spine, where the structure's
+# clock branch then found no room on M4 and up and was guided 160 um round
+# lane 3 on M2 and M3 (top-final-1: setup -394.8 ps, hold -242.4 ps before
+# repair). At 0.45 the gates spread over 11.5 x 7.3 um and the branch keeps
+# to M4 and M6 (trial top-final-density: setup -86.8 ps on a logic path,
+# hold -19.1 ps before repair). Padding the clock gates alone in the tree's
+# legalization sent the branch 150 um round on M4 and M5 (setup -265.1 ps).
+ifeq ($(REVISION),final)
+export PLACE_DENSITY = 0.45
+endif
+
 # repair: the ingress data runs about 115 um from the west edge to the lanes,
 # and a BUFx2 that repair_design placed for the estimated wire drove 0.373 ns
 # at SS once routed (top-signoff-2, limit 0.32 ns), so the repairs before
