@@ -71,3 +71,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 # 5 ps over the slew limit at FF, so both get margin here
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
+
+# before detailed routing, slew is repaired again on the global route with
+# 20% in hand (drt_slew.tcl): the enable nets of the arrival clock gates, each
+# fanning out to a gate and its copies, came out of the global route's repair
+# at 320 ps and read up to 368 ps routed (tracker-route-8), and a repair after
+# routing costs a second full detailed route here (tracker-eco-1)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_slew.tcl
+export DRT_SLEW_MARGIN = 20
