@@ -645,3 +645,30 @@ parasitics once routed.
      - 0
      - not run
      - 2,207.1
+   * - `tracker-eco-1 <tracker-eco-1.rst>`_
+     - ``lrc_tracker``
+     - routed ECO: threshold swaps kept; the repair pass's detailed route stopped (a full pass over the block); 16 slew misses up to 368 ps stay
+     - +11.8 (extracted, after swaps)
+     - 0
+     - +3.3 (extracted, FF)
+     - not run
+     - stopped
+     - not read
+   * - `top-final-2 <top-final-2.rst>`_
+     - ``lrc_scrub`` final revision
+     - placement at density 0.45, clock structure, global route with repair
+     - -7.6 (global route)
+     - -13.3
+     - +10.1 (estimated, FF)
+     - 0
+     - not run
+     - 2,262.3
+   * - `tracker-cts-5 <tracker-cts-5.rst>`_
+     - ``lrc_tracker``
+     - trial: padding on clock gates and tree buffers before the tree's legalization (not adopted)
+     - +9.7 (estimated)
+     - 0
+     - -27.3 (estimated, FF, before repair)
+     - not run
+     - not run
+     - 7,392.7
