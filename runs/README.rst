@@ -672,3 +672,12 @@ parasitics once routed.
      - not run
      - not run
      - 7,392.7
+   * - `lane-cts-2 <lane-cts-2.rst>`_
+     - ``lrc_lane``
+     - trial: scan stitch after the tree, through global route (455 to 129 hold buffers)
+     - +19.7 (global route)
+     - 0
+     - +10.2 (estimated, FF)
+     - 0
+     - not run
+     - 1,520.9
