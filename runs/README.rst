@@ -681,3 +681,12 @@ parasitics once routed.
      - 0
      - not run
      - 1,520.9
+   * - `tracker-signoff-4 <tracker-signoff-4.rst>`_
+     - ``lrc_tracker``
+     - sign-off: SIGNOFF FAIL on slew only (16 gate-enable pins, worst 368 ps)
+     - +10.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 7,376.0
