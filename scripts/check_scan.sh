@@ -9,7 +9,13 @@ level=$1
 revision=${REVISION:-base}
 results=build/$level/results/asap7/$level/$revision
 netlist=${2:-$results/6_final.v}
-stitch_log=build/$level/logs/asap7/$level/$revision/3_3_place_gp.log
+logs=build/$level/logs/asap7/$level/$revision
+# the chains as last stitched: after the clock tree where the level stitches
+# them again in the order of the leaf drivers (SCAN_RESTITCH), else at placement
+stitch_log=$logs/3_3_place_gp.log
+if grep -q 'FLW-0926' "$logs/4_1_cts.log" 2>/dev/null; then
+  stitch_log=$logs/4_1_cts.log
+fi
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=${CHECK_WORK:-build/checks}/scan_$level
 rm -rf "$work"

@@ -84,8 +84,13 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-# hold buffers can drive what the slew repair left at its limit
-repair_design -slew_margin $slew_margin
+# hold buffers can drive what the slew repair left at its limit. The estimate
+# from the incremental global route of a net that the hold repair has just
+# split can fail (RSZ-0074 in the top's second pass of top-signoff-4's build);
+# the slew of such a net is then read on the next pass's extraction.
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
+  utl::warn FLW 977 "ECO: slew repair after the hold repair stopped ($message); the next pass reads it again"
+}
 eco_report "after repair"
 
 # new and resized cells are placed; the others stay locked
