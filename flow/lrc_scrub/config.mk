@@ -84,7 +84,13 @@ export ADDITIONAL_GDS = $(BLOCK_VIEWS)/lrc_lane.gds $(BLOCK_VIEWS)/lrc_tracker.g
 # repair counts the partitions' arcs 8% early, about 25 ps on the tracker's
 # clock-to-output
 export ECO_HOLD_MARGIN = 10
-export ECO_PARTITION_EARLY_DERATE = 0.92
+# flat timing still read -14.1 ps of hold at FF from the tracker's report
+# registers to the egress column behind +2.0 ps at this level with 0.92
+# (flat-timing-3), so the partitions' arcs count 18% early
+export ECO_PARTITION_EARLY_DERATE = 0.82
+# dummy loads of the tree builder on a cluster net of the clock structure
+# (eco_repair.tcl), as found in top-signoff-4's build
+export ECO_CLOCK_LOAD_NETS = clock_cluster_2_net
 
 # the grid above the signal layers was widened after routing (flat IR analysis),
 # so the routed ECO builds it again from PDN_TCL

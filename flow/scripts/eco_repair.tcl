@@ -54,6 +54,36 @@ if {[file exists $drc_report]} {
 }
 utl::info FLW 976 "ECO: [dict size $marker_nets] signal nets in the router's markers"
 
+# The tree builder hangs dummy loads on the leaf nets that it balances, and
+# some of those nets became the clock structure's cluster nets: three of them
+# (CKINVDCx11, x14 and x20) on clock_cluster_2_net held its farthest pin at
+# 117 ps of clock slew at TT against 60 ps and 500 ps of insertion at SS, the
+# engine's latest (top-signoff-4, flat-timing-3). The dummy loads on the nets
+# in ECO_CLOCK_LOAD_NETS are removed and the nets routed again.
+set removed_loads {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_LOAD_NETS]} {
+  foreach name $::env(ECO_CLOCK_LOAD_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 978 "ECO: no net $name for the dummy-load removal"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    foreach inst $loads {
+      lappend removed_loads "[$inst getName] ([[$inst getMaster] getName])"
+      odb::dbInst_destroy $inst
+    }
+    if {[llength $loads]} {
+      dict set marker_nets $name $net
+    }
+  }
+  utl::info FLW 979 "ECO: [llength $removed_loads] dummy loads removed: [join $removed_loads {, }]"
+}
+
 # nothing to do leaves the routed database as it is
 if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [dict size $marker_nets] == 0} {
