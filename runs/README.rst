@@ -690,3 +690,21 @@ parasitics once routed.
      - 0
      - 0
      - 7,376.0
+   * - `flat-timing-3 <flat-timing-3.rst>`_
+     - engine (flat)
+     - flat timing on the new tree and structure: skew 87.4 ps (SS), 100.5 ps (FF); hold -14.1 ps at FF
+     - +5.1 (SS)
+     - not read
+     - -14.1 (FF)
+     - not run
+     - not run
+     - not read
+   * - `top-signoff-4 <top-signoff-4.rst>`_
+     - ``lrc_scrub``
+     - sign-off after the first ECO pass: FAIL on clock slew (2 pins, 117 ps at TT), levels (the tracker); IR open at 3.15%
+     - +5.1
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 1,990.9

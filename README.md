@@ -13,51 +13,44 @@ with 31 SRAM macros.
 
 ![Routed top level with the partitions (top-eco-2)](runs/lrc_scrub-final.png)
 
-The engine is **not signed off**, in either revision. Every level of the
-base revision has been built to GDS and run through the whole sign-off
-before: the top failed on slew at five pins and on port skew at the fast
-corner (SIGNOFF FAIL, top-signoff-3), and flat timing across the levels
-failed on skew and port hold (flat-timing-2). The lane passes again from an
-empty build folder on a new machine (SIGNOFF PASS, lane-signoff-5).
+The engine is **not signed off**, in either revision. The base revision
+is built to GDS at every level with the new tracker tree and the top's
+clock structure, and every level has been through the whole sign-off on
+that build. The lane passes (SIGNOFF PASS, lane-signoff-5). The tracker
+fails on one item only: 16 clock-gate enable pins over the 320 ps slew
+limit, worst 368 ps (tracker-signoff-4); setup, hold, skew (36.1 ps), IR,
+DRC and LVS pass. Repairing those pins after routing needs a detailed route
+that on the tracker costs as much as the first one (tracker-eco-1), so the
+flow now repairs them on the global route with 20% in hand before detailed
+routing (`flow/scripts/drt_slew.tcl`); the tracker's next route takes it.
 
-The tracker's detailed routing is the base's bottleneck. Global routing now
-offers less of M2 and M3 and more of M4 to M6 (flow/scripts/grt_layers.tcl),
-and with it the tracker at the head of main routed to no violation on
-fourteen threads: 20,367, 3,536, 2,876, 223, 43, 18, 18 and 0 violations
-after passes 0 to 7, in 4 h 49 min, against 25,879 to 57 after six passes in
-5 h 16 min on ten threads before (tracker-route-8, tracker-route-7). Finished and
-extracted, it reads setup -0.9 ps at one endpoint at SS and hold +2.4 ps at
-FF, with the tree spreading 36.1 ps at SS and 32.0 ps at FF; its ECO, views
-and sign-off had not run when this commit was made,
-so the tracker at the head of main is still not signed off. The last 18
-markers lay in one spot where 22 arrival-clock gate copies of different
-slot rows and 26 clock buffers sit within 5 x 3.5 um, since each row's copy
-is put by its registers and many rows' registers of the same bit columns
-are placed together there; they cost the last three passes (57 min).
-Spacing the clock gates apart before the tree's legalization is the next
-change to the tree, not yet in the flow.
+The top, after the first pass of its routed ECO, passes setup, hold, port
+skew (the five slew misses and the port-skew miss of top-signoff-3 are gone)
+and fails on the clock slew of two pins (117 ps at TT against 60 ps) on one
+cluster net of the clock structure that carries five dummy loads of the
+tree builder, and on IR as the command judges it, 3.15% VDD and 3.01% VSS
+against 2% (top-signoff-4, an open item after three design attempts). Flat
+timing across the levels (flat-timing-3) reads skew 87.4 ps at SS and 100.5
+ps at FF against 100 ps, hold +25.7 ps at SS and -14.1 ps at FF, insertion at
+most 500.3 ps, against skew 123.4/111.1 ps and hold -25.1/-4.0 ps before
+(flat-timing-2). A second ECO pass, with the dummy loads removed from that
+net and the partitions' arcs counted 18% early in the hold repair, was
+routing when this commit was made.
 
-The top with its clock structure routed to no violation on the tracker's
-globally routed views (top-route-8: setup +6.4 ps, hold +3.4 ps at FF after
-global route, instance means within 5.9 ps at SS and 2.6 ps at FF, seven
-passes in 2 h 50 min on four threads). Its ECO and sign-off wait for the
-tracker's routed views.
-
-The final revision (in-engine localization) now has its layout flow
-(`REVISION=final`), inside the base's outlines and pin maps. Its lane places
-at 55.3% against 56% and routes clean (lane-final-1); the static drop in the
-row under the banks' halo that failed its first sign-off is fixed in its
-grid, and the lane's final revision passes (SIGNOFF PASS, lane-final-2,
-0.34% VDD), and scan shift passes through both chains of its netlist. Its
-tracker places at 52.8% against 55% and its tree spreads 39.2 ps at SS and
-26.4 ps at FF after global routing with the new layer setting
-(tracker-final-1). The final top is built to its clock structure (instance
-means within 3.6 ps at SS, top-final-1), but at global routing its clock
-branch along the spine and some head-slot nets fall to M2 and M3 in the
-channel between the lane rows, whose middle 6 um carry 40% more M2 and 32% more M4
-wire than the base's, and timing reads -394.8 ps setup and -242.4 ps hold
-there. The final revision's bench passes on RTL with the tracker's
-properties (final-cov-2).
+The final revision (in-engine localization) has its layout flow
+(`REVISION=final`), inside the base's outlines and pin maps. Its lane
+passes sign-off (SIGNOFF PASS, lane-final-2) and scan shift. Its tracker
+places at 52.8% against 55% and is globally routed with no overflow
+(tracker-final-1); it has no detailed route, since one tracker route takes
+about five hours on fourteen threads. Its top now places at a target
+density of 0.45: at the base's 0.60 the coefficient table's 31 clock gates
+packed into 8 x 7 um on the spine and pushed the structure's clock branch
+down to M2 and M3 (setup -394.8 ps, hold -242.4 ps unrepaired,
+top-final-1); at 0.45 the branch keeps to M4 and M6 and global routing
+with the flow's repair reads setup -7.6 ps and hold +10.1 ps at FF
+(top-final-2), on the tracker's clock-tree views. Its detailed route was
+running when this commit was made. The final revision's bench passes on
+RTL with the tracker's properties (final-cov-2).
 
 ## Targets and results
 
