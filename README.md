@@ -55,30 +55,31 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. The sign-off figures of the tracker and the top come from builds on
-the RTL of d8ceb97: the tracker's flow is that of commit 5f54f01 and the
-top's that of commit 9cba4ec. Those of tracker-route-8 and top-final-1 and the
-second global route of tracker-final-1 come from this README's commit;
-those of tracker-place-6, tracker-route-7, tracker-grt-1, tracker-final-1's
-first global route and top-route-8 from commit 1dcf40e; the lane's (lane-signoff-5, lane-final-2, tracker-route-5 and -6,
-tracker-cts-4, top-clock-3), and those of
-tracker-cts-3, top-clock-2 and final-cov-2, from commit 4548ff5;
-those of tracker-cts-2, top-clock-1, top-ir-a to top-ir-c, top-route-4,
-lane-ir-4 and final-cov from commit 0be551d.
+runs/. Those of tracker-signoff-4, tracker-eco-1, top-signoff-4,
+flat-timing-3, top-final-2, tracker-cts-5 and lane-cts-2 come from builds
+on the flow of this README's commit, except that the
+tracker's route (tracker-route-8) predates its pre-route slew repair and
+the top's ECO was run as described in top-signoff-4. Those of
+tracker-route-8, top-final-1 and tracker-final-1's second global route
+come from commit f77434f; those of tracker-place-6, tracker-route-7,
+tracker-grt-1 and top-route-8 from commit 1dcf40e; the lane's
+(lane-signoff-5, lane-final-2), tracker-cts-3, top-clock-2 and final-cov-2
+from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
+0be551d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF), as rebuilt (lane-signoff-4); tracker: setup +6.6, hold +6.0 ps (FF); top: setup +17.2, hold +7.1 ps (SS), +8.6 ps (FF); flat: setup +2.8, hold -25.1 ps (SS) and -4.0 ps (FF) at input ports (misses) | lane-signoff-4, tracker-signoff-3, top-signoff-3, flat-timing-2 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF) (lane-signoff-4); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +5.1, hold +2.0 ps; flat: setup +5.1 ps (SS), hold +25.7 ps (SS) and -14.1 ps (FF, miss, tracker report registers to the egress column) | lane-signoff-4, tracker-signoff-4, top-signoff-4, flat-timing-3 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, final-cov |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | 441.3 ps at SS (flat, late derate); with the rebuilt tracker's larger tree and the balance point on the spine the top's flip-flops reached 605 ps after global routing, and with the balance point under the tracker's pin 483 ps | flat-timing-2, top-clock-2 |
-| skew over all flip-flops | at most 100 ps | 123.4 ps at SS, 111.1 ps at FF (flat, miss); the tracker's own tree spread 116 ps routed (tracker-route-3), and the rebuild's 32.4 ps at SS and 24.2 ps at FF over every clock pin after global routing; the top's structure holds every instance's mean within 1.7 ps (SS) and 6.0 ps (FF) of one target | flat-timing-2, tracker-cts-3, top-clock-2 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% with the new grid's feed points (lane-signoff-4); tracker 0.45% VDD, 0.60% VSS; top as judged by the command 5.63% VDD, 4.39% VSS on the old grid, 2.39% VDD, 2.54% VSS on the new grid (three design attempts, miss); flat own analysis 2.14% VDD, 2.87% VSS on the old grid, 1.94% VDD, 1.69% VSS on the new one, with the top's share 1.53% and 1.37% against 2% | lane-signoff-4, tracker-signoff-3, top-signoff-3, top-ir-c |
-| SLVT share | at most 28% of cells | lane 23.9%, tracker 10.9%, top 10.9% | lane-route-2, tracker-route-3, top-eco-2 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 49.61% (tracker-route-3's build), 48.79% (the rebuild) and 48.9% (with cell padding); final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 52.08%, tracker 57.25% | lane-route-2, tracker-route-3, tracker-cts-2, tracker-place-6, lane-final-2, tracker-final-1 |
+| clock insertion | at most 595 ps to every flip-flop | 500.3 ps at SS, 369.5 ps at FF (flat, the latest at u_sequencer.req_valid on the cluster net with dummy loads) | flat-timing-3 |
+| skew over all flip-flops | at most 100 ps | 87.4 ps at SS, 100.5 ps at FF (flat, miss by 0.5 ps at FF, from one cluster net with the tree builder's dummy loads); tracker 36.1 ps, top 70.3 ps, top ports 27.8 ps (at most 47.15) | flat-timing-3, tracker-signoff-4, top-signoff-4 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% (lane-signoff-4); tracker 0.31% VDD, 0.32% VSS; top as judged by the command 3.15% VDD, 3.01% VSS (miss, open after three design attempts; 2.39%/2.54% on copies of top-eco-2); flat own analysis 1.94% VDD, 1.69% VSS on copies of top-eco-2 with the top's share 1.53%/1.37%, not run on this build | lane-signoff-4, tracker-signoff-4, top-signoff-4, top-ir-c |
+| SLVT share | at most 28% of cells | lane 23.9%, tracker 14.4%, top 10.7% (final revision, global route) | lane-route-2, tracker-signoff-4 (check-utilization), top-final-2 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 52.08%, tracker 56.02% | lane-route-2, tracker-signoff-4 (check-utilization), lane-final-2, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 46,975, top 11,262: 100,001 | lane-route-2, tracker-route-3, top-eco-2 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5, rebuilt from this commit); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF PASS on the RTL of d8ceb97, not yet on this commit's; top: SIGNOFF FAIL on slew (5 pins, worst 0.356 ns) and port skew (54.5 ps at FF), open on IR | lane-signoff-4, tracker-signoff-3, top-signoff-3 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on clock slew (2 pins, 117 ps at TT) and levels (the tracker), open on IR | lane-signoff-5, lane-final-2, tracker-signoff-4, top-signoff-4 |
 
 ## Status
 
@@ -93,9 +94,19 @@ Closed:
   empty build folder with identical figures (lane-signoff-5; scan shift,
   placed utilization 50.33% and its pin map passed on lane-signoff-4's
   build).
-- The tracker rebuilt with its stacked memories 96 nm apart, routed with no
-  router violation (tracker-route-3), with SIGNOFF PASS (tracker-signoff-3); scan shift through its two chains
-  passes on that netlist (`make check-scan-lrc_tracker`).
+- The tracker rebuilt with its stacked memories 96 nm apart passed
+  sign-off on the RTL of d8ceb97 (tracker-signoff-3). The tracker at the
+  head of main (RTL of 458e3d5, tree of tracker-cts-3) is routed with no
+  router violation (tracker-route-8) and passes every sign-off item but
+  slew (tracker-signoff-4): setup +10.1 ps, hold +3.3 ps, clock skew 36.1
+  ps, IR 0.32%, DRC and LVS. Scan shift through its two chains passes on
+  that netlist (`make check-scan-lrc_tracker`, which now takes the chain
+  lengths from the stitch after the tree), placed utilization 48.92% and
+  its pin map pass.
+- The top's data slew and port skew (top-signoff-4): no pin over 320 ps
+  after the repeaters at placement and the routed ECO, and 27.8 ps between
+  port registers against 47.15 ps with the clock structure; setup +5.1 ps,
+  hold +2.0 ps, DRC and LVS pass.
 - The top routed again to the rebuilt tracker's abstract (top-route-3, 0
   router violations), with the scripted ECO stages on the routed database
   (`make eco-lrc_scrub`: threshold swaps, placed hold and slew repair, nets
@@ -153,45 +164,46 @@ Closed:
 
 Open:
 
-- The tracker at the head of main (RTL of 458e3d5, tree of tracker-cts-3,
-  one site of cell padding, the new global-route layer setting) is routed
-  with no router violation (tracker-route-8); its finishing, ECO, views and
-  sign-off have not run.
-- The top with the new structure routed to no violation (top-route-8) on
-  the tracker's globally routed views. Its finishing, ECO and sign-off wait
-  for the tracker's routed views.
-- Slew at the top: 5 pins over 0.32 ns at SS in top-signoff-3. The top now
-  gets repeaters every 80 um at placement (415 on 402 nets in top-route-4)
-  and the routed ECO repeats on each new extraction; neither has reached a
-  sign-off run.
-- Port skew at the top: 54.5 ps at FF against 47.15 ps (top-signoff-3). The
-  new structure gives 22.1 ps between port registers at FF at global route
-  (top-clock-1); not yet routed or signed off.
-- IR drop at the top as the command judges it: 2.39% VDD and 2.54% VSS on
-  the new grid after three design attempts (top-ir-a to top-ir-c), against
-  2%. The command puts two lanes' whole current on one north-south line at
-  their pin middles, 8 to 12 um from the nearest feed column, and M8 and M9
-  are at their widest. The flat analysis with every level's cells passes
-  with the top's share at 1.53% and 1.37%. The row stands in signoff/pending
-  as a design miss with that figure.
-- Flat timing (flat-timing-2): skew 123.4 ps at SS and 111.1 ps at FF, hold
-  -25.1 ps (SS) and -4.0 ps (FF) at input ports. The new tracker tree and
-  top structure have not reached flat timing.
-- The lane keeps the placement's scan stitch (455 hold buffers); the stitch
-  after the tree was not tried there.
-- The final revision's lane passes sign-off and scan shift (lane-final-2).
-  Its tracker is placed at 52.8% and globally routed (tracker-final-1) and
-  has no detailed route. Its top is built through global routing on the
-  tracker's clock-tree views (top-final-1) and misses setup by 394.8 ps
-  and hold by 242.4 ps there, from wires pushed to M2 and M3 in the
-  spine channel; the structure's clock branches kept to M4 and up and the
-  head-slot logic placed out of the channel are the next changes. `make check-revision` has
-  run only with the base against itself and on its bad cases.
-- `make signoff`, which now covers both revisions, has not been run end to
-  end in one go. With the tracker's detailed routing as it is, one run
-  takes longer than a working session.
-- The top's M9 supply straps are now 2 um wide, within the kit's stated
-  M9.W.5 rule (they were 3 um); no IR run has measured the grid with them.
+- The tracker's slew: 16 clock-gate enable pins up to 368 ps against 320
+  ps (tracker-signoff-4). The routed ECO's repair needs a detailed route
+  that costs as much as the first one on the tracker (tracker-eco-1); the
+  flow now repairs slew on the global route with 20% in hand before
+  detailed routing, and the base tracker needs its route again with it
+  (about five hours on fourteen threads, a session of its own).
+- The top's clock slew: 2 pins at 117 ps at TT against 60 ps on
+  clock_cluster_2_net, which carries five dummy loads of the tree builder
+  (top-signoff-4). A second ECO pass removes them and routes the net again,
+  with the partitions' arcs counted 18% early in the hold repair; its
+  sign-off and flat timing were running when this commit was made.
+- IR drop at the top as the command judges it: 3.15% VDD and 3.01% VSS
+  against 2% at u_lane2 and u_lane3 (top-signoff-4), after three design
+  attempts that reached 2.39% and 2.54% on copies of top-eco-2; this build
+  draws more in the partitions (the tracker 17.2 mW against 14.0 mW) and
+  has the M9 straps at 2 um (they were 3 um, over the kit's M9.W.5 rule).
+  The row stands in signoff/pending as a design miss. The flat analysis
+  has not run on this build (it needs the command's power figures of the
+  same build).
+- Flat timing (flat-timing-3): skew 100.5 ps at FF against 100 ps and hold
+  -14.1 ps at FF (tracker report registers to the egress column); SS
+  passes (skew 87.4 ps, hold +25.7 ps, setup +5.1 ps), insertion at most
+  500.3 ps.
+- The tracker's last detailed-route passes sit in one spot where 21 slot
+  rows' clock-gate copies share their groups' centre; padding moved the
+  tree's buffers out but not the copies (tracker-cts-5).
+- The lane's scan stitch after the tree cuts its hold buffers from 455 to
+  129 (lane-cts-2, through global route); the lane's flow takes it at its
+  next rebuild.
+- The final revision: the lane passes sign-off and scan shift
+  (lane-final-2); the tracker is placed at 52.8% and globally routed
+  (tracker-final-1) with no detailed route; the top places at density 0.45
+  and reaches global route at setup -7.6 ps and hold +10.1 ps
+  (top-final-2) on the tracker's clock-tree views, and its detailed route
+  was running when this commit was made. `make check-revision` on the
+  built databases passes the lane (outline, pins, 55.29% placed) and fails
+  the tracker and the top for want of their final databases.
+- `make signoff`, which covers both revisions, has not been run end to end
+  in one go: one tracker route takes about five hours on fourteen threads,
+  so one run is longer than a working session.
 
 ## RTL freeze
 
