@@ -708,3 +708,12 @@ parasitics once routed.
      - 0
      - 0
      - 1,990.9
+   * - `flat-timing-4 <flat-timing-4.rst>`_
+     - engine (flat)
+     - flat timing after the top's second ECO pass: skew 67.7 ps (SS), 69.9 ps (FF); hold -4.7 ps at FF on one scan input port path
+     - +12.3 (SS)
+     - not read
+     - -4.7 (FF)
+     - not run
+     - not run
+     - not read
