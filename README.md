@@ -11,7 +11,7 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level with the partitions (top-eco-2)](runs/lrc_scrub-final.png)
+![Routed top level of the base revision with the partitions after its second ECO pass (top-signoff-5; written by the flow's final report)](runs/lrc_scrub-route.png)
 
 The engine is **not signed off**, in either revision. The base revision
 is built to GDS at every level with the new tracker tree and the top's
