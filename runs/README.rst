@@ -717,3 +717,21 @@ parasitics once routed.
      - not run
      - not run
      - not read
+   * - `top-signoff-5 <top-signoff-5.rst>`_
+     - ``lrc_scrub``
+     - sign-off after the second ECO pass: every own item passes but IR (open, 3.15%); levels fail on the tracker
+     - +8.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,008.2
+   * - `flat-ir-3 <flat-ir-3.rst>`_
+     - engine (flat)
+     - flat static IR on top-signoff-5's build: VDD 2.04% (pass), VSS 3.28% with the top's share 2.87% (miss)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

@@ -51,3 +51,10 @@ pins both west and east of the tracker (repair buffers at x 230 to 255 um
 and at x 352 um), and run round it; each starts the global route with 162
 gcells over the tracker at capacity zero, which the router takes 20 to 23
 extra iterations to resolve. The base has five such nets.
+
+Detailed route of this global route (ORFS ``route``, three threads, started
+beside the base's ECO and sign-off runs): 6,488, 1,288, 796, 55, 11, 2 and 2
+violations after passes 0 to 6 (the base top: 5,378, 1,006, 692, 62 after
+passes 0 to 3), about four hours; it was in a further stubborn-tile pass,
+not finished, when this record was written. The final top has not been
+finished, repaired after routing or signed off.

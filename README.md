@@ -24,18 +24,19 @@ that on the tracker costs as much as the first one (tracker-eco-1), so the
 flow now repairs them on the global route with 20% in hand before detailed
 routing (`flow/scripts/drt_slew.tcl`); the tracker's next route takes it.
 
-The top, after the first pass of its routed ECO, passes setup, hold, port
-skew (the five slew misses and the port-skew miss of top-signoff-3 are gone)
-and fails on the clock slew of two pins (117 ps at TT against 60 ps) on one
-cluster net of the clock structure that carries five dummy loads of the
-tree builder, and on IR as the command judges it, 3.15% VDD and 3.01% VSS
-against 2% (top-signoff-4, an open item after three design attempts). Flat
-timing across the levels (flat-timing-3) reads skew 87.4 ps at SS and 100.5
-ps at FF against 100 ps, hold +25.7 ps at SS and -14.1 ps at FF, insertion at
-most 500.3 ps, against skew 123.4/111.1 ps and hold -25.1/-4.0 ps before
-(flat-timing-2). A second ECO pass, with the dummy loads removed from that
-net and the partitions' arcs counted 18% early in the hold repair, was
-routing when this commit was made.
+The top, after two passes of its routed ECO, passes every item of its own
+but IR (top-signoff-5): setup +8.5 ps, hold +9.6 ps, clock skew 53.5 ps,
+port skew 27.8 ps against 47.15 ps, data and clock slew, DRC and LVS; the
+second pass removed five dummy loads that the tree builder had left on a
+cluster net of the clock structure (117 ps of clock slew at TT in
+top-signoff-4). IR as the command judges it reads 3.15% VDD and 3.01% VSS
+against 2%, an open design miss after three attempts, and the top's level
+check fails on the tracker's verdict. Flat timing across the levels
+(flat-timing-4) now reads skew 67.7 ps at SS and 69.9 ps at FF, setup +12.3
+ps, insertion at most 480.5 ps and hold +28.2 ps at SS, against skew
+123.4/111.1 ps and hold -25.1/-4.0 ps before (flat-timing-2); one scan
+input port path misses hold by 4.7 ps at FF. Scan shift through all twelve
+chains of the engine passes on these netlists.
 
 The final revision (in-engine localization) has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane
@@ -48,18 +49,21 @@ packed into 8 x 7 um on the spine and pushed the structure's clock branch
 down to M2 and M3 (setup -394.8 ps, hold -242.4 ps unrepaired,
 top-final-1); at 0.45 the branch keeps to M4 and M6 and global routing
 with the flow's repair reads setup -7.6 ps and hold +10.1 ps at FF
-(top-final-2), on the tracker's clock-tree views. Its detailed route was
-running when this commit was made. The final revision's bench passes on
+(top-final-2), on the tracker's clock-tree views. Its detailed route
+reached 2 violations after seven passes (6,488, 1,288, 796, 55, 11, 2 and 2
+after passes 0 to 6, about four hours on three threads) and was in a
+further stubborn-tile pass when this commit was made; it is not finished.
+The final revision's bench passes on
 RTL with the tracker's properties (final-cov-2).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of tracker-signoff-4, tracker-eco-1, top-signoff-4,
-flat-timing-3, top-final-2, tracker-cts-5 and lane-cts-2 come from builds
+runs/. Those of tracker-signoff-4, tracker-eco-1, top-signoff-4, top-signoff-5,
+flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and lane-cts-2 come from builds
 on the flow of this README's commit, except that the
 tracker's route (tracker-route-8) predates its pre-route slew repair and
-the top's ECO was run as described in top-signoff-4. Those of
+the top's ECO was run as described in top-signoff-4 and top-signoff-5. Those of
 tracker-route-8, top-final-1 and tracker-final-1's second global route
 come from commit f77434f; those of tracker-place-6, tracker-route-7,
 tracker-grt-1 and top-route-8 from commit 1dcf40e; the lane's
@@ -69,17 +73,17 @@ from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF) (lane-signoff-4); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +5.1, hold +2.0 ps; flat: setup +5.1 ps (SS), hold +25.7 ps (SS) and -14.1 ps (FF, miss, tracker report registers to the egress column) | lane-signoff-4, tracker-signoff-4, top-signoff-4, flat-timing-3 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF) (lane-signoff-4); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +8.5, hold +9.6 ps; flat: setup +12.3 ps (SS), hold +28.2 ps (SS) and -4.7 ps (FF, miss, one scan input port path) | lane-signoff-4, tracker-signoff-4, top-signoff-5, flat-timing-4 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, final-cov |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | 500.3 ps at SS, 369.5 ps at FF (flat, the latest at u_sequencer.req_valid on the cluster net with dummy loads) | flat-timing-3 |
-| skew over all flip-flops | at most 100 ps | 87.4 ps at SS, 100.5 ps at FF (flat, miss by 0.5 ps at FF, from one cluster net with the tree builder's dummy loads); tracker 36.1 ps, top 70.3 ps, top ports 27.8 ps (at most 47.15) | flat-timing-3, tracker-signoff-4, top-signoff-4 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% (lane-signoff-4); tracker 0.31% VDD, 0.32% VSS; top as judged by the command 3.15% VDD, 3.01% VSS (miss, open after three design attempts; 2.39%/2.54% on copies of top-eco-2); flat own analysis 1.94% VDD, 1.69% VSS on copies of top-eco-2 with the top's share 1.53%/1.37%, not run on this build | lane-signoff-4, tracker-signoff-4, top-signoff-4, top-ir-c |
-| SLVT share | at most 28% of cells | lane 23.9%, tracker 14.4%, top 10.7% (final revision, global route) | lane-route-2, tracker-signoff-4 (check-utilization), top-final-2 |
+| clock insertion | at most 595 ps to every flip-flop | 480.5 ps at SS, 338.9 ps at FF (flat) | flat-timing-4 |
+| skew over all flip-flops | at most 100 ps | 67.7 ps at SS, 69.9 ps at FF (flat); tracker 36.1 ps, top 53.5 ps, top ports 27.8 ps (at most 47.15) | flat-timing-4, tracker-signoff-4, top-signoff-5 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% (lane-signoff-4); tracker 0.31% VDD, 0.32% VSS; top as judged by the command 3.15% VDD, 3.01% VSS (miss, open after three design attempts); flat own analysis 2.04% VDD (top's share 1.62%, pass) and 3.28% VSS (top's share 2.87%, miss) on this build, against 1.94%/1.69% on copies of top-eco-2 with 3 um M9 straps | lane-signoff-4, tracker-signoff-4, top-signoff-5, flat-ir-3, top-ir-c |
+| SLVT share | at most 28% of cells | lane 23.9%, tracker 14.4%, top 12.0% | lane-route-2, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 52.08%, tracker 56.02% | lane-route-2, tracker-signoff-4 (check-utilization), lane-final-2, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 46,975, top 11,262: 100,001 | lane-route-2, tracker-route-3, top-eco-2 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on clock slew (2 pins, 117 ps at TT) and levels (the tracker), open on IR | lane-signoff-5, lane-final-2, tracker-signoff-4, top-signoff-4 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 42,586, top 12,204: 96,554 | lane-route-2, tracker-signoff-4, top-signoff-5 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes | lane-signoff-5, lane-final-2, tracker-signoff-4, top-signoff-5 |
 
 ## Status
 
@@ -103,10 +107,15 @@ Closed:
   that netlist (`make check-scan-lrc_tracker`, which now takes the chain
   lengths from the stitch after the tree), placed utilization 48.92% and
   its pin map pass.
-- The top's data slew and port skew (top-signoff-4): no pin over 320 ps
-  after the repeaters at placement and the routed ECO, and 27.8 ps between
-  port registers against 47.15 ps with the clock structure; setup +5.1 ps,
-  hold +2.0 ps, DRC and LVS pass.
+- The top's own sign-off items but IR (top-signoff-5): no data pin over
+  320 ps after the repeaters at placement and the routed ECO, 27.8 ps
+  between port registers against 47.15 ps with the clock structure, clock
+  slew after the structure's dummy loads were removed, setup +8.5 ps, hold
+  +9.6 ps, DRC and LVS.
+- Flat skew and insertion (flat-timing-4): 67.7 ps at SS and 69.9 ps at FF
+  over all 18,730 flip-flops, insertion at most 480.5 ps; setup +12.3 ps.
+- Scan shift through all twelve chains of the engine on the netlists of
+  top-signoff-5 and tracker-signoff-4 (`make check-scan-lrc_scrub`).
 - The top routed again to the rebuilt tracker's abstract (top-route-3, 0
   router violations), with the scripted ECO stages on the routed database
   (`make eco-lrc_scrub`: threshold swaps, placed hold and slew repair, nets
@@ -170,23 +179,19 @@ Open:
   flow now repairs slew on the global route with 20% in hand before
   detailed routing, and the base tracker needs its route again with it
   (about five hours on fourteen threads, a session of its own).
-- The top's clock slew: 2 pins at 117 ps at TT against 60 ps on
-  clock_cluster_2_net, which carries five dummy loads of the tree builder
-  (top-signoff-4). A second ECO pass removes them and routes the net again,
-  with the partitions' arcs counted 18% early in the hold repair; its
-  sign-off and flat timing were running when this commit was made.
 - IR drop at the top as the command judges it: 3.15% VDD and 3.01% VSS
   against 2% at u_lane2 and u_lane3 (top-signoff-4), after three design
   attempts that reached 2.39% and 2.54% on copies of top-eco-2; this build
   draws more in the partitions (the tracker 17.2 mW against 14.0 mW) and
   has the M9 straps at 2 um (they were 3 um, over the kit's M9.W.5 rule).
   The row stands in signoff/pending as a design miss. The flat analysis
-  has not run on this build (it needs the command's power figures of the
-  same build).
-- Flat timing (flat-timing-3): skew 100.5 ps at FF against 100 ps and hold
-  -14.1 ps at FF (tracker report registers to the egress column); SS
-  passes (skew 87.4 ps, hold +25.7 ps, setup +5.1 ps), insertion at most
-  500.3 ps.
+  on this build passes VDD (2.04%, the top's share 1.62%) and fails VSS
+  (3.28%, the top's share 2.87%, along lane 2's south edge; flat-ir-3),
+  where the copies of top-eco-2 with 3 um M9 straps read 1.69% (top-ir-c).
+- Flat hold at FF: -4.7 ps on one scan input port path, scan_in[1] to a
+  coefficient register's scan input (flat-timing-4); one more hold buffer
+  needs one more routed ECO pass (about an hour of detailed routing),
+  not run.
 - The tracker's last detailed-route passes sit in one spot where 21 slot
   rows' clock-gate copies share their groups' centre; padding moved the
   tree's buffers out but not the copies (tracker-cts-5).
@@ -197,8 +202,8 @@ Open:
   (lane-final-2); the tracker is placed at 52.8% and globally routed
   (tracker-final-1) with no detailed route; the top places at density 0.45
   and reaches global route at setup -7.6 ps and hold +10.1 ps
-  (top-final-2) on the tracker's clock-tree views, and its detailed route
-  was running when this commit was made. `make check-revision` on the
+  (top-final-2) on the tracker's clock-tree views; its detailed route was
+  at 2 violations in a stubborn-tile pass when this commit was made. `make check-revision` on the
   built databases passes the lane (outline, pins, 55.29% placed) and fails
   the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end
