@@ -178,7 +178,7 @@ Open:
   that costs as much as the first one on the tracker (tracker-eco-1); the
   flow now repairs slew on the global route with 20% in hand before
   detailed routing, and the base tracker needs its route again with it
-  (about five hours on fourteen threads, a session of its own).
+  (about five hours on fourteen threads).
 - IR drop at the top as the command judges it: 3.15% VDD and 3.01% VSS
   against 2% at u_lane2 and u_lane3 (top-signoff-4), after three design
   attempts that reached 2.39% and 2.54% on copies of top-eco-2; this build
@@ -208,7 +208,7 @@ Open:
   the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end
   in one go: one tracker route takes about five hours on fourteen threads,
-  so one run is longer than a working session.
+  so one run takes well over eight hours.
 
 ## RTL freeze
 
