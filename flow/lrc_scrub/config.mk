@@ -23,6 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_feed_rows.tcl
 # The partitions are fixed before macro placement, which then only checks
 # them, and the stock halo of 10 um would not fit the tracker into the core.
 export MACRO_PLACE_HALO = 2 2

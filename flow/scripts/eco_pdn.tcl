@@ -51,6 +51,9 @@ set before [supply_shapes $block $signal_layers]
 pdngen -ripup
 source $::env(PDN_TCL)
 pdngen
+if {[env_var_exists_and_non_empty POST_PDN_TCL]} {
+  source $::env(POST_PDN_TCL)
+}
 set after [supply_shapes $block $signal_layers]
 
 # below the top routing layer nothing may change

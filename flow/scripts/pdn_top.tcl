@@ -22,19 +22,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # centres where the feed points stand.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 5.5
 
-# The feed points of both nets stand in rows 40 um apart, centred on the die. A
-# feed more than 1 um from an M8 strap of its own net sends its current along
-# the M9 strap first, which took the top's VSS share to 2.2% (top-ir-a), so the
-# outer rows, next to the banks along the north and south edges, lie in the
-# 1 um gap between a VSS and a VDD strap.
+# The feed points of both nets stand in rows 40 um apart, centred on the die.
+# M8 pairs a ground and a supply strap six times every 40 um, with a ground
+# strap centred on each feed row. The feed-row step splits that strap between
+# the nets, so that every feed stands over an M8 strap of its own net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set rows [expr {int($die_height / 40)}]
 set first_row [expr {$die_height / 2 - ($rows - 1) * 20.0}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 \
-  -offset [expr {fmod($first_row - 1.5 - $core_bottom, 6.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.667 \
+  -offset [format %.3f [expr {fmod($first_row - $core_bottom, 40.0 / 6)}]] -starts_with GROUND
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
