@@ -28,3 +28,9 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_map.tcl
 ifeq ($(REVISION),final)
 export PDN_MACRO_HALO = 1
 endif
+
+# The chains are stitched again after the tree, leaf group by leaf group, so
+# that neighbours share a clock branch. On the signed-off base lane's placed
+# database the tree then needed 129 hold buffers instead of 455, with 2.3%
+# less cell area at the same timing (lane-cts-2).
+export SCAN_RESTITCH = 1
