@@ -4,35 +4,35 @@ lrc_lane-base,bench_retire_latency_cycles,14
 lrc_lane-base,bench_throughput_pct,97.11
 lrc_lane-base,bench_workload_end_ns,3016.2
 lrc_lane-base,bench_workload_start_ns,80.6
-lrc_lane-base,cell_area_um2,1513.42
+lrc_lane-base,cell_area_um2,1478.18
 lrc_lane-base,core_area_um2,6763.71
 lrc_lane-base,die_area_um2,7136.49
 lrc_lane-base,excepted_endpoints,0
 lrc_lane-base,exceptions,2
-lrc_lane-base,hold_slack_ns,0.007957
+lrc_lane-base,hold_slack_ns,0.007853
 lrc_lane-base,period_ns,0.943
-lrc_lane-base,power_mw,76.5729
-lrc_lane-base,setup_slack_ns,0.032846
+lrc_lane-base,power_mw,76.525
+lrc_lane-base,setup_slack_ns,0.031696
 lrc_lane-base,synth_cells,9029
 lrc_lane-base,timed_endpoints,7430
-lrc_lane-base,wire_length_um,60949.8
+lrc_lane-base,wire_length_um,60838.1
 lrc_lane-final,bench_cycles,3422
 lrc_lane-final,bench_retire_latency_cycles,14
 lrc_lane-final,bench_throughput_pct,96.8
 lrc_lane-final,bench_workload_end_ns,3025.6
 lrc_lane-final,bench_workload_start_ns,80.6
-lrc_lane-final,cell_area_um2,1883.2
+lrc_lane-final,cell_area_um2,1835.62
 lrc_lane-final,core_area_um2,6763.71
 lrc_lane-final,die_area_um2,7136.49
 lrc_lane-final,excepted_endpoints,0
 lrc_lane-final,exceptions,2
-lrc_lane-final,hold_slack_ns,0.008062
+lrc_lane-final,hold_slack_ns,0.008422
 lrc_lane-final,period_ns,0.943
-lrc_lane-final,power_mw,76.7835
-lrc_lane-final,setup_slack_ns,0.021732
+lrc_lane-final,power_mw,76.735
+lrc_lane-final,setup_slack_ns,0.013246
 lrc_lane-final,synth_cells,11936
 lrc_lane-final,timed_endpoints,8596
-lrc_lane-final,wire_length_um,87601.9
+lrc_lane-final,wire_length_um,87700.2
 lrc_scrub-base,bench_cycles,3369
 lrc_scrub-base,bench_retire_latency_cycles,14
 lrc_scrub-base,bench_throughput_pct,97.11
@@ -43,10 +43,10 @@ lrc_scrub-base,core_area_um2,60158.6
 lrc_scrub-base,die_area_um2,61306.6
 lrc_scrub-base,excepted_endpoints,0
 lrc_scrub-base,exceptions,2
-lrc_scrub-base,hold_slack_ns,0.009581
+lrc_scrub-base,hold_slack_ns,0.008882
 lrc_scrub-base,period_ns,0.943
-lrc_scrub-base,power_mw,333.364
-lrc_scrub-base,setup_slack_ns,0.008485
+lrc_scrub-base,power_mw,333.361
+lrc_scrub-base,setup_slack_ns,0.008437
 lrc_scrub-base,synth_cells,7224
 lrc_scrub-base,timed_endpoints,12623
 lrc_scrub-base,wire_length_um,139695
