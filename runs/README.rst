@@ -735,3 +735,57 @@ parasitics once routed.
      - not run
      - not run
      - not read
+   * - `top-ir-d <top-ir-d.rst>`_
+     - ``lrc_scrub``
+     - grid trials on copies of the routed top: M8 strap on every feed row, split between the nets; flat IR passes (1.86/1.93%), the command reads 2.67/3.65%
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `top-signoff-6 <top-signoff-6.rst>`_
+     - ``lrc_scrub``
+     - sign-off with the top-ir-d grid: every own item passes but IR (open, 3.65%); levels fail on the tracker
+     - +8.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,008.2
+   * - `flat-ir-4 <flat-ir-4.rst>`_
+     - engine (flat)
+     - flat static IR on top-signoff-6's build: VDD 1.86%, VSS 1.93%, the top's share 1.45% and 1.61% (pass)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `lane-signoff-6 <lane-signoff-6.rst>`_
+     - ``lrc_lane``
+     - scan stitch after the tree, to GDS and sign-off: SIGNOFF PASS, 129 hold buffers, scan shift passes
+     - +31.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,478.2
+   * - `lane-final-3 <lane-final-3.rst>`_
+     - ``lrc_lane`` (final)
+     - scan stitch after the tree, to GDS and sign-off: SIGNOFF PASS, scan shift passes
+     - +13.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,835.6
+   * - `top-final-3 <top-final-3.rst>`_
+     - ``lrc_scrub`` (final)
+     - detailed route with no violation and finish on the tracker's clock-tree views; no GDS
+     - +6.4
+     - 0
+     - -9.5 (FF)
+     - 0
+     - not run
+     - 2,262.3

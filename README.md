@@ -13,57 +13,65 @@ with 31 SRAM macros.
 
 ![Routed top level of the base revision with the partitions after its second ECO pass (top-signoff-5; written by the flow's final report)](runs/lrc_scrub-route.png)
 
-The engine is **not signed off**, in either revision. The base revision
-is built to GDS at every level with the new tracker tree and the top's
-clock structure, and every level has been through the whole sign-off on
-that build. The lane passes (SIGNOFF PASS, lane-signoff-5). The tracker
-fails on one item only: 16 clock-gate enable pins over the 320 ps slew
-limit, worst 368 ps (tracker-signoff-4); setup, hold, skew (36.1 ps), IR,
-DRC and LVS pass. Repairing those pins after routing needs a detailed route
-that on the tracker costs as much as the first one (tracker-eco-1), so the
-flow now repairs them on the global route with 20% in hand before detailed
-routing (`flow/scripts/drt_slew.tcl`); the tracker's next route takes it.
+![Routed top level of the final revision (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
-The top, after two passes of its routed ECO, passes every item of its own
-but IR (top-signoff-5): setup +8.5 ps, hold +9.6 ps, clock skew 53.5 ps,
-port skew 27.8 ps against 47.15 ps, data and clock slew, DRC and LVS; the
-second pass removed five dummy loads that the tree builder had left on a
-cluster net of the clock structure (117 ps of clock slew at TT in
-top-signoff-4). IR as the command judges it reads 3.15% VDD and 3.01% VSS
-against 2%, an open design miss after three attempts, and the top's level
-check fails on the tracker's verdict. Flat timing across the levels
-(flat-timing-4) now reads skew 67.7 ps at SS and 69.9 ps at FF, setup +12.3
-ps, insertion at most 480.5 ps and hold +28.2 ps at SS, against skew
-123.4/111.1 ps and hold -25.1/-4.0 ps before (flat-timing-2); one scan
-input port path misses hold by 4.7 ps at FF. Scan shift through all twelve
-chains of the engine passes on these netlists.
+The engine is **not signed off**, in either revision. The base revision
+is built to GDS at every level, and every level has been through the whole
+sign-off. Both lanes now stitch their scan chains after the clock tree and
+pass (SIGNOFF PASS, lane-signoff-6 and lane-final-3): the base lane's tree
+needs 129 hold buffers instead of 455 and the lane has 10,088 cells instead
+of 10,441. The tracker fails on one item only: 16 clock-gate enable pins
+over the 320 ps slew limit, worst 368 ps (tracker-signoff-4); setup, hold,
+skew (36.1 ps), IR, DRC and LVS pass. Repairing those pins after routing
+needs a detailed route that on the tracker costs as much as the first one
+(tracker-eco-1), so the flow repairs them on the global route with 20% in
+hand before detailed routing (`flow/scripts/drt_slew.tcl`). The tracker's
+route with it was started and stopped: on eleven threads beside the other
+runs its first pass took 61 minutes against 43 on fourteen, which put its
+end past this session.
+
+The top's grid now has an M8 strap on every feed row of the controller,
+split between the nets at the feed columns (`flow/scripts/pdn_feed_rows.tcl`,
+top-ir-d), so that every feed stands over a via array of its own net. On
+the routed base top (top-signoff-6) DRC, LVS and every own item but IR
+pass: setup +8.4 ps, hold +8.9 ps, clock skew 54.3 ps, port skew 27.8 ps
+against 47.15 ps. The flat IR analysis of the whole engine now passes at
+1.86% VDD and 1.93% VSS against 3%, the top's share 1.45% and 1.61%
+against 2% (flat-ir-4; it read 2.04% and 3.28% before). The command, which
+puts each lane's whole current on the middles of its supply pins, reads
+2.67% VDD and 3.65% VSS against the top's 2%, an open design miss. The
+top's level check fails on the tracker's verdict. Flat timing on the
+previous lanes (flat-timing-4) reads skew 67.7 ps at SS and 69.9 ps at FF,
+setup +12.3 ps, insertion at most 480.5 ps, hold +28.2 ps at SS and -4.7 ps
+at FF on one scan input port path. The top's routed ECO on the restitched lanes' views (top-eco-3) was under way when this commit was made.
 
 The final revision (in-engine localization) has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane
-passes sign-off (SIGNOFF PASS, lane-final-2) and scan shift. Its tracker
-places at 52.8% against 55% and is globally routed with no overflow
-(tracker-final-1); it has no detailed route, since one tracker route takes
-about five hours on fourteen threads. Its top now places at a target
-density of 0.45: at the base's 0.60 the coefficient table's 31 clock gates
-packed into 8 x 7 um on the spine and pushed the structure's clock branch
-down to M2 and M3 (setup -394.8 ps, hold -242.4 ps unrepaired,
-top-final-1); at 0.45 the branch keeps to M4 and M6 and global routing
-with the flow's repair reads setup -7.6 ps and hold +10.1 ps at FF
-(top-final-2), on the tracker's clock-tree views. Its detailed route
-reached 2 violations after seven passes (6,488, 1,288, 796, 55, 11, 2 and 2
-after passes 0 to 6, about four hours on three threads) and was in a
-further stubborn-tile pass when this commit was made; it is not finished.
-The final revision's bench passes on
+passes sign-off and scan shift with the stitch after the tree
+(lane-final-3). Its tracker places at 52.8% against 55% and is globally
+routed with no overflow (tracker-final-1); it has no detailed route, since
+one tracker route takes about five hours on fourteen threads. Its top
+places at a target density of 0.45: at the base's 0.60 the coefficient
+table's 31 clock gates packed into 8 x 7 um on the spine and pushed the
+structure's clock branch down to M2 and M3 (top-final-1); at 0.45 global
+routing with the flow's repair reads setup -7.6 ps and hold +10.1 ps at FF
+(top-final-2), on the tracker's clock-tree views. Its detailed route is
+complete with no violation (4 h 18 min on three threads; 6,488, 1,288, 796,
+55, 11, 2 and 2 violations after passes 0 to 6, and none after a stubborn-tile
+pass; top-final-3). Finished without GDS (the final tracker has no routed GDS), it reads setup +6.4 ps and hold -9.5 ps at FF against lane-final-3's views; its routed ECO and sign-off wait for the tracker's routed views. The final revision's bench passes on
 RTL with the tracker's properties (final-cov-2).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of tracker-signoff-4, tracker-eco-1, top-signoff-4, top-signoff-5,
-flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and lane-cts-2 come from builds
-on the flow of this README's commit, except that the
-tracker's route (tracker-route-8) predates its pre-route slew repair and
-the top's ECO was run as described in top-signoff-4 and top-signoff-5. Those of
+runs/. Those of lane-signoff-6, lane-final-3, top-signoff-6, flat-ir-4,
+top-ir-d, top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
+top-signoff-5, flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and
+lane-cts-2 come from builds on the flow of this README's commit, except
+that the tracker's route (tracker-route-8) predates its pre-route slew
+repair, the top's ECO up to top-signoff-5 was run as described in
+top-signoff-4 and top-signoff-5, and top-signoff-6 took the new grid by the
+ECO's grid step alone on top-signoff-5's routed database. Those of
 tracker-route-8, top-final-1 and tracker-final-1's second global route
 come from commit f77434f; those of tracker-place-6, tracker-route-7,
 tracker-grt-1 and top-route-8 from commit 1dcf40e; the lane's
@@ -73,17 +81,17 @@ from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +32.8, hold +8.0 ps (FF) (lane-signoff-4); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +8.5, hold +9.6 ps; flat: setup +12.3 ps (SS), hold +28.2 ps (SS) and -4.7 ps (FF, miss, one scan input port path) | lane-signoff-4, tracker-signoff-4, top-signoff-5, flat-timing-4 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +8.4, hold +8.9 ps; flat: setup +12.3 ps (SS), hold +28.2 ps (SS) and -4.7 ps (FF, miss, one scan input port path) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-timing-4 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, final-cov |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | 480.5 ps at SS, 338.9 ps at FF (flat) | flat-timing-4 |
-| skew over all flip-flops | at most 100 ps | 67.7 ps at SS, 69.9 ps at FF (flat); tracker 36.1 ps, top 53.5 ps, top ports 27.8 ps (at most 47.15) | flat-timing-4, tracker-signoff-4, top-signoff-5 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.63% (lane-signoff-4); tracker 0.31% VDD, 0.32% VSS; top as judged by the command 3.15% VDD, 3.01% VSS (miss, open after three design attempts); flat own analysis 2.04% VDD (top's share 1.62%, pass) and 3.28% VSS (top's share 2.87%, miss) on this build, against 1.94%/1.69% on copies of top-eco-2 with 3 um M9 straps | lane-signoff-4, tracker-signoff-4, top-signoff-5, flat-ir-3, top-ir-c |
-| SLVT share | at most 28% of cells | lane 23.9%, tracker 14.4%, top 12.0% | lane-route-2, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 52.08%, tracker 56.02% | lane-route-2, tracker-signoff-4 (check-utilization), lane-final-2, tracker-final-1 |
+| skew over all flip-flops | at most 100 ps | 67.7 ps at SS, 69.9 ps at FF (flat); lane 26.7 ps, tracker 36.1 ps, top 54.3 ps, top ports 27.8 ps (at most 47.15) | flat-timing-4, lane-signoff-6, tracker-signoff-4, top-signoff-6 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-ir-4, top-ir-d |
+| SLVT share | at most 28% of cells | lane 24.8%, tracker 14.4%, top 12.0% | lane-signoff-6, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 51.56% (final 56.84%), tracker 56.02% | lane-signoff-6, tracker-signoff-4 (check-utilization), lane-final-3, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,441, tracker 42,586, top 12,204: 96,554 | lane-route-2, tracker-signoff-4, top-signoff-5 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-5); lane, final revision: SIGNOFF PASS (lane-final-2); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes | lane-signoff-5, lane-final-2, tracker-signoff-4, top-signoff-5 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 42,586, top 12,204: 95,142 | lane-signoff-6, tracker-signoff-4, top-signoff-5 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes | lane-signoff-6, lane-final-3, tracker-signoff-4, top-signoff-6 |
 
 ## Status
 
@@ -94,10 +102,12 @@ Closed:
 - RTL of every level at full size, with 48 open slots; RTL freeze.
 - Testbench: all twelve runs pass; mutants 29 of 30 and 16 of 20 in control;
   line coverage 99.3%, branch coverage 98.7%; coverage runs in CI (`make test`).
-- The lane to GDS and hand-off views with SIGNOFF PASS, rebuilt from an
-  empty build folder with identical figures (lane-signoff-5; scan shift,
-  placed utilization 50.33% and its pin map passed on lane-signoff-4's
-  build).
+- The lane to GDS and hand-off views with SIGNOFF PASS in both revisions,
+  with the scan chains stitched after the clock tree (lane-signoff-6,
+  lane-final-3): 129 hold buffers instead of 455 in the base lane's tree,
+  scan shift, placed utilization (50.33%, final 55.29%) and the pin map
+  pass. `make check-scan-test` now fails its bad case through the stitch
+  after the tree.
 - The tracker rebuilt with its stacked memories 96 nm apart passed
   sign-off on the RTL of d8ceb97 (tracker-signoff-3). The tracker at the
   head of main (RTL of 458e3d5, tree of tracker-cts-3) is routed with no
@@ -151,10 +161,11 @@ Closed:
 - Hand-off views of either revision (`make handoff-REV`), with the LEF's
   pins checked against the pin maps, and doc/integration.rst.
 - Flat static IR of the whole engine (`make flat-ir`, `scripts/flat_ir.tcl`)
-  on the final databases: 2.14% VDD and 2.87% VSS against 3% a rail
-  (flat-ir-2); it stands in where the command judges the top with the lanes
-  as abstracts, and is seen to fail on a grid without its M8 to M9 vias
-  (`make flat-ir-test`).
+  on the final databases: 1.86% VDD and 1.93% VSS against 3% a rail, the
+  top's share 1.45% and 1.61% against 2% (flat-ir-4, with the feed-row
+  straps of top-ir-d); it stands in where the command judges the top with
+  the lanes as abstracts, and is seen to fail on a grid without its M8 to
+  M9 vias (`make flat-ir-test`).
 - The tracker's clock tree (tracker-cts-3): clock gates copied next to
   their register groups, clock nets from M3 up, early leaf groups brought
   to the mean with stages of the tree's buffer, and the memories' gates on
@@ -178,16 +189,18 @@ Open:
   that costs as much as the first one on the tracker (tracker-eco-1); the
   flow now repairs slew on the global route with 20% in hand before
   detailed routing, and the base tracker needs its route again with it
-  (about five hours on fourteen threads).
-- IR drop at the top as the command judges it: 3.15% VDD and 3.01% VSS
-  against 2% at u_lane2 and u_lane3 (top-signoff-4), after three design
-  attempts that reached 2.39% and 2.54% on copies of top-eco-2; this build
-  draws more in the partitions (the tracker 17.2 mW against 14.0 mW) and
-  has the M9 straps at 2 um (they were 3 um, over the kit's M9.W.5 rule).
-  The row stands in signoff/pending as a design miss. The flat analysis
-  on this build passes VDD (2.04%, the top's share 1.62%) and fails VSS
-  (3.28%, the top's share 2.87%, along lane 2's south edge; flat-ir-3),
-  where the copies of top-eco-2 with 3 um M9 straps read 1.69% (top-ir-c).
+  (about five hours on fourteen threads; a start beside the other runs of
+  this commit's session, on eleven threads, would have ended past it and
+  was stopped). The top then needs its routed ECO and sign-off on the new
+  tracker's views.
+- IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
+  against 2% at the middles of lane 2's and lane 3's supply pins
+  (top-signoff-6), after the three design attempts of top-ir-a to top-ir-c
+  and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
+  build). The command puts each lane's whole current on the line of its
+  pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
+  The row stands in signoff/pending as a design miss; the flat analysis,
+  with every cell's current where it is drawn, passes (flat-ir-4).
 - Flat hold at FF: -4.7 ps on one scan input port path, scan_in[1] to a
   coefficient register's scan input (flat-timing-4); one more hold buffer
   needs one more routed ECO pass (about an hour of detailed routing),
@@ -195,15 +208,12 @@ Open:
 - The tracker's last detailed-route passes sit in one spot where 21 slot
   rows' clock-gate copies share their groups' centre; padding moved the
   tree's buffers out but not the copies (tracker-cts-5).
-- The lane's scan stitch after the tree cuts its hold buffers from 455 to
-  129 (lane-cts-2, through global route); the lane's flow takes it at its
-  next rebuild.
 - The final revision: the lane passes sign-off and scan shift
-  (lane-final-2); the tracker is placed at 52.8% and globally routed
+  (lane-final-3); the tracker is placed at 52.8% and globally routed
   (tracker-final-1) with no detailed route; the top places at density 0.45
-  and reaches global route at setup -7.6 ps and hold +10.1 ps
-  (top-final-2) on the tracker's clock-tree views; its detailed route was
-  at 2 violations in a stubborn-tile pass when this commit was made. `make check-revision` on the
+  and is routed with no violation on the tracker's clock-tree views
+  (top-final-3); its ECO, grid step and sign-off wait for the tracker's
+  routed views. `make check-revision` on the
   built databases passes the lane (outline, pins, 55.29% placed) and fails
   the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end
