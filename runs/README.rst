@@ -789,3 +789,21 @@ parasitics once routed.
      - 0
      - not run
      - 2,262.3
+   * - `top-eco-3 <top-eco-3.rst>`_
+     - ``lrc_scrub``
+     - routed ECO on the restitched lanes' views, two passes; timing and electrical groups pass; flat FF hold -5.3 ps on the scan input path
+     - +16.6
+     - 0
+     - +6.2
+     - 0
+     - not run
+     - not read
+   * - `flat-timing-5 <flat-timing-5.rst>`_
+     - engine (flat)
+     - flat timing on top-eco-3 with the restitched lanes: skew 68.1/70.3 ps; hold -5.3 ps at FF on the scan input path
+     - +12.3 (SS)
+     - not read
+     - -5.3 (FF)
+     - not run
+     - not run
+     - not read

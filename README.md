@@ -43,7 +43,7 @@ puts each lane's whole current on the middles of its supply pins, reads
 top's level check fails on the tracker's verdict. Flat timing on the
 previous lanes (flat-timing-4) reads skew 67.7 ps at SS and 69.9 ps at FF,
 setup +12.3 ps, insertion at most 480.5 ps, hold +28.2 ps at SS and -4.7 ps
-at FF on one scan input port path. The top's routed ECO on the restitched lanes' views (top-eco-3) was under way when this commit was made.
+at FF on one scan input port path. The top's routed ECO on the restitched lanes' views (top-eco-3, two passes, from -13.8 ps of hold before repair) passes the command's timing and electrical groups: setup +16.6 ps, hold +6.2 ps, clock skew 54.3 ps, port skew 27.6 ps; its DRC, LVS and IR were not run. Flat timing on it (flat-timing-5) reads skew 68.1 ps at SS and 70.3 ps at FF, setup +12.3 ps, and the same scan input path at -5.3 ps of hold at FF.
 
 The final revision (in-engine localization) has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane
@@ -64,7 +64,7 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-6, lane-final-3, top-signoff-6, flat-ir-4,
+runs/. Those of lane-signoff-6, lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4,
 top-ir-d, top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
 top-signoff-5, flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and
 lane-cts-2 come from builds on the flow of this README's commit, except
@@ -262,9 +262,9 @@ base and for the final revision), the tracker's properties, the lane and
 the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks, the top from the placed partitions' views through
 placement with its floorplan check, and `signoff run --early` on every
-level. The rehearsal of b3a8087 on a clean clone passed 19 of 19 checks in
-about 2 h, on 15 cores shared with two detailed routes (34 minutes when CI
-ran alone on 0be551d). Other targets:
+level. The rehearsal of 58d8b09 on a clean clone with an empty home folder passed
+19 of 19 checks in about 45 minutes, on 15 cores shared with a routed ECO
+and its sign-off (34 minutes when CI ran alone on 0be551d). Other targets:
 
 | target | does |
 |---|---|
