@@ -27,7 +27,11 @@ Bench runs are named by their plusargs.
        reopens. Localization re-drains the group into a hold register, one
        localization at a time, and the slot stays in use until its
        localization record is written.
-     - ``test=review``: back-to-back completions, each with one bad chunk in one group, and slot reuse; the localization half waits for the final revision
+     - ``test=review``: back-to-back completions, each with one bad chunk in
+       one group, and slot reuse. In the final bench the same run
+       (``test=review +seed=10``) also checks each localization record, and
+       ``test=localize +seed=13`` queues ten localizations back to back.
+       Both pass in final-cov.
    * - R2
      - high
      - With ``reverify_ready`` low and four free entries, two stripes are
@@ -47,22 +51,31 @@ Bench runs are named by their plusargs.
      - A 256-bit hold register and a small multiplier set replace the kept
        set. The final's additions to a lane are capped at 6% of the base
        lane's core area.
-     - final revision synthesis and utilization of the routed lane (not
-       built yet)
+     - final-cov: flow synthesis of the final RTL adds 2,907 cells
+       (331.2 um2) to a lane against a budget of 383.5 um2. lane-final-3:
+       55.29% placed against 56% (``make check-utilization-lrc_lane``), with
+       56.84% routed beside it.
    * - R4
      - medium
      - Final revision: candidate tests on the beat multipliers stall the
        stream 12 cycles per localization.
      - Tests run off the command stream on the hold register. Only re-drain
        reads take stream cycles.
-     - final revision workload run (not built yet)
+     - final bench ``test=workload +seed=1`` within the final stall
+       allowance (96.80 transfers per 100 cycles) and ``test=bad_drive
+       +seed=14`` (67 cycles a stripe with one bad data drive), both passing
+       in final-cov
    * - R5
      - medium
      - Final revision: a bad local parity gives a failing group with zero
        global syndromes and matches no data candidate.
      - When exactly one group fails and every global syndrome is zero, the
        local parity is reported directly.
-     - ``test=review`` corrupts each local parity (re-verify in the base revision); the localization half waits for the final revision
+     - ``test=review`` corrupts each local parity, which gives a re-verify
+       request in the base revision and a localization record that names
+       the parity in the final bench (``test=review +seed=10``). The final
+       ``test=localize +seed=13`` also corrupts each local parity on either
+       beat. Both pass in final-cov.
    * - R6
      - medium
      - The verdict path from the tracker to the banks' write enable needed
@@ -89,20 +102,27 @@ Bench runs are named by their plusargs.
      - A clock trunk drawn across the tracker has no free layer.
      - The trunk runs in reserved channels under the tracker and between
        lane 3 and the tracker.
-     - floorplan check script; the top's clock tree run (not reached yet)
+     - floorplan check script. The top's clock structure runs its trunk in
+       the channel under the tracker and its branches up between lane 3 and
+       the tracker (top-clock-2), and the top built with that structure
+       routed with no violation (top-route-8).
    * - R10
      - low
      - A register added to the arrival leg alone puts each verdict one
        cycle late, so a beat after a bubble is not written.
      - The lane command, arrival request and verdict are fixed-latency legs
        that take any added register together.
-     - ``test=review``: back-to-back completions, each with one bad chunk in one group, and slot reuse; the localization half waits for the final revision0
+     - ``test=review``: back-to-back completions, each with one bad chunk in
+       one group, and slot reuse, in the base bench and in the final bench
+       (``test=review +seed=10``, final-cov)
    * - R11
      - low
      - The IR split left out the drop along a partition's M6 pins between
        sparse M7 straps.
      - Each partition's analysis is fed only where the top's straps land.
-     - each partition's sign-off ``ir`` run (not reached yet)
+     - each partition's sign-off ``ir`` run: lane 0.60% (lane-signoff-6),
+       tracker 0.31% on VDD and 0.32% on VSS (tracker-signoff-4), against
+       1%
    * - S1
      - high
      - With ``report_ready`` low and exactly ``N`` unreserved entries, a
@@ -131,8 +151,10 @@ Bench runs are named by their plusargs.
      - The lane command port carries a separate candidate field
        (``cand_valid``, ``cand_coef``) from the base revision on, so tests
        run in cycles that carry beats.
-     - lane ports in the base netlist; final revision workload run (not
-       built yet)
+     - lane ports in the base netlist. Final bench ``test=bad_drive
+       +seed=14``: 24 stripes with one bad data chunk at full rate in 67
+       cycles a stripe with no localization backlog, and ``test=workload
+       +seed=1``, both passing in final-cov.
    * - S4
      - medium
      - A re-read of group 0 (chunks 0 to 5 and 24) leaves partial sums in
@@ -148,7 +170,11 @@ Bench runs are named by their plusargs.
        slot is free.
      - Every attempted localization ends with a localization record, found
        or not, and the slot is freed when it is written.
-     - specification; final revision bench (not built yet)
+     - final bench ``test=localize +seed=13``: localizations that find no
+       single chunk end with a found-clear record, and a run fails on any
+       localization record that never arrives. ``test=interactions
+       +seed=15`` opens the slot in the first cycle after its record. Both
+       pass in final-cov.
    * - S6
      - medium
      - Slot 5 is opened and aborted while older slots retire, and its grant
@@ -165,8 +191,11 @@ The detailed design of localization (implementation plan and interface
 specification, sections "Final revision") was read against the requirements,
 the architecture plan, the findings above, the base RTL and the reference
 model by a reader who had no part in it. The fixes below were made in those
-two documents before the final revision's RTL was written. Every test named
-here is still to be written.
+two documents before the final revision's RTL was written. The final
+revision's bench was written afterwards from the interface specification
+and the reference model (verification plan, "Final revision"), and each of
+its runs named below passed in final-cov. A case that no run of that bench
+reaches is marked as not covered.
 
 The following were checked and hold. The ports that the design relies on
 exist in the base RTL and in the pin maps (``cmd_redrain``, ``cand_valid``,
@@ -216,10 +245,11 @@ sentence claims an approval, a meeting or a result that was not run.
        pending localizations, including the eight-entry limit, and the plan
        derives the rate at which localizations can queue with stripes read
        in drive order.
-     - final bench ``test=localize_burst``: three localized stripes
-       completing together, then a clean stripe and a register read, with
-       ``report_ready`` high; final bad-drive workload run with twelve
-       interleaved stripes (neither built yet)
+     - final bench ``test=bad_drive +seed=14``: 36 stripes of one bad drive,
+       twelve at a time and interleaved by chunk, held to the final stall
+       allowance. Not covered: three localized stripes completing together,
+       followed by a clean stripe and a register read with ``report_ready``
+       high. The final bench has no such run.
    * - F2
      - high
      - ``seq_slot`` is also the slot from which the stripe context is read
@@ -232,9 +262,11 @@ sentence claims an approval, a meeting or a result that was not run.
        (six flip-flops), loaded only by a grant, or send no localization
        request in the cycle after any grant, aborted ones included. The
        plan states which.
-     - final bench ``test=localize``: abort of the slot next in order while
-       a re-drain is due, checking the aborted result's tag and the
-       localization record (not built yet)
+     - final bench ``test=interactions +seed=15``: an abort of the slot next
+       in order, sent once another slot's localized stripe result has left,
+       with the aborted result's tag and the localization record checked.
+       The run does not force the abort's grant into the cycle before a
+       re-drain, so that exact cycle is not covered.
    * - F3
      - medium
      - The bound of 80 cycles from a stripe result to its localization
@@ -253,8 +285,11 @@ sentence claims an approval, a meeting or a result that was not run.
        Derive the bound again from the later of the two, with the grants
        that the entries allow, and give it once in the interface
        specification.
-     - final bench ``test=localize_order``: the case above with the record's
-       distance checked against the new bound (not built yet)
+     - Not covered. No final bench run puts seven stripes that fail all four
+       groups ahead of a marked stripe. The scoreboard holds every
+       localization record in the final runs of final-cov to the
+       specification's 80 cycles after its stripe result, when the earlier
+       localization records have left and ``report_ready`` stays high.
    * - F4
      - medium
      - The base workload runs unchanged on the final revision. In its seed 1
@@ -271,8 +306,8 @@ sentence claims an approval, a meeting or a result that was not run.
        two cycles for each retired stripe and two for each localization that
        tests candidates. The plan derives the base workload's figure on the
        final revision as above and names the run that will measure it.
-     - ``test=workload +seed=1`` on the final revision with the final's
-       stall allowance (not run)
+     - final bench ``test=workload +seed=1`` with the final stall allowance:
+       96.80 transfers per 100 cycles against 96.5 (final-cov)
    * - F5
      - medium
      - The table of faults and their records assumes that the bad chunks
@@ -287,8 +322,10 @@ sentence claims an approval, a meeting or a result that was not run.
        nonzero, and add rows for errors that cancel in the group (no record,
        no request) and for a local parity with a global parity (found
        clear, one request for the group).
-     - final bench ``test=localize``: both cancelling pairs and the two
-       parities together (not built yet)
+     - final bench ``test=localize +seed=13``: two data chunks of a group
+       and a data chunk with its local parity, each with differing and with
+       cancelling errors, and a data chunk or local parity together with a
+       bad global parity (final-cov)
    * - F6
      - medium
      - The reference model frees a localized stripe's slot at its stripe
@@ -302,8 +339,14 @@ sentence claims an approval, a meeting or a result that was not run.
        models ``STATUS[8]``, and notes each open, coefficient write and
        ``STATUS`` read between a stripe result and its localization record
        as a free outcome.
-     - the model's self-test for the final revision and the final bench's
-       vector run (neither written yet)
+     - the reference model's self-test, run by ``make test``: the slot stays
+       in use until the localization record, ``STATUS`` reads 0x101 in the
+       window, and the open, the write and the read there are noted as free
+       outcomes. Final bench ``test=interactions +seed=15`` (final-cov)
+       sends an open, a coefficient write and a ``STATUS`` read in the
+       window. The final vector run (``test=vectors,random +seed=11,12``)
+       replays the base revision's file and leaves localization records to
+       the scoreboard.
    * - F7
      - medium
      - The final revision adds about 2,300 cells to each lane and no power
@@ -315,8 +358,10 @@ sentence claims an approval, a meeting or a result that was not run.
        activity (the hold register and test flip-flops are clock-gated and
        the multipliers switch only during tests) and name the final
        revision's flat IR run and each lane's own IR run.
-     - ``make flat-ir`` and each lane's sign-off ``ir`` run on the final
-       databases (not run)
+     - the final lane's sign-off ``ir``: 0.42% against 1% (lane-final-3).
+       Not run: the final tracker's ``ir`` and ``make flat-ir`` on the final
+       databases, since the final tracker has been routed only globally
+       (tracker-final-1).
    * - F8
      - low
      - The sign-off configurations list the base revision's constant
@@ -329,8 +374,9 @@ sentence claims an approval, a meeting or a result that was not run.
      - The plan states that the final revision's configurations drop these
        listings and the crossing, so that a port left constant by mistake is
        still found.
-     - the final revision's sign-off ``structure`` and ``crossings`` checks
-       (not run)
+     - the final lane's whole sign-off passes (lane-final-3). The final
+       tracker's and top's ``structure`` and ``crossings`` checks have not
+       run.
    * - F9
      - low
      - In the base lane the stage 1 addend registers are clocked only for
@@ -341,8 +387,9 @@ sentence claims an approval, a meeting or a result that was not run.
        flip-flops and read enables.
      - State that a re-drain loads zero addends as a drain does, with the
        addend clock enables widened, and count those gates.
-     - final bench ``test=localize`` at full rate, every case (not built
-       yet)
+     - final bench ``test=localize +seed=13``, and ``test=bad_drive
+       +seed=14``, in which 24 stripes with one bad data chunk arrive at
+       full rate, so that each re-drain follows a beat (final-cov)
    * - F10
      - low
      - ``STATUS[7:0]`` is taken when the read is processed and
@@ -355,8 +402,11 @@ sentence claims an approval, a meeting or a result that was not run.
        the register record and whose localization record is behind it is
        counted, and one whose localization record is ahead may or may not
        be counted.
-     - final bench ``test=registers`` with ``STATUS`` reads around
-       localization records (not built yet)
+     - final bench ``test=localize +seed=13`` (``STATUS`` reads between ten
+       localizations queued back to back) and ``test=interactions
+       +seed=15``, in which the scoreboard checks ``STATUS[8]`` and the slot
+       count by the rule at the port (final-cov). ``test=registers`` runs
+       unchanged from the base bench.
    * - F11
      - low
      - The tracker's budget starts from 49.6% placed in tracker-route-2,
@@ -366,8 +416,10 @@ sentence claims an approval, a meeting or a result that was not run.
      - Take the placed figure of the tracker-route-3 database from the
        utilization check, to two decimals, and derive the budget from it.
        The budget's margin is large, so no design change is expected.
-     - the utilization check on the base tracker's placed database (not
-       run for tracker-route-3)
+     - ``make check-revision`` with each base database as its own final
+       reads 49.61% placed on the database of tracker-route-3 (verification
+       plan, "Outline, pin and utilization checks"), the figure from which
+       the plan's budget is derived
    * - F12
      - low
      - The candidate match rule is given twice in the interface
@@ -377,3 +429,117 @@ sentence claims an approval, a meeting or a result that was not run.
      - Give each rule once, in "Stripes that are localized", and refer to
        it elsewhere.
      - specification only
+
+Closure review
+--------------
+
+After the base revision's first full pass through layout and sign-off, the
+implementation plan was read again against the figures of that pass. The
+findings C1 to C5 changed the skew and utilization budgets, the handling
+of the top's IR drop, the frozen pins and the hand-off. Where a covering
+run has not been made or does not pass, its row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The 100 ps of skew was split into 40 ps inside each partition, 40 ps
+       over the top's leaf groups and 20 ps between the means of the
+       levels. The three shares add up to exactly 100 ps and leave no
+       margin. The four lanes were pooled into one mean, so a build met the
+       split with a lane mean of 390.9 ps against the top's 410.8 ps while
+       lane 0 arrived 48 ps early.
+     - The budget is set per instance. Each instance's mean lies within
+       10 ps of one common target, each flip-flop within 30 ps of its
+       instance's mean, and the top's port registers within 40 ps of one
+       another, which bounds the skew at 80 ps. The clock trunk runs to one
+       balance point on the spine, and every branch, the egress column's
+       included, is matched from that point. The balance point was later
+       moved below the tracker's clock pin with the same matching
+       (top-clock-2, implementation plan, "Clocking").
+     - ``make flat-timing``: flat-timing-5 reads 68.1 ps of skew at SS and
+       70.3 ps at FF over all flip-flops, and fails on one hold path at FF
+       (-5.3 ps, ``scan_in[1]`` to a coefficient register's scan input).
+       The flat run gives no per-instance figures. Instance means and each
+       flip-flop's distance from its instance's mean were read at both
+       corners after global routing only on the earlier structure of
+       top-clock-1. For the present structure the instance means come from
+       its own measurement with placement parasitics, within 1.7 ps at SS
+       and 6.0 ps at FF of the target (top-clock-2) and within 5.9 ps and
+       2.6 ps in the build that was signed off (top-route-8). After global
+       routing top-clock-2 gives the SS figures alone. The port skew item
+       of the top's sign-off passes at 27.8 ps against 47.15 ps
+       (top-signoff-6).
+   * - C2
+     - high
+     - Utilization was counted on the synthesized netlist, where the base
+       partitions sit at 50% because their outlines are sized from it,
+       while the CI check read the placed design. On the netlist basis a
+       lane could take 6 more points and pass, and it would then route at
+       about 58%.
+     - The utilization requirement is measured on the placed database,
+       after placement and its repair and before the clock tree, in both
+       revisions, and the routed figure is printed beside it. The final
+       revision's budget was derived from the base's placed figures before
+       its RTL was written (implementation plan, "Size and utilization
+       budget").
+     - ``make check-utilization-LEVEL`` on the placed databases: base lane
+       50.33% (lane-signoff-6), final lane 55.29% (lane-final-3) and final
+       tracker 52.78% (tracker-final-1), each passing. The base tracker
+       reads 49.61% on the database of tracker-route-3 through ``make
+       check-revision`` (verification plan, "Outline, pin and utilization
+       checks"). The record of tracker-signoff-4 gives no placed figure.
+   * - C3
+     - medium
+     - The top's IR miss would have been left as a tool row after two
+       attempts. Once the top's straps land where the sign-off command
+       injects a partition's current, the command's model and the grid
+       agree, so a reading over 2% is a drop in the top's own grid.
+     - The top's grid gets three design attempts. After the first, a miss
+       counts as a design miss unless a run shows that the command is wrong
+       for the grid as built. The flat IR check holds the top's 2% share as
+       well as the 3% total.
+     - The command's ``ir`` after each attempt, over 2% on both rails every
+       time (top-ir-attempts, then top-ir-d as a fourth change), and on the
+       routed top with the adopted grid: 2.67% on VDD and 3.65% on VSS
+       against 2% (top-signoff-6). This does not pass and stands open as a
+       design miss. ``make flat-ir``
+       passes with 1.86% and 1.93% in all and the top's share at 1.45% and
+       1.61% (flat-ir-4, on the lanes of lane-signoff-5).
+   * - C4
+     - medium
+     - Only the partitions' pins were to be frozen. The top's 411 ports
+       were placed from its netlist, which the final revision changes, so
+       the engine's pins could move between revisions.
+     - The top's ports and the partitions' places at the top are also fixed
+       by committed pin maps, which the flows of both revisions read and CI
+       checks.
+     - ``make check-pins-LEVEL`` in CI for every level, with its bad case
+       ``make check-pins-test``. Lane 146 pins (lane-signoff-6,
+       lane-final-3) and final tracker 297 pins (tracker-final-1) pass. The
+       top's pin-map check has no run record. ``make check-revision`` and
+       ``make check-revision-test`` compare the final revision's outlines,
+       pins and places with the base. With each base database as its own
+       final, all 16 items pass (verification plan, "Outline, pin and
+       utilization checks"). On the final revision the check has not
+       passed, since the final tracker has no routed database
+       (tracker-final-1).
+   * - C5
+     - medium
+     - The hand-off had no abstract and no timing model of the engine,
+       which the controller places twice.
+     - The engine's LEF and its Liberty models at SS, TT and FF are built
+       for both revisions, and the abstract's pins are checked against the
+       pin map.
+     - ``make handoff-base`` and ``make handoff-check-test``. The base views
+       were written from the databases of top-eco-2, lane-route-2 and
+       tracker-route-3, and every abstract pin matches its map (chip
+       integration, "Hand-off views"). ``make handoff-final`` has not run,
+       since the final tracker has no routed database (tracker-final-1).

@@ -36,3 +36,13 @@ tracker costs as much as the first route. The flow now repairs slew on the
 global route with 20% in hand before detailed routing (drt_slew.tcl), which
 on this build's global route leaves the worst of these pins at 254.7 ps; the
 base tracker's next route takes it.
+
+Utilization on the same databases (``scripts/check_utilization.py`` with
+the placed database of tracker-place-6 and this run's final database, run
+again on 2026-12-25 to record its lines):
+
+.. code-block:: text
+
+   PASS  utilization 48.92% placed, at most 55%
+   info  utilization 56.02% routed, not judged
+   PASS  SLVT 6139 of 42586 cells (14.4%) routed, at most 28%

@@ -89,6 +89,11 @@ export ECO_HOLD_MARGIN = 10
 # registers to the egress column behind +2.0 ps at this level with 0.92
 # (flat-timing-3), so the partitions' arcs count 18% early
 export ECO_PARTITION_EARLY_DERATE = 0.82
+# flat timing read -5.3 ps of hold at FF from scan_in[1] to a coefficient
+# register behind +9.4 ps at this level (flat-timing-5): the input delays
+# count from a register with an earlier clock in the flat netlist, about 15 ps
+# here, so the repair takes the input ports' earliest arrival 20 ps earlier
+export ECO_PORT_HOLD_MARGIN = 20
 # dummy loads of the tree builder on a cluster net of the clock structure
 # (eco_repair.tcl), as found in top-signoff-4's build
 export ECO_CLOCK_LOAD_NETS = clock_cluster_2_net

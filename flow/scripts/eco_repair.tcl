@@ -84,6 +84,28 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_LOAD_NETS]} {
   utl::info FLW 979 "ECO: [llength $removed_loads] dummy loads removed: [join $removed_loads {, }]"
 }
 
+# The partitions' timing views give a shorter earliest clock-to-output than
+# flat timing of their netlists finds, so paths that they launch are repaired
+# against earlier arrivals.
+if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in {lrc_lane lrc_tracker}} {
+      set_timing_derate -early -cell_delay $::env(ECO_PARTITION_EARLY_DERATE) [get_cells [$inst getName]]
+    }
+  }
+}
+# The input delays count from the register nearest the mean clock arrival,
+# which in flat timing of the whole engine has an earlier clock than at this
+# level, so the repair takes the inputs' earliest arrival (0 ps in the
+# functional constraints) earlier by a margin.
+set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0}]
+if {$port_margin > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_margin}] [all_inputs -no_clocks]
+}
+if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE] || $port_margin > 0} {
+  eco_report "against the repair's earlier arrivals"
+}
+
 # nothing to do leaves the routed database as it is
 if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [dict size $marker_nets] == 0} {
@@ -103,16 +125,6 @@ global_route -start_incremental
 
 repair_design -slew_margin $slew_margin
 
-# The partitions' timing views give a shorter earliest clock-to-output than
-# flat timing of their netlists finds, so paths that they launch are repaired
-# against earlier arrivals.
-if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in {lrc_lane lrc_tracker}} {
-      set_timing_derate -early -cell_delay $::env(ECO_PARTITION_EARLY_DERATE) [get_cells [$inst getName]]
-    }
-  }
-}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 # hold buffers can drive what the slew repair left at its limit. The estimate
 # from the incremental global route of a net that the hold repair has just
