@@ -245,11 +245,14 @@ sentence claims an approval, a meeting or a result that was not run.
        pending localizations, including the eight-entry limit, and the plan
        derives the rate at which localizations can queue with stripes read
        in drive order.
-     - final bench ``test=bad_drive +seed=14``: 36 stripes of one bad drive,
-       twelve at a time and interleaved by chunk, held to the final stall
-       allowance. Not covered: three localized stripes completing together,
-       followed by a clean stripe and a register read with ``report_ready``
-       high. The final bench has no such run.
+     - final bench ``test=localize_burst +seed=16``: stripes A, B and C
+       with one bad data chunk each complete together in drive order, a
+       clean stripe D follows with them or after them, and a ``STATUS``
+       read follows D's last beat with ``report_ready`` high. D's result
+       leaves 15 cycles after its last beat (at most 20), and ``in_ready``
+       stays within the final stall allowance. ``test=bad_drive +seed=14``
+       reads 36 stripes of one bad drive twelve at a time, interleaved by
+       chunk. Both pass in final-cov-3.
    * - F2
      - high
      - ``seq_slot`` is also the slot from which the stripe context is read
@@ -262,11 +265,13 @@ sentence claims an approval, a meeting or a result that was not run.
        (six flip-flops), loaded only by a grant, or send no localization
        request in the cycle after any grant, aborted ones included. The
        plan states which.
-     - final bench ``test=interactions +seed=15``: an abort of the slot next
-       in order, sent once another slot's localized stripe result has left,
-       with the aborted result's tag and the localization record checked.
-       The run does not force the abort's grant into the cycle before a
-       re-drain, so that exact cycle is not covered.
+     - final bench ``test=abort_redrain +seed=17``: the slot next in order
+       is aborted 0 to 39 cycles after the last beat of a localized stripe,
+       with the aborted result's slot and tag and the localization record
+       checked (final-cov-3). The tracker's property bench counts the
+       re-drain requests after each aborted grant: none came in the cycle
+       after one, and two grants due in a re-drain request's cycle were
+       held back a cycle (``make check-tracker-props-final``).
    * - F3
      - medium
      - The bound of 80 cycles from a stripe result to its localization
@@ -285,11 +290,12 @@ sentence claims an approval, a meeting or a result that was not run.
        Derive the bound again from the later of the two, with the grants
        that the entries allow, and give it once in the interface
        specification.
-     - Not covered. No final bench run puts seven stripes that fail all four
-       groups ahead of a marked stripe. The scoreboard holds every
-       localization record in the final runs of final-cov to the
-       specification's 80 cycles after its stripe result, when the earlier
-       localization records have left and ``report_ready`` stays high.
+     - final bench ``test=localize_order +seed=18``: seven stripes that
+       fail all four groups finish two cycles apart ahead of a marked
+       stripe, in three rounds (found, found clear, and ``reverify_ready``
+       held low until the record). The record leaves 45 cycles after its
+       stripe result (at most 80), and the scoreboard holds the order of
+       records and requests (final-cov-3).
    * - F4
      - medium
      - The base workload runs unchanged on the final revision. In its seed 1

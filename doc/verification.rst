@@ -265,9 +265,10 @@ case failed on the item named and nowhere else.
 Final revision
 --------------
 
-The final revision's bench is the base bench with the patch
-``eco/30_tb.patch`` and its runs from ``eco/40_bench.patch``, built by
-``make final-src`` on the patched copy. It was written from the interface
+The final revision's bench is the base bench with the patches
+``eco/30_tb.patch`` and ``eco/50_review_tests.patch`` and its runs from
+``eco/40_bench.patch`` and ``eco/50_review_tests.patch``, built by ``make
+final-src`` on the patched copy. It was written from the interface
 specification and the reference model, not from the final RTL.
 
 .. list-table::
@@ -275,20 +276,27 @@ specification and the reference model, not from the final RTL.
 
    * - Run
      - Checks
-   * - ``test=localize +seed=13``
+   * - ``test=localize,localize_order +seed=13,18``
      - the fault table: every data chunk bad on either beat and in every
        byte, bad local and global parities, two chunks in a group with
        differing and with cancelling errors, two to four failing groups, the
        seven masks without some global parity, fewer candidates, and codes
-       with zero or equal coefficients
-   * - ``test=bad_drive +seed=14``
+       with zero or equal coefficients; then seven stripes that fail all
+       four groups ahead of a localized stripe, whose record must leave
+       within 80 cycles of its stripe result and in order with the requests
+   * - ``test=bad_drive,localize_burst +seed=14,16``
      - 24 stripes with one bad data chunk at full rate, at most 67 cycles a
        stripe (printed as ``final_bad_drive_cycles_per_stripe``), no
-       localization backlog, and parity drives at 65 cycles a stripe
-   * - ``test=interactions +seed=15``
+       localization backlog, and parity drives at 65 cycles a stripe; then
+       three localized stripes completing together with a clean stripe and
+       a ``STATUS`` read behind them, every result within 20 cycles of its
+       last beat
+   * - ``test=interactions,abort_redrain +seed=15,17``
      - a coefficient write, an open, an abort and a beat for the slot in mid
        localization, a reopen in the first cycle after the record, an abort
-       of another slot, and a reset during candidate tests
+       of another slot, and a reset during candidate tests; then the next
+       slot aborted 0 to 39 cycles after a localized stripe's last beat,
+       checking the aborted result's tag and the record
    * - ``test=workload +seed=1``
      - the base workload, with two more stall cycles allowed for each
        localization that tests candidates
@@ -332,6 +340,15 @@ bad-drive stripe and a retirement latency of 14 cycles.
      - 29 of 30 caught, 2 proved equivalent, 1 set aside
    * - mutants in control logic
      - 18 of 20 caught, 3 proved equivalent
+
+Run ``final-cov-3`` is the same command (``-j 1``) on the bench with
+the three runs above that cover the review's findings F1 to F3 merged into
+the final runs. It passed 15 of 15 bench items with 96.8 transfers per 100
+cycles, 67 cycles a bad-drive stripe and a retirement latency of 14 cycles,
+and gave the same coverage and mutant figures as ``final-cov-2``. Each new
+check was seen to fail on a copy with a wrong expectation, and
+``localize_burst`` fails on RTL with room for one localization record only
+(a clean stripe's result 171 cycles after its last beat).
 
 The uncovered lines and branches are in ``lrc_tracker_localize`` (a queued
 localization that needs no lane work, lines 164 and 165, and a re-drain that
