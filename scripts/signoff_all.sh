@@ -9,18 +9,56 @@ cd "$(dirname "$0")/.."
 
 revisions=${SIGNOFF_REVISIONS:-base final}
 work=build/signoff-all
-rm -rf "$work"
-mkdir -p "$work"
+
+# content of every source that a step reads
+sources_key=$(git ls-files -z rtl eco flow constraints scripts signoff sim tb tests model designs \
+  design.json Makefile | xargs -0 sha1sum | sha1sum | cut -c1-40)
+
+# A run that ended with its session goes on with SIGNOFF_RESUME=1 on the same
+# sources, and the steps that passed are kept. A new checkout dates every
+# source after the build, so the build folders get their dates back first,
+# in their old order, or the flow would build every level again.
+restamp() {
+  local folders=() folder
+  for folder in build/lrc_lane build/lrc_tracker build/lrc_scrub build/final build/views build/handoff; do
+    [ -d "$folder" ] && folders+=("$folder")
+  done
+  [ "${#folders[@]}" -gt 0 ] || return 0
+  local list="$work/restamp.list"
+  find "${folders[@]}" -type f -printf '%T@ %p\n' | sort -n | cut -d' ' -f2- > "$list"
+  awk -v start="$(date +%s)" -v total="$(wc -l < "$list")" \
+    '{ printf "%.3f %s\n", start - 1 - (total - NR) * 0.001, $0 }' "$list" |
+    while read -r stamp file; do touch -d "@$stamp" "$file"; done
+}
+
+if [ "${SIGNOFF_RESUME:-0}" = 1 ]; then
+  if [ "$(cat "$work/sources.key" 2>/dev/null)" != "$sources_key" ]; then
+    echo "FAIL resume: the sources differ from those of the run in $work, or there is no run"
+    exit 1
+  fi
+  echo "resuming the run of $(cat "$work/started") on sources $sources_key"
+  restamp
+else
+  rm -rf "$work"
+  mkdir -p "$work"
+  echo "$sources_key" > "$work/sources.key"
+  git rev-parse HEAD > "$work/commit"
+  date -u +%FT%TZ > "$work/started"
+fi
 
 check() {
   local name="$1"
   shift
   local log="$work/$name.log"
   local start=$SECONDS
+  if [ "${SIGNOFF_RESUME:-0}" = 1 ] && grep -q '^PASS' "$work/$name.result" 2>/dev/null; then
+    echo "$(cat "$work/$name.result"), kept"
+    return 0
+  fi
   if "$@" >"$log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee "$work/$name.result"
+    echo "PASS $name ($((SECONDS - start)) s, ended $(date -u +%FT%TZ))" | tee "$work/$name.result"
   else
-    echo "FAIL $name ($((SECONDS - start)) s)" | tee "$work/$name.result"
+    echo "FAIL $name ($((SECONDS - start)) s, ended $(date -u +%FT%TZ))" | tee "$work/$name.result"
     tail -n 25 "$log" | sed 's/^/    /'
     return 1
   fi
@@ -33,19 +71,20 @@ passed_all() {
   done
 }
 
-# a level from placement to its final database (the earlier stages come with it)
+# a level from placement to its final database (the earlier stages come with
+# the placement), each stage a step of its own
 build_level() {
   local revision=$1 level=$2 cores=$3
   for stage in place cts route final eco; do
-    make --no-print-directory REVISION="$revision" NUM_CORES="$cores" ROUTE_CORES="$cores" \
-      "$stage-$level" || return 1
+    check "$stage-$level-$revision" make --no-print-directory REVISION="$revision" NUM_CORES="$cores" \
+      ROUTE_CORES="$cores" "$stage-$level" || return 1
   done
 }
 
 # a revision's partitions side by side, each with its hand-off views
 build_partitions() {
   local revision=$1 lane_cores=$2 tracker_cores=$3
-  rm -rf "build/views/$revision"
+  [ "${SIGNOFF_RESUME:-0}" = 1 ] || rm -rf "build/views/$revision"
   ( check "build-lrc_lane-$revision" build_level "$revision" lrc_lane "$lane_cores" &&
     check "views-lrc_lane-$revision" make --no-print-directory REVISION="$revision" views-lrc_lane ) &
   ( check "build-lrc_tracker-$revision" build_level "$revision" lrc_tracker "$tracker_cores" &&
