@@ -10,14 +10,48 @@ cd "$(dirname "$0")/.."
 revisions=${SIGNOFF_REVISIONS:-base final}
 work=build/signoff-all
 
-# content of every source that a step reads
-sources_key=$(git ls-files -z rtl eco flow constraints scripts signoff sim tb tests model designs \
-  design.json Makefile | xargs -0 sha1sum | sha1sum | cut -c1-40)
+levels="lrc_lane lrc_tracker lrc_scrub"
 
-# A run that ended with its session goes on with SIGNOFF_RESUME=1 on the same
-# sources, and the steps that passed are kept. A new checkout dates every
-# source after the build, so the build folders get their dates back first,
-# in their old order, or the flow would build every level again.
+# content of the sources that a step reads: a partition's stages read the
+# shared flow and its own, the top's read everything, a sign-off adds its
+# configuration, and the checks read everything
+hash_sources() {
+  git ls-files -z -- "$@" | xargs -0 sha1sum | sha1sum | cut -c1-40
+}
+level_key() {
+  local revision=$1 level=$2
+  local paths=(rtl sim designs design.json Makefile scripts flow/common.mk flow/top.mk flow/handoff.mk
+    flow/scripts flow/pins "flow/$level" "constraints/$level.*")
+  [ "$revision" = final ] && paths+=(eco)
+  [ "$level" = lrc_scrub ] && paths=(rtl sim tb tests model designs design.json Makefile scripts flow
+    constraints eco)
+  hash_sources "${paths[@]}"
+}
+all_key=$(hash_sources rtl eco flow constraints scripts signoff sim tb tests model designs design.json Makefile)
+step_key() {
+  local name=$1 step level revision
+  for level in $levels; do
+    case "$name" in
+      *-"$level"-base|*-"$level"-final)
+        revision=${name##*-}
+        step=${name%%-"$level"-*}
+        if [ "$step" = signoff ]; then
+          echo "$(level_key "$revision" "$level")$(hash_sources signoff)"
+        else
+          level_key "$revision" "$level"
+        fi
+        return ;;
+    esac
+  done
+  echo "$all_key"
+}
+
+# A run that ended with its session goes on with SIGNOFF_RESUME=1, and a step
+# that passed is kept while the sources that it reads are the same. A level
+# whose sources changed is built again from an empty folder. A new checkout
+# dates every source after the build, so the build folders that stay get
+# their dates back first, in their old order, or the flow would build every
+# level again.
 restamp() {
   local folders=() folder
   for folder in build/lrc_lane build/lrc_tracker build/lrc_scrub build/final build/views build/handoff; do
@@ -31,17 +65,30 @@ restamp() {
     while read -r stamp file; do touch -d "@$stamp" "$file"; done
 }
 
+kept() {
+  local name=$1
+  [ "${SIGNOFF_RESUME:-0}" = 1 ] && grep -q '^PASS' "$work/$name.result" 2>/dev/null &&
+    [ "$(cat "$work/$name.key" 2>/dev/null)" = "$(step_key "$name")" ]
+}
+
 if [ "${SIGNOFF_RESUME:-0}" = 1 ]; then
-  if [ "$(cat "$work/sources.key" 2>/dev/null)" != "$sources_key" ]; then
-    echo "FAIL resume: the sources differ from those of the run in $work, or there is no run"
+  if [ ! -f "$work/started" ]; then
+    echo "FAIL resume: no run in $work"
     exit 1
   fi
-  echo "resuming the run of $(cat "$work/started") on sources $sources_key"
+  echo "resuming the run of $(cat "$work/started") (commit $(cat "$work/commit")) at commit $(git rev-parse HEAD)"
+  for revision in base final; do
+    for level in $levels; do
+      if ! kept "place-$level-$revision"; then
+        rm -rf "build/$level"/{results,logs,reports,objects}/asap7/"$level/$revision" \
+          "build/views/$revision/$level".* "$work"/*-"$level-$revision".result
+      fi
+    done
+  done
   restamp
 else
   rm -rf "$work"
   mkdir -p "$work"
-  echo "$sources_key" > "$work/sources.key"
   git rev-parse HEAD > "$work/commit"
   date -u +%FT%TZ > "$work/started"
 fi
@@ -51,10 +98,11 @@ check() {
   shift
   local log="$work/$name.log"
   local start=$SECONDS
-  if [ "${SIGNOFF_RESUME:-0}" = 1 ] && grep -q '^PASS' "$work/$name.result" 2>/dev/null; then
+  if kept "$name"; then
     echo "$(cat "$work/$name.result"), kept"
     return 0
   fi
+  step_key "$name" > "$work/$name.key"
   if "$@" >"$log" 2>&1; then
     echo "PASS $name ($((SECONDS - start)) s, ended $(date -u +%FT%TZ))" | tee "$work/$name.result"
   else
@@ -84,7 +132,6 @@ build_level() {
 # a revision's partitions side by side, each with its hand-off views
 build_partitions() {
   local revision=$1 lane_cores=$2 tracker_cores=$3
-  [ "${SIGNOFF_RESUME:-0}" = 1 ] || rm -rf "build/views/$revision"
   ( check "build-lrc_lane-$revision" build_level "$revision" lrc_lane "$lane_cores" &&
     check "views-lrc_lane-$revision" make --no-print-directory REVISION="$revision" views-lrc_lane ) &
   ( check "build-lrc_tracker-$revision" build_level "$revision" lrc_tracker "$tracker_cores" &&
@@ -105,10 +152,10 @@ build_top() {
 if [[ " $revisions " == *" final "* ]]; then
   check final-rtl make --no-print-directory REVISION=final final-rtl
 fi
-build_partitions base 4 8
+build_partitions base 3 12
 if [[ " $revisions " == *" final "* ]]; then
   build_top base 4 &
-  build_partitions final 3 8 &
+  build_partitions final 2 9 &
   wait
   build_top final 8
 else

@@ -219,9 +219,11 @@ Open:
 - `make signoff`, which covers both revisions, has not been run end to end:
   one tracker route takes about five hours on fourteen threads, so one run
   takes well over eight hours. A run cut short goes on with
-  `SIGNOFF_RESUME=1 make signoff` on a checkout of the same sources, which
-  keeps the steps that passed, each a flow stage of a level or a check,
-  and gives the build folders their dates back in their old order.
+  `SIGNOFF_RESUME=1 make signoff`. A step (a flow stage of a level, a
+  sign-off or a check) that passed is kept while the sources that it reads
+  have the same content, a level whose sources changed is built again from
+  an empty folder, and the build folders that stay get their dates back in
+  their old order after a new checkout.
 
 ## RTL freeze
 
@@ -276,7 +278,7 @@ and its sign-off (34 minutes when CI ran alone on 0be551d). Other targets:
 | `make eco-LEVEL` | the scripted ECO stages on the routed database (threshold swaps on setup misses and net names, placed hold and slew repair, the top's grid built again), then fill, extraction and GDS again |
 | `make flat-ir`, `flat-ir-test` | static IR drop of the whole engine with every level's cells and grid, and its bad case |
 | `make flat-timing`, `flat-timing-test` | flat timing across every level's final netlist and SPEF, and its bad case |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RESUME=1` goes on with a run on the same sources (build/signoff-all) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RESUME=1` goes on with the run in build/signoff-all, keeping the steps that passed on unchanged sources |
 | `make views-LEVEL` | a partition's hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) from its final database |
 | `make views-early` | the partitions' views from their latest database, for the top |
 | `make early-LEVEL`, `early-synth-LEVEL` | early sign-off on the placed database or the netlist |
