@@ -499,9 +499,9 @@ run has not been made or does not pass, its row says so.
      - ``make check-utilization-LEVEL`` on the placed databases: base lane
        50.33% (lane-signoff-6), final lane 55.29% (lane-final-3) and final
        tracker 52.78% (tracker-final-1), each passing. The base tracker
-       reads 49.61% on the database of tracker-route-3 through ``make
-       check-revision`` (verification plan, "Outline, pin and utilization
-       checks"). The record of tracker-signoff-4 gives no placed figure.
+       reads 48.92% placed and 56.02% routed on the databases of
+       tracker-signoff-4 (its record), and read 49.61% on the database of
+       tracker-route-3, from which the final revision's budget was derived.
    * - C3
      - medium
      - The top's IR miss would have been left as a tool row after two
