@@ -201,10 +201,13 @@ Open:
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
   with every cell's current where it is drawn, passes (flat-ir-4).
-- Flat hold at FF: -4.7 ps on one scan input port path, scan_in[1] to a
-  coefficient register's scan input (flat-timing-4); one more hold buffer
-  needs one more routed ECO pass (about an hour of detailed routing),
-  not run.
+- Flat hold at FF: -5.3 ps on one scan input port path, scan_in[1] to a
+  coefficient register's scan input (flat-timing-5). The input delays
+  count from the register nearest the mean clock arrival, whose clock is
+  earlier in the flat netlist than at the top, so the top's routed ECO now
+  repairs the input ports' hold against arrivals 20 ps earlier
+  (`ECO_PORT_HOLD_MARGIN`; on top-eco-3's database that margin leaves 22
+  input paths short, worst -10.6 ps). The ECO has not been run with it.
 - The tracker's last detailed-route passes sit in one spot where 21 slot
   rows' clock-gate copies share their groups' centre; padding moved the
   tree's buffers out but not the copies (tracker-cts-5).
