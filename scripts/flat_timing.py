@@ -78,7 +78,61 @@ puts "FLAT {corner} {mode} skew [format %.2f [expr {{$lat_max - $lat_min}}]]"
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 ''')
+    if mode == 'func':
+        lines.append(INSTANCE_TCL.format(corner=corner, mode=mode, groups=' '.join(GROUPS[1:])))
     return '\n'.join(lines) + '\n'
+
+
+# The plan shares the skew out by instance: the top's own flip-flops and each
+# partition instance. Each instance's mean arrival and its flip-flops' largest
+# distance from that mean are reported, and the spread of the top's port
+# registers (those behind a data input or in front of a data output).
+GROUPS = ('top', 'u_lane0', 'u_lane1', 'u_lane2', 'u_lane3', 'u_tracker')
+INSTANCE_TCL = '''
+foreach group {{top {groups}}} {{ set sum($group) 0.0; set n($group) 0; set arrivals($group) {{}} }}
+foreach pin [get_pins -of_objects $flops -filter "is_clock == 1"] {{
+  set arrival [get_property $pin arrival_max_rise]
+  if {{$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6}} continue
+  set group [lindex [split [get_full_name $pin] /] 0]
+  if {{$group ni {{{groups}}}}} {{ set group top }}
+  set sum($group) [expr {{$sum($group) + $arrival}}]
+  incr n($group)
+  lappend arrivals($group) $arrival
+}}
+foreach group {{top {groups}}} {{
+  if {{$n($group) == 0}} {{ puts "FLAT {corner} {mode} unclocked 0 no-flip-flops-in-$group"; continue }}
+  set mean [expr {{$sum($group) / $n($group)}}]
+  set far 0.0
+  foreach arrival $arrivals($group) {{ set far [expr {{max($far, abs($arrival - $mean))}}] }}
+  puts "FLAT {corner} {mode} mean_$group [format %.2f $mean]"
+  puts "FLAT {corner} {mode} far_$group [format %.2f $far]"
+}}
+set data_inputs [get_ports -filter "direction == input" {{in_* report_ready reverify_ready}}]
+set data_outputs [get_ports -filter "direction == output" {{in_ready report_* reverify_*}}]
+foreach cell $flops {{ set is_flop([get_full_name $cell]) 1 }}
+set port_flops {{}}
+# a search frees the path ends of the one before
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 2000 \\
+    -endpoint_path_count 1] {{
+  set cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+  if {{[info exists is_flop($cell)]}} {{ lappend port_flops $cell }}
+}}
+foreach path_end [find_timing_paths -to $data_outputs -path_delay max -group_path_count 2000 \\
+    -endpoint_path_count 4 -unique_paths_to_endpoint] {{
+  if {{[catch {{get_full_name [get_cells -of_objects [get_property $path_end startpoint]]}} cell]}} continue
+  if {{[info exists is_flop($cell)]}} {{ lappend port_flops $cell }}
+}}
+set port_max -1e9
+set port_min 1e9
+foreach pin [get_pins -of_objects [get_cells [lsort -unique $port_flops]] -filter "is_clock == 1"] {{
+  set arrival [get_property $pin arrival_max_rise]
+  if {{$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6}} continue
+  set port_max [expr {{max($port_max, $arrival)}}]
+  set port_min [expr {{min($port_min, $arrival)}}]
+}}
+puts "FLAT {corner} {mode} port_flops [llength [lsort -unique $port_flops]]"
+puts "FLAT {corner} {mode} port_spread [format %.2f [expr {{$port_max - $port_min}}]]"
+'''
 
 
 def main():
@@ -155,12 +209,18 @@ def main():
                     failures.append(f'{corner} {mode}: flip-flop without a clock arrival: {detail}')
                     continue
                 results[(corner, mode, key)] = (float(value), detail)
-            for key in KEYS:
+            expected = list(KEYS)
+            if mode == 'func':
+                expected += [f'{kind}_{group}' for group in GROUPS for kind in ('mean', 'far')]
+                expected += ['port_flops', 'port_spread']
+            for key in expected:
                 if (corner, mode, key) not in results:
                     failures.append(f'{corner} {mode}: no {key} figure in {log}')
 
     for (corner, mode, key), (value, detail) in sorted(results.items()):
         verdict = 'ok  '
+        if key.startswith(('mean_', 'far_', 'port_')):
+            continue
         if key in ('setup', 'hold') and value < 0:
             verdict = 'FAIL'
         if mode == 'func' and key == 'insertion_max' and value > args.max_insertion:
@@ -173,6 +233,22 @@ def main():
         print(f'{verdict}  {text}')
         if verdict == 'FAIL':
             failures.append(text)
+    # the plan's shares of the skew, reported beside the specification's
+    # limits and not judged: instance means within 10 ps of one target, each
+    # flip-flop within 30 ps of its instance's mean, port registers within 40 ps
+    for corner in ('slow', 'fast'):
+        means = {group: results[(corner, 'func', f'mean_{group}')][0] for group in GROUPS
+                 if (corner, 'func', f'mean_{group}') in results}
+        for group, mean in means.items():
+            far = results.get((corner, 'func', f'far_{group}'), (float('nan'), None))[0]
+            print(f'info  {corner:4} func  instance {group:9} mean {mean:7.2f}  farthest flip-flop {far:6.2f}'
+                  f' from it (plan: 30)')
+        if means:
+            print(f'info  {corner:4} func  instance means span {max(means.values()) - min(means.values()):.2f}'
+                  f' (plan: within 10 of one target, 20)')
+        if (corner, 'func', 'port_spread') in results:
+            print(f'info  {corner:4} func  port registers: {results[(corner, "func", "port_flops")][0]:.0f},'
+                  f' spread {results[(corner, "func", "port_spread")][0]:.2f} (plan: 40)')
     for failure in failures:
         print(f'FAIL  {failure}')
     print('FLAT TIMING ' + ('FAIL' if failures else 'PASS'))
