@@ -181,6 +181,11 @@ Closed:
   candidate tests apart (`make check-tracker-props-final`, in CI), and the
   one final-revision mutant that the ports can see has a test; the other
   three are shown to be invisible at the ports (final-cov-2).
+- The final bench has the runs that the review's findings F1 to F3 name
+  (three localized stripes completing together, an abort next to a
+  re-drain, seven all-group failures ahead of a localized stripe), each
+  written from the interface specification and seen to fail on a wrong
+  expectation; final-cov-3 passes with them.
 
 Open:
 
@@ -208,6 +213,14 @@ Open:
   repairs the input ports' hold against arrivals 20 ps earlier
   (`ECO_PORT_HOLD_MARGIN`; on top-eco-3's database that margin leaves 22
   input paths short, worst -10.6 ps). The ECO has not been run with it.
+- The plan's shares of the skew on the routed top (flat-timing-6): the
+  instance means span 25.1 ps at SS and 33.2 ps at FF against 20 ps
+  (lanes 1 and 3 about 17 to 20 ps and the tracker 20 to 30 ps before the
+  top's own flip-flops), the top's own flip-flops reach 31.5 ps from their
+  mean against 30 ps, and the 394 port registers spread 49.6 ps at SS
+  against 40 ps. At placement the structure held the means within 1.7 and
+  6.0 ps (top-clock-2); the routed branches moved them. The specification's
+  skew (68.1 and 70.3 ps against 100 ps) and insertion pass.
 - The tracker's last detailed-route passes sit in one spot where 21 slot
   rows' clock-gate copies share their groups' centre; padding moved the
   tree's buffers out but not the copies (tracker-cts-5).
