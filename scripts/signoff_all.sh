@@ -121,11 +121,17 @@ passed_all() {
 
 # a level from placement to its final database (the earlier stages come with
 # the placement), each stage a step of its own
+# SIGNOFF_LAST_STAGE stops every level after that stage, so that a session
+# can end before a long detailed route and the next one start with it
 build_level() {
   local revision=$1 level=$2 cores=$3
   for stage in place cts route final eco; do
     check "$stage-$level-$revision" make --no-print-directory REVISION="$revision" NUM_CORES="$cores" \
       ROUTE_CORES="$cores" "$stage-$level" || return 1
+    if [ "$stage" = "${SIGNOFF_LAST_STAGE:-eco}" ] && [ "$stage" != eco ]; then
+      echo "stopped after $stage (SIGNOFF_LAST_STAGE)"
+      return 1
+    fi
   done
 }
 
@@ -152,7 +158,7 @@ build_top() {
 if [[ " $revisions " == *" final "* ]]; then
   check final-rtl make --no-print-directory REVISION=final final-rtl
 fi
-build_partitions base 3 12
+build_partitions base 2 13
 if [[ " $revisions " == *" final "* ]]; then
   build_top base 4 &
   build_partitions final 2 9 &

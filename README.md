@@ -239,7 +239,9 @@ Open:
   sign-off or a check) that passed is kept while the sources that it reads
   have the same content, a level whose sources changed is built again from
   an empty folder, and the build folders that stay get their dates back in
-  their old order after a new checkout.
+  their old order after a new checkout. `SIGNOFF_LAST_STAGE=cts` stops
+  every level before routing, so that the next session can start with the
+  tracker's detailed route, which takes most of a session.
 
 ## RTL freeze
 
