@@ -13,15 +13,20 @@ work=build/signoff-all
 levels="lrc_lane lrc_tracker lrc_scrub"
 
 # content of the sources that a step reads: a partition's stages read the
-# shared flow and its own, the top's read everything, a sign-off adds its
-# configuration, and the checks read everything
+# shared flow but the top's own scripts, the top's stages read every source,
+# a sign-off adds its configuration, a level's own checks the check scripts,
+# and the other checks read everything
 hash_sources() {
   git ls-files -z -- "$@" | xargs -0 sha1sum | sha1sum | cut -c1-40
 }
+top_scripts=(cts_structure cts_top final_top floorplan_top pdn_feed_rows pdn_top repeaters_top)
 level_key() {
-  local revision=$1 level=$2
-  local paths=(rtl sim designs design.json Makefile scripts flow/common.mk flow/top.mk flow/handoff.mk
-    flow/scripts flow/pins "flow/$level" "constraints/$level.*")
+  local revision=$1 level=$2 name
+  local paths=(rtl sim designs design.json Makefile scripts/gds_unique_vias.py flow/common.mk flow/top.mk
+    flow/handoff.mk flow/pins "flow/$level" "constraints/$level.*" flow/scripts)
+  for name in "${top_scripts[@]}"; do
+    paths+=(":(exclude)flow/scripts/$name.tcl")
+  done
   [ "$revision" = final ] && paths+=(eco)
   [ "$level" = lrc_scrub ] && paths=(rtl sim tb tests model designs design.json Makefile scripts flow
     constraints eco)
@@ -35,11 +40,11 @@ step_key() {
       *-"$level"-base|*-"$level"-final)
         revision=${name##*-}
         step=${name%%-"$level"-*}
-        if [ "$step" = signoff ]; then
-          echo "$(level_key "$revision" "$level")$(hash_sources signoff)"
-        else
-          level_key "$revision" "$level"
-        fi
+        case "$step" in
+          place|cts|route|final|eco|build|views) level_key "$revision" "$level" ;;
+          signoff) echo "$(level_key "$revision" "$level")$(hash_sources signoff)" ;;
+          *) echo "$(level_key "$revision" "$level")$(hash_sources scripts tests)" ;;
+        esac
         return ;;
     esac
   done
@@ -160,9 +165,13 @@ if [[ " $revisions " == *" final "* ]]; then
 fi
 build_partitions base 2 13
 if [[ " $revisions " == *" final "* ]]; then
-  build_top base 4 &
-  build_partitions final 2 9 &
-  wait
+  if kept build-lrc_scrub-base; then
+    build_partitions final 2 13
+  else
+    build_top base 4 &
+    build_partitions final 2 9 &
+    wait
+  fi
   build_top final 8
 else
   build_top base 8
