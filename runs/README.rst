@@ -807,3 +807,30 @@ parasitics once routed.
      - not run
      - not run
      - not read
+   * - `flat-timing-6 <flat-timing-6.rst>`_
+     - engine (flat)
+     - flat timing on the netlists of flat-timing-5 with the per-instance figures: instance means span 25.1 ps (SS) and 33.2 ps (FF) against the plan's 20
+     - +12.3 (SS)
+     - not read
+     - -5.3 (FF)
+     - not run
+     - not run
+     - not read
+   * - `final-cov-3 <final-cov-3.rst>`_
+     - final revision bench
+     - function groups with the runs for review findings F1 to F3; 15 of 15 bench items, coverage and mutants pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - `tracker-route-9 <tracker-route-9.rst>`_
+     - ``lrc_tracker``
+     - routed again with the repair before detailed routing, 5 h 34 min, no router violation; before its ECO 6 slew pins at SS (worst 332 ps) and 22 at FF
+     - -3.1
+     - -6.5
+     - +3.4
+     - 0
+     - not run
+     - not read

@@ -25,10 +25,10 @@ over the 320 ps slew limit, worst 368 ps (tracker-signoff-4); setup, hold,
 skew (36.1 ps), IR, DRC and LVS pass. Repairing those pins after routing
 needs a detailed route that on the tracker costs as much as the first one
 (tracker-eco-1), so the flow repairs them on the global route with 20% in
-hand before detailed routing (`flow/scripts/drt_slew.tcl`). The tracker's
-route with it was started and stopped: on eleven threads beside the other
-runs its first pass took 61 minutes against 43 on fourteen, which put its
-end past this session.
+hand before detailed routing (`flow/scripts/drt_slew.tcl`). The tracker routed with it
+(tracker-route-9, 5 h 34 min on fourteen threads, no router violation)
+reads 6 pins over at SS, worst 332 ps, 22 at FF, and setup -3.1 ps on four
+endpoints before its routed ECO, which is next.
 
 The top's grid now has an M8 strap on every feed row of the controller,
 split between the nets at the feed columns (`flow/scripts/pdn_feed_rows.tcl`,
@@ -64,7 +64,7 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-6, lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4,
+runs/. Those of tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6, lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4,
 top-ir-d, top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
 top-signoff-5, flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and
 lane-cts-2 come from builds on the flow of this README's commit, except
@@ -189,15 +189,13 @@ Closed:
 
 Open:
 
-- The tracker's slew: 16 clock-gate enable pins up to 368 ps against 320
-  ps (tracker-signoff-4). The routed ECO's repair needs a detailed route
-  that costs as much as the first one on the tracker (tracker-eco-1); the
-  flow now repairs slew on the global route with 20% in hand before
-  detailed routing, and the base tracker needs its route again with it
-  (about five hours on fourteen threads; a start beside the other runs of
-  this commit's session, on eleven threads, would have ended past it and
-  was stopped). The top then needs its routed ECO and sign-off on the new
-  tracker's views.
+- The tracker's slew: routed again with the repair before detailed
+  routing (tracker-route-9), 6 clock-gate enable pins at SS up to 332 ps
+  and 22 pins at FF up to 332 ps against 320 ps, and setup -3.1 ps on four
+  endpoints, before the routed ECO (16 pins, worst 368 ps, in
+  tracker-signoff-4). The routed ECO on this route, its views and sign-off,
+  then the top's routed ECO (with the input-port hold margin) and sign-off
+  on the new tracker views are next.
 - IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6), after the three design attempts of top-ir-a to top-ir-c
