@@ -314,12 +314,20 @@ flat-timing: flat-libs
 	  --work $(FLAT_WORK)/run > $(FLAT_WORK)/flat_timing.txt; \
 	  status=$$?; cat $(FLAT_WORK)/flat_timing.txt; exit $$status
 
-# a clock of 600 ps, which no level is built for, must fail on setup
+# a clock of 600 ps, which no level is built for, must fail on setup, and the
+# stitching of the parasitics must fail on a line that it does not parse
 flat-timing-test: flat-libs
 	sed 's/-period 943/-period 600/' constraints/lrc_scrub.func.sdc > $(FLAT_WORK)/func_600ps.sdc
 	! python3 scripts/flat_timing.py $(flat_args) --func-sdc $(FLAT_WORK)/func_600ps.sdc \
 	  --work $(FLAT_WORK)/test > $(FLAT_WORK)/flat_timing_test.txt
 	grep -q '^FAIL  slow func  setup' $(FLAT_WORK)/flat_timing_test.txt
+	{ cat $(call results,lrc_tracker)/6_final.spef; echo 'not a parasitics line'; } \
+	  > $(FLAT_WORK)/bad_tracker.spef
+	! python3 scripts/spef_stitch.py --top $(call results,lrc_scrub)/6_final.spef \
+	  --block lrc_tracker $(FLAT_WORK)/bad_tracker.spef --out $(FLAT_WORK)/bad_stitched.spef \
+	  2> $(FLAT_WORK)/spef_stitch_test.txt
+	grep -q 'line outside a net' $(FLAT_WORK)/spef_stitch_test.txt
+	rm -f $(FLAT_WORK)/bad_tracker.spef $(FLAT_WORK)/bad_stitched.spef
 
 # flat static IR drop: every level's cells and supply grid in the top's
 # database, fed only at the controller's points

@@ -13,6 +13,10 @@ that is missing or does not parse, or a figure outside its limit:
   clock insertion to every flip-flop <= 595 ps (functional mode)
   skew over all flip-flops            <= 100 ps (functional mode)
 
+The top's parasitics are read with each net into a partition extended by the
+partition's network of that port (spef_stitch.py), since OpenSTA keeps one
+network a net and would otherwise drop the part inside the partition.
+
 Insertion is the propagated arrival of the clock's rising edge at the
 flip-flop's clock pin with the late derate; skew is the largest minus the
 smallest of these arrivals over all flip-flops.
@@ -35,12 +39,13 @@ def session_tcl(args, corner, mode, libs):
         lines.append(f'read_verilog {{{block[1]}}}')
     lines.append(f'read_verilog {{{args.netlist}}}')
     lines.append(f'link_design {args.top}')
-    # each partition's parasitics at its instances, then the top's
+    # each partition's parasitics at its instances, then the top's, whose nets
+    # into the partitions carry the partitions' port nets (spef_stitch.py)
     for block in args.block:
         lines.append(f'foreach inst [get_cells -filter "ref_name == {block[0]}" *] {{')
         lines.append(f'  read_spef -path [get_full_name $inst] {{{block[2]}}}')
         lines.append('}')
-    lines.append(f'read_spef {{{args.spef}}}')
+    lines.append(f'read_spef {{{args.stitched}}}')
     # the port budgets count from the registers' mean clock arrival, which the
     # constraints measure on the propagated tree
     lines.append('set ::clock_tree_built 1')
@@ -178,6 +183,20 @@ def main():
                 return 1
 
     os.makedirs(args.work, exist_ok=True)
+    # A net into a partition has its parasitics in two files, and OpenSTA keeps
+    # the one read last: the top's nets are extended by the partitions' port
+    # nets first.
+    args.stitched = os.path.join(args.work, 'stitched.spef')
+    stitch = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), 'spef_stitch.py'),
+              '--top', args.spef, '--out', args.stitched]
+    for block in args.block:
+        stitch += ['--block', block[0], block[2]]
+    run = subprocess.run(stitch, capture_output=True, text=True)
+    for line in (run.stdout + run.stderr).splitlines()[:3]:
+        print(f'info  {line}')
+    if run.returncode != 0:
+        print(f'FAIL  the parasitics were not stitched: {(run.stdout + run.stderr).strip()}')
+        return 1
     results = {}
     for corner in ('slow', 'fast'):
         for mode in ('func', 'shift'):

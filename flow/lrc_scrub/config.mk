@@ -94,6 +94,18 @@ export ECO_PARTITION_EARLY_DERATE = 0.82
 # count from a register with an earlier clock in the flat netlist, about 15 ps
 # here, so the repair takes the input ports' earliest arrival 20 ps earlier
 export ECO_PORT_HOLD_MARGIN = 20
+# One more stage of the clock structure's buffer in front of the clock pins of
+# lanes 1 and 3 and of the tracker (eco_repair.tcl): on top-eco-3's routed
+# database their branches reach the pins 17, 13 and (against the tracker's
+# later view insertion) 5 ps before the partitions' means line up at SS; with
+# each partition's view mean added, the instance means spread 17 ps at SS and
+# 23.7 ps at FF against the plan's 20, lanes 0 and 2 latest. A stage adds about
+# 18 ps at SS and 12 ps at FF, which brings the estimate to 14 and 11 ps.
+# The final revision's branches and partitions differ, so its stages are set
+# from its own routed database.
+ifeq ($(REVISION),base)
+export ECO_CLOCK_STAGES = u_lane1/clk 1 u_lane3/clk 1 u_tracker/clk 1
+endif
 # dummy loads of the tree builder on a cluster net of the clock structure
 # (eco_repair.tcl), as found in top-signoff-4's build
 export ECO_CLOCK_LOAD_NETS = clock_cluster_2_net

@@ -106,9 +106,36 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE] || $port_margin > 
   eco_report "against the repair's earlier arrivals"
 }
 
+# Clock stages: ECO_CLOCK_STAGES lists partition clock pins, each with a
+# number of buffers to put in front of it, of the same kind as the stage that
+# drives the pin, where the routed branch reaches the pin earlier than the
+# others. A stage already in place (by its name) is not added again, so the
+# later passes leave the clock as the first one built it.
+set clock_stages {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_STAGES]} {
+  foreach {pin_name count} $::env(ECO_CLOCK_STAGES) {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      utl::error FLW 980 "ECO: no clock pin $pin_name for a clock stage"
+    }
+    # the buffer's name is the stage's with a number that the tool appends
+    set stem eco_clock_[string map {/ _} $pin_name]
+    set built 0
+    foreach inst [$block getInsts] {
+      if {[string match ${stem}_* [$inst getName]]} {
+        incr built
+      }
+    }
+    for {set stage $built} {$stage < $count} {incr stage} {
+      lappend clock_stages [list $pin_name ${stem}_${stage}_]
+    }
+  }
+}
+
 # nothing to do leaves the routed database as it is
 if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0 && [dict size $marker_nets] == 0} {
+    && [sta::max_capacitance_violation_count] == 0 && [dict size $marker_nets] == 0
+    && ![llength $clock_stages]} {
   utl::info FLW 974 "ECO: no hold, slew or capacitance repair needed"
   exit
 }
@@ -122,6 +149,33 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# each clock stage goes between the pin and its driver, beside the driver
+foreach item $clock_stages {
+  lassign $item pin_name name
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 981 "ECO: the clock net [$net getName] of $pin_name has no driver"
+  }
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  lassign [$driver_inst getLocation] x y
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [get_pins $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+  set stage [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getFirstOutput]
+  if {$stage eq "NULL" || ![string match $name* [[$stage getInst] getName]]} {
+    utl::error FLW 982 "ECO: the clock stage $name was not inserted"
+  }
+  set stage [$stage getInst]
+  set name [$stage getName]
+  [[$stage findITerm Y] getNet] setSigType CLOCK
+  utl::info FLW 983 "ECO: clock stage $name ($master) in front of $pin_name, after [$driver_inst getName]"
+}
+if {[llength $clock_stages]} {
+  eco_report "after the clock stages"
+}
 
 repair_design -slew_margin $slew_margin
 
@@ -157,7 +211,16 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# every net on a new, resized or moved cell is routed again
+# Every net on a new, resized or moved cell is routed again. The router
+# computes pin access again beside such a cell, and a pin there whose old wire
+# no longer fits stopped the base tracker's first ECO route 22 minutes in
+# (DRT-1231 on a flip-flop's SE pin beside a new slew buffer, a net that the
+# ECO had not touched), so the nets of every cell within a margin of an edited
+# cell are routed again as well.
+set near_x [ord::microns_to_dbu [expr {[info exists ::env(ECO_NEIGHBOUR_MARGIN)] ? $::env(ECO_NEIGHBOUR_MARGIN) : 1.0}]]
+set near_y [ord::microns_to_dbu 0.3]
+set band_height [ord::microns_to_dbu 2.0]
+set edited_boxes [dict create]
 set dirty [dict create]
 set added 0
 set changed 0
@@ -178,12 +241,47 @@ foreach inst [$block getInsts] {
       dict set dirty [$net getName] $net
     }
   }
+  set box [$inst getBBox]
+  set edited [list [expr {[$box xMin] - $near_x}] [expr {[$box yMin] - $near_y}] \
+    [expr {[$box xMax] + $near_x}] [expr {[$box yMax] + $near_y}]]
+  # boxes by bands of height, so that each cell is compared with few
+  for {set band [expr {[lindex $edited 1] / $band_height}]} \
+    {$band <= [lindex $edited 3] / $band_height} {incr band} {
+    dict lappend edited_boxes $band $edited
+  }
 }
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     utl::error FLW 972 "ECO removed $name"
   }
 }
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set candidates {}
+  for {set band [expr {[$box yMin] / $band_height}]} {$band <= [$box yMax] / $band_height} {incr band} {
+    if {[dict exists $edited_boxes $band]} {
+      lappend candidates {*}[dict get $edited_boxes $band]
+    }
+  }
+  foreach edited $candidates {
+    lassign $edited x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $dirty [$net getName]]} {
+          dict set dirty [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+utl::info FLW 984 "ECO: $neighbours nets of cells beside the edited ones routed again"
 dict for {name net} $marker_nets {
   dict set dirty $name $net
 }
