@@ -834,3 +834,30 @@ parasitics once routed.
      - 0
      - not run
      - not read
+   * - `tracker-eco-2 <tracker-eco-2.rst>`_
+     - ``lrc_tracker``
+     - routed ECO: threshold swaps hold; the slew repair's detailed route stopped three times on DRT-1231 at an untouched pin
+     - +7.6
+     - 0
+     - +3.6
+     - not run
+     - not run
+     - not read
+   * - `tracker-slew-35 <tracker-slew-35.rst>`_
+     - ``lrc_tracker``
+     - trial on the global route: pre-route slew repair with 35% in hand takes the routed misses' nets from 255/237 ps to under 66 ps on the estimate
+     - -0.3 (global route)
+     - not read
+     - +6.2 (estimated)
+     - not read
+     - not run
+     - not read
+   * - `tracker-signoff-5 <tracker-signoff-5.rst>`_
+     - ``lrc_tracker``
+     - sign-off: SIGNOFF OPEN on slew only (6 pins at SS, 22 at FF, worst 332 ps; pending row)
+     - +6.6
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 7,381

@@ -92,8 +92,13 @@ export ECO_PARTITION_EARLY_DERATE = 0.82
 # flat timing read -5.3 ps of hold at FF from scan_in[1] to a coefficient
 # register behind +9.4 ps at this level (flat-timing-5): the input delays
 # count from a register with an earlier clock in the flat netlist, about 15 ps
-# here, so the repair takes the input ports' earliest arrival 20 ps earlier
+# here, so the repair takes the scan input ports' earliest arrival 20 ps
+# earlier. On every input, the hold buffers that it put on reverify_ready
+# (about 60 ps) left that port's path to a clock gate at -26.5 ps of setup
+# after the first routed pass (top-eco-4, stopped), so it stays with the scan
+# inputs, where flat timing found the miss.
 export ECO_PORT_HOLD_MARGIN = 20
+export ECO_PORT_HOLD_PORTS = scan_in*
 # One more stage of the clock structure's buffer in front of the clock pins of
 # lanes 1 and 3 and of the tracker (eco_repair.tcl): on top-eco-3's routed
 # database their branches reach the pins 17, 13 and (against the tracker's

@@ -73,9 +73,14 @@ export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 
 # before detailed routing, slew is repaired again on the global route with
-# 20% in hand (drt_slew.tcl): the enable nets of the arrival clock gates, each
+# 35% in hand (drt_slew.tcl): the enable nets of the arrival clock gates, each
 # fanning out to a gate and its copies, came out of the global route's repair
 # at 320 ps and read up to 368 ps routed (tracker-route-8), and a repair after
-# routing costs a second full detailed route here (tracker-eco-1)
+# routing costs a second full detailed route here (tracker-eco-1) or stops in
+# it (tracker-eco-2). With 20% in hand the worst of them read 254.7 ps (SS)
+# and a 53-load net 237.2 ps (FF) on the global route, and 332.1 and 331.8 ps
+# routed (tracker-route-9), 1.3 to 1.4 times the estimate; with 35% they read
+# under 66 ps, for 131 more cells and the same setup and hold on the global
+# route (tracker-slew-35)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_slew.tcl
-export DRT_SLEW_MARGIN = 20
+export DRT_SLEW_MARGIN = 35

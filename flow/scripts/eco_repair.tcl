@@ -96,11 +96,16 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
 }
 # The input delays count from the register nearest the mean clock arrival,
 # which in flat timing of the whole engine has an earlier clock than at this
-# level, so the repair takes the inputs' earliest arrival (0 ps in the
-# functional constraints) earlier by a margin.
+# level, so the repair takes the earliest arrival (0 ps in the functional
+# constraints) of the inputs in ECO_PORT_HOLD_PORTS (all inputs unless set)
+# earlier by a margin.
 set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0}]
 if {$port_margin > 0} {
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_margin}] [all_inputs -no_clocks]
+  set margin_ports [all_inputs -no_clocks]
+  if {[env_var_exists_and_non_empty ECO_PORT_HOLD_PORTS]} {
+    set margin_ports [get_ports $::env(ECO_PORT_HOLD_PORTS)]
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_margin}] $margin_ports
 }
 if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE] || $port_margin > 0} {
   eco_report "against the repair's earlier arrivals"
@@ -294,7 +299,12 @@ dict for {name net} $dirty {
 utl::info FLW 973 "ECO: $added cells added, $changed resized or moved, [dict size $dirty] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+# ECO_DRT_ARGS adds the router's options of a level's ECO route
+set drt_args {}
+if {[env_var_exists_and_non_empty ECO_DRT_ARGS]} {
+  set drt_args $::env(ECO_DRT_ARGS)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 {*}$drt_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect
