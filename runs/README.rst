@@ -861,3 +861,30 @@ parasitics once routed.
      - 0
      - 0
      - 7,381
+   * - `top-eco-4 <top-eco-4.rst>`_
+     - ``lrc_scrub``
+     - routed ECO with clock stages and the port hold margin on every input: stopped in pass 2 at -26.5 ps of setup (hold buffers on reverify_ready)
+     - -26.5
+     - -23.3 (flow)
+     - +3.5 (FF)
+     - 0
+     - not run
+     - not read
+   * - `top-eco-5 <top-eco-5.rst>`_
+     - ``lrc_scrub``
+     - routed ECO, three passes: clock stages in front of lanes 1 and 3 and the tracker, scan inputs' hold margin; timing and electrical groups pass
+     - +12.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - not read
+   * - `flat-timing-7 <flat-timing-7.rst>`_
+     - engine (flat)
+     - flat timing with the partitions' port nets stitched: PASS, skew 69.3/55.9 ps, instance means span 17.8/14.3 ps
+     - +10.5 (SS)
+     - not read
+     - +4.3 (FF)
+     - not run
+     - not run
+     - not read

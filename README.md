@@ -11,39 +11,41 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level of the base revision with the partitions after its second ECO pass (top-signoff-5; written by the flow's final report)](runs/lrc_scrub-route.png)
+![Routed top level of the base revision with the partitions after its routed ECO (top-eco-5; written by the flow's final report)](runs/lrc_scrub-route.png)
 
 ![Routed top level of the final revision (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
 The engine is **not signed off**, in either revision. The base revision
 is built to GDS at every level, and every level has been through the whole
-sign-off. Both lanes now stitch their scan chains after the clock tree and
-pass (SIGNOFF PASS, lane-signoff-6 and lane-final-3): the base lane's tree
-needs 129 hold buffers instead of 455 and the lane has 10,088 cells instead
-of 10,441. The tracker fails on one item only: 16 clock-gate enable pins
-over the 320 ps slew limit, worst 368 ps (tracker-signoff-4); setup, hold,
-skew (36.1 ps), IR, DRC and LVS pass. Repairing those pins after routing
-needs a detailed route that on the tracker costs as much as the first one
-(tracker-eco-1), so the flow repairs them on the global route with 20% in
-hand before detailed routing (`flow/scripts/drt_slew.tcl`). The tracker routed with it
-(tracker-route-9, 5 h 34 min on fourteen threads, no router violation)
-reads 6 pins over at SS, worst 332 ps, 22 at FF, and setup -3.1 ps on four
-endpoints before its routed ECO, which is next.
+sign-off. Both lanes pass (SIGNOFF PASS, lane-signoff-6 and lane-final-3),
+with their scan chains stitched after the clock tree.
 
-The top's grid now has an M8 strap on every feed row of the controller,
-split between the nets at the feed columns (`flow/scripts/pdn_feed_rows.tcl`,
-top-ir-d), so that every feed stands over a via array of its own net. On
-the routed base top (top-signoff-6) DRC, LVS and every own item but IR
-pass: setup +8.4 ps, hold +8.9 ps, clock skew 54.3 ps, port skew 27.8 ps
-against 47.15 ps. The flat IR analysis of the whole engine now passes at
-1.86% VDD and 1.93% VSS against 3%, the top's share 1.45% and 1.61%
-against 2% (flat-ir-4; it read 2.04% and 3.28% before). The command, which
-puts each lane's whole current on the middles of its supply pins, reads
-2.67% VDD and 3.65% VSS against the top's 2%, an open design miss. The
-top's level check fails on the tracker's verdict. Flat timing on the
-previous lanes (flat-timing-4) reads skew 67.7 ps at SS and 69.9 ps at FF,
-setup +12.3 ps, insertion at most 480.5 ps, hold +28.2 ps at SS and -4.7 ps
-at FF on one scan input port path. The top's routed ECO on the restitched lanes' views (top-eco-3, two passes, from -13.8 ps of hold before repair) passes the command's timing and electrical groups: setup +16.6 ps, hold +6.2 ps, clock skew 54.3 ps, port skew 27.6 ps; its DRC, LVS and IR were not run. Flat timing on it (flat-timing-5) reads skew 68.1 ps at SS and 70.3 ps at FF, setup +12.3 ps, and the same scan input path at -5.3 ps of hold at FF.
+The base tracker is open on slew alone (SIGNOFF OPEN, tracker-signoff-5):
+6 clock-gate enable pins over the 320 ps limit at SS and 22 pins of one
+53-load net at FF, worst 332 ps; setup +6.6 ps, hold +3.4 ps, IR 0.32%, DRC
+and LVS pass. It was routed with a slew repair on the global route with
+20% in hand (tracker-route-9), but those nets' routed wires read 1.3 to 1.4
+times the estimate, and the routed ECO's slew repair could not be routed:
+its detailed route stopped three times on DRT-1231 at a flip-flop pin that
+it had not touched (tracker-eco-2). The flow now repairs with 35% in hand
+before detailed routing, which takes both nets under 66 ps on the
+estimate (tracker-slew-35); the tracker's next detailed route (about five
+and a half hours on fourteen threads) takes it.
+
+The base top's routed ECO (top-eco-5, on tracker-signoff-5's views) passes
+the command's timing and electrical groups: setup +12.2 ps, hold +10.0 ps,
+port skew 28.8 ps against 47.15 ps, clock slew 49.5 ps against 60. It adds
+one clock stage in front of lanes 1 and 3 and the tracker, whose routed
+branches arrived early, and repairs the scan inputs' hold against arrivals
+20 ps earlier. Flat timing now stitches the partitions' port nets into the
+top's parasitics (the tracker's 1.3 kOhm clock port wire had been dropped)
+and passes (flat-timing-7): skew 69.3 ps at SS and 55.9 ps at FF, insertion
+at most 486.3 ps, setup +10.5 ps, hold +4.3 ps at FF; the instance means
+span 17.8 and 14.3 ps against the plan's 20. The top's IR as the command
+judges it stays a design miss (2.67% VDD, 3.65% VSS against 2% in
+top-signoff-6); the flat IR analysis of the whole engine passes
+(flat-ir-4). The top's full sign-off on top-eco-5 (top-signoff-7) is
+described below where it ran.
 
 The final revision (in-engine localization) has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane
@@ -64,14 +66,19 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6, lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4,
-top-ir-d, top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
+runs/. Those of top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
+tracker-slew-35, tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6,
+lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4, top-ir-d,
+top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
 top-signoff-5, flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and
 lane-cts-2 come from builds on the flow of this README's commit, except
-that the tracker's route (tracker-route-8) predates its pre-route slew
-repair, the top's ECO up to top-signoff-5 was run as described in
-top-signoff-4 and top-signoff-5, and top-signoff-6 took the new grid by the
-ECO's grid step alone on top-signoff-5's routed database. Those of
+that the tracker's routes (tracker-route-8 and tracker-route-9, and so
+tracker-eco-2 and tracker-signoff-5) predate the pre-route slew repair
+with 35% in hand (tracker-route-9 had 20%), the top's ECO up to
+top-signoff-5 was run as described in top-signoff-4 and top-signoff-5,
+top-signoff-6 took the new grid by the ECO's grid step alone on
+top-signoff-5's routed database, and flat timing up to flat-timing-6 read
+the partitions' port nets without their inner part (flat-timing-7). Those of
 tracker-route-8, top-final-1 and tracker-final-1's second global route
 come from commit f77434f; those of tracker-place-6, tracker-route-7,
 tracker-grt-1 and top-route-8 from commit 1dcf40e; the lane's
@@ -81,17 +88,17 @@ from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF); tracker: setup +10.1, hold +3.3 ps (FF); top: setup +8.4, hold +8.9 ps; flat: setup +12.3 ps (SS), hold +28.2 ps (SS) and -4.7 ps (FF, miss, one scan input port path) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-timing-4 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF); tracker: setup +6.6, hold +3.4 ps (FF); top: setup +12.2, hold +10.0 ps; flat: setup +10.5 ps (SS), hold +29.6 ps (SS) and +4.3 ps (FF) | lane-signoff-6, tracker-signoff-5, top-eco-5, flat-timing-7 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, final-cov |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | 480.5 ps at SS, 338.9 ps at FF (flat) | flat-timing-4 |
-| skew over all flip-flops | at most 100 ps | 67.7 ps at SS, 69.9 ps at FF (flat); lane 26.7 ps, tracker 36.1 ps, top 54.3 ps, top ports 27.8 ps (at most 47.15) | flat-timing-4, lane-signoff-6, tracker-signoff-4, top-signoff-6 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-ir-4, top-ir-d |
+| clock insertion | at most 595 ps to every flip-flop | 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
+| skew over all flip-flops | at most 100 ps | 69.3 ps at SS, 55.9 ps at FF (flat); lane 26.7 ps; tracker 37.7 ps at SS (its views' insertion spread), ports 18.1 ps; top ports 28.8 ps (at most 47.15) | flat-timing-7, lane-signoff-6, tracker-signoff-5, top-eco-5 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS (tracker-signoff-5); top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-ir-4, top-ir-d |
 | SLVT share | at most 28% of cells | lane 24.8%, tracker 14.4%, top 12.0% | lane-signoff-6, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 51.56% (final 56.84%), tracker 56.02% | lane-signoff-6, tracker-signoff-4 (check-utilization), lane-final-3, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 42,586, top 12,204: 95,142 | lane-signoff-6, tracker-signoff-4, top-signoff-5 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF FAIL on slew alone (16 pins, worst 0.368 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes | lane-signoff-6, lane-final-3, tracker-signoff-4, top-signoff-6 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF OPEN on slew alone (6 pins at SS, 22 at FF, worst 0.332 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes (top-signoff-6); on top-eco-5 timing and electrical pass | lane-signoff-6, lane-final-3, tracker-signoff-5, top-signoff-6, top-eco-5 |
 
 ## Status
 
@@ -110,20 +117,25 @@ Closed:
   after the tree.
 - The tracker rebuilt with its stacked memories 96 nm apart passed
   sign-off on the RTL of d8ceb97 (tracker-signoff-3). The tracker at the
-  head of main (RTL of 458e3d5, tree of tracker-cts-3) is routed with no
-  router violation (tracker-route-8) and passes every sign-off item but
-  slew (tracker-signoff-4): setup +10.1 ps, hold +3.3 ps, clock skew 36.1
-  ps, IR 0.32%, DRC and LVS. Scan shift through its two chains passes on
-  that netlist (`make check-scan-lrc_tracker`, which now takes the chain
-  lengths from the stitch after the tree), placed utilization 48.92% and
-  its pin map pass.
+  head of main (RTL of 458e3d5, tree of tracker-cts-3), routed with no
+  router violation (tracker-route-9) and with the routed ECO's threshold
+  swaps, passes every sign-off item but slew (tracker-signoff-5): setup
+  +6.6 ps, hold +3.4 ps, port skew 18.1 ps, IR 0.32%, DRC and LVS. Scan
+  shift through its two chains, placed utilization (48.92%) and its pin map
+  passed on tracker-signoff-4's netlist, which has the same chains.
 - The top's own sign-off items but IR (top-signoff-5): no data pin over
   320 ps after the repeaters at placement and the routed ECO, 27.8 ps
   between port registers against 47.15 ps with the clock structure, clock
   slew after the structure's dummy loads were removed, setup +8.5 ps, hold
   +9.6 ps, DRC and LVS.
-- Flat skew and insertion (flat-timing-4): 67.7 ps at SS and 69.9 ps at FF
-  over all 18,730 flip-flops, insertion at most 480.5 ps; setup +12.3 ps.
+- Flat timing of the whole engine (flat-timing-7, on top-eco-5): skew
+  69.3 ps at SS and 55.9 ps at FF over all 18,730 flip-flops, insertion at
+  most 486.3 ps, setup +10.5 ps, hold +29.6 ps at SS and +4.3 ps at FF.
+  The partitions' port nets are stitched into the top's parasitics
+  (`scripts/spef_stitch.py`); before, the part inside each partition was
+  dropped, which read the tracker's flip-flops about 15 ps early. The scan
+  input path that missed by 5.3 ps (flat-timing-5) holds: the top's ECO
+  repairs the scan inputs' hold against arrivals 20 ps earlier.
 - Scan shift through all twelve chains of the engine on the netlists of
   top-signoff-5 and tracker-signoff-4 (`make check-scan-lrc_scrub`).
 - The top routed again to the rebuilt tracker's abstract (top-route-3, 0
@@ -189,13 +201,14 @@ Closed:
 
 Open:
 
-- The tracker's slew: routed again with the repair before detailed
-  routing (tracker-route-9), 6 clock-gate enable pins at SS up to 332 ps
-  and 22 pins at FF up to 332 ps against 320 ps, and setup -3.1 ps on four
-  endpoints, before the routed ECO (16 pins, worst 368 ps, in
-  tracker-signoff-4). The routed ECO on this route, its views and sign-off,
-  then the top's routed ECO (with the input-port hold margin) and sign-off
-  on the new tracker views are next.
+- The tracker's slew (tracker-signoff-5): 6 clock-gate enable pins at SS
+  and 22 pins of a 53-load net at FF up to 332 ps against 320 ps, on
+  tracker-route-9 with the routed ECO's threshold swaps. The ECO's slew
+  repair could not be routed (DRT-1231 three times at an untouched pin,
+  tracker-eco-2); the flow now repairs slew before detailed routing with 35%
+  in hand (tracker-slew-35). The base tracker's next detailed route, its
+  views and sign-off, then the top's routed ECO on them and the top's full
+  sign-off are next.
 - IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6), after the three design attempts of top-ir-a to top-ir-c
@@ -204,21 +217,14 @@ Open:
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
   with every cell's current where it is drawn, passes (flat-ir-4).
-- Flat hold at FF: -5.3 ps on one scan input port path, scan_in[1] to a
-  coefficient register's scan input (flat-timing-5). The input delays
-  count from the register nearest the mean clock arrival, whose clock is
-  earlier in the flat netlist than at the top, so the top's routed ECO now
-  repairs the input ports' hold against arrivals 20 ps earlier
-  (`ECO_PORT_HOLD_MARGIN`; on top-eco-3's database that margin leaves 22
-  input paths short, worst -10.6 ps). The ECO has not been run with it.
-- The plan's shares of the skew on the routed top (flat-timing-6): the
-  instance means span 25.1 ps at SS and 33.2 ps at FF against 20 ps
-  (lanes 1 and 3 about 17 to 20 ps and the tracker 20 to 30 ps before the
-  top's own flip-flops), the top's own flip-flops reach 31.5 ps from their
-  mean against 30 ps, and the 394 port registers spread 49.6 ps at SS
-  against 40 ps. At placement the structure held the means within 1.7 and
-  6.0 ps (top-clock-2); the routed branches moved them. The specification's
-  skew (68.1 and 70.3 ps against 100 ps) and insertion pass.
+- The plan's shares of the skew on the routed top (flat-timing-7): the
+  instance means now span 17.8 ps at SS and 14.3 ps at FF against 20 ps,
+  with one clock stage in front of lanes 1 and 3 and the tracker
+  (top-eco-5; 25.1 and 33.2 ps before), but the top's own flip-flops reach
+  33.3 ps from their mean at SS against 30 ps, and the 394 port registers
+  spread 54.8 ps at SS and 42.9 ps at FF against 40 ps. The
+  specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
+  pass.
 - The tracker's last detailed-route passes sit in one spot where 21 slot
   rows' clock-gate copies share their groups' centre; padding moved the
   tree's buffers out but not the copies (tracker-cts-5).
