@@ -30,14 +30,17 @@ one floorplan of the controller takes either.
    * - base
      - 1
      - as given in the interface specification, without localization
-     - built to GDS (top-eco-2 with lane-route-2 and tracker-route-3), not
-       signed off (top-signoff-3)
+     - built to GDS (top-eco-5 with lane-signoff-6 and tracker-signoff-5),
+       not signed off (the tracker's slew and the top's IR as the sign-off
+       command judges it are open)
    * - final
      - 2
      - adds localization records (type 0x4), ``STATUS[8]`` and two
        ``in_ready`` stall cycles for each localization that tests
        candidates (interface specification, "Final revision")
-     - not built, so no views are written yet
+     - the lane signed off (lane-final-3), the top routed
+       (top-final-3), the tracker globally routed (tracker-final-1); no
+       views of the engine yet
 
 The base revision ships while the localization record awaits the
 customer's approval.
@@ -109,14 +112,14 @@ inside the partitions (``fakeregfile_128x64``, ``fakeram7_64x28`` and
 corner reads. Every arc through a macro is therefore an estimate at SS and
 FF. No sign-off run reads the TT models.
 
-The base folder was written from the databases of top-eco-2, lane-route-2
-and tracker-route-3. Every signal pin of the three abstracts matches its
-pin map in layer and rectangle, with no extra pin, and the supply pins are
+The base folder was written from the databases of top-eco-5, lane-signoff-6
+and tracker-signoff-5 (``make handoff-base``, 2026-12-25). Every signal pin
+of the three abstracts matches its pin map in layer and rectangle, with no extra pin, and the supply pins are
 present (411 engine pins with 45 M9 shapes on each supply, 146 lane pins
 and 297 tracker pins with their M6 supply pins). A copy of the engine's
 abstract with ``clk`` moved by one M5 track (0.048 um) fails the check
 (``make handoff-check-test``). The engine's obstructions span the whole
-width and end at y 166.58 um, 0.82 um short of the north edge.
+width and end at y 166.464 um, 0.936 um short of the north edge.
 
 Pins
 ----
@@ -189,60 +192,54 @@ marked otherwise, in ps.
      - TT
      - FF
      - Source
-   * - every flip-flop through the hierarchy, range (18,799)
-     - 317.9 to 441.3
+   * - every flip-flop through the hierarchy, range (18,730)
+     - 417.0 to 486.3
      - not run
-     - 202.3 to 313.4
-     - flat-timing-2, flat netlists and parasitics
-   * - every flip-flop, mean
-     - 372.9
+     - 286.7 to 342.6
+     - flat-timing-7, flat netlists and parasitics
+   * - mean of each instance's flip-flops
+     - top 450.3, lanes 462.8 to 468.0, tracker 464.8
      - not run
-     - not run
-     - flat-timing-2, mean of its per-level means weighted by count
+     - top 314.5, lanes 315.9 to 324.6, tracker 310.3
+     - flat-timing-7
    * - every flip-flop, range and mean (estimate)
-     - 320.1 to 435.7, mean 369.1
-     - 250.9 to 354.0, mean 289.8
-     - 212.2 to 309.7, mean 246.0
+     - 408.7 to 476.0, mean 452.1
+     - 326.0 to 383.8, mean 358.9
+     - 282.5 to 338.4, mean 309.1
      - base hand-off views, ``lrc_scrub_ROLE.hierarchy``
    * - the top's own registers (2,765), midway between early and late
-     - 349.0 to 412.0, mean 381.6
+     - 388.3 to 446.6, mean 418.1
      - not run
-     - 215.7 to 294.3, mean 239.8
-     - top-eco-2, final report
+     - 267.7 to 317.4, mean 292.6
+     - top-eco-5, final report
    * - the partitions' clock pins, midway between early and late
-     - 92.3 to 228.8
+     - 126.4 to 280.2
      - not run
-     - 56.0 to 159.9
-     - top-eco-2, final report
+     - 86.9 to 203.9
+     - top-eco-5, final report
 
-The flat figures come from the same netlists as the hand-off views. The
-hand-off estimates add each partition's own insertion to the arrival at its
-clock pin, and each level is driven by an ideal edge at its clock pin. A
-partition's own flip-flops lie 143.1 to 173.8 ps (lane) and 239.6 to
-355.2 ps (tracker) behind its clock pin at SS, and 94.9 to 112.7 ps and
-161.0 to 258.5 ps at FF (``lrc_lane_slow.insertion`` and the others of the base
-views). The estimated means differ from the flat ones by up to 17.6 ps
-(``u_lane0``, 380.0 against 362.4 ps at SS).
+The flat figures come from the final netlists and extractions of every
+level, with each partition's port nets stitched into the top's nets. A
+partition's own flip-flops lie 142.7 to 174.0 ps (lane) and 310.5 to
+348.2 ps (tracker) behind its clock pin at SS, and 94.6 to 113.0 ps and
+202.5 to 236.1 ps at FF (``lrc_lane_slow.insertion`` and the others of the
+base views that the top reads; the hand-off folder carries the same files
+for its own build). The hand-off estimates add each partition's own
+insertion to the arrival at its clock pin, each level driven by an ideal
+edge at its clock pin; they read a spread of 67.3 ps at SS and 55.9 ps at
+FF, against 69.3 and 55.9 ps flat.
 
 The port budgets below count from the clock edge at the top's register
 whose arrival is nearest the mean of the top's registers (``at_mean_arrival``
 in the constraints), taken midway between early and late. A neighbour that
 exchanges data with the engine's ports therefore balances its own
-registers to that mean, 381.6 ps at SS and 239.8 ps at FF in top-eco-2.
-For the whole chip's skew, the engine's flip-flops lie 317.9 to 441.3 ps
+registers to that mean, 418.1 ps at SS and 292.6 ps at FF in top-eco-5.
+For the whole chip's skew, the engine's flip-flops lie 417.0 to 486.3 ps
 behind the pin at SS, against the specification's 595 ps.
 
-Two misses of the base revision bear on this balance. The spread over all
-flip-flops is 123.4 ps at SS and 111.1 ps at FF against 100 ps
-(flat-timing-2), and the top's port registers lie up to 54.5 ps from their
-mean at FF against 47.15 ps (top-signoff-3). The port skew stands in the
-sign-off's pending list.
-
-A rebuilt clock structure (top-clock-1) balances every instance to one
-target and moves the figures. After global routing its target lay at
-483.2 ps at SS and 340.1 ps at FF and its worst flip-flop at 565.7 ps at SS,
-on estimated parasitics. That tree is not routed yet, so the figures above
-stay those of top-eco-2 until its views are written.
+The spread over all flip-flops is 69.3 ps at SS and 55.9 ps at FF against
+100 ps (flat-timing-7), and the top's port registers lie within 28.8 ps of
+their mean at SS against 47.15 ps (top-eco-5).
 
 Port budgets
 ------------
@@ -308,12 +305,12 @@ them. In functional mode ``scan_en`` is held low. In scan shift
 (``lrc_scrub.shift.sdc``) every input and output has 4,000 ps of the 10 ns
 period, with 8 fF on every output.
 
-With these budgets the base top meets setup by 17.2 ps at SS and hold by
-7.1 ps at SS and 8.6 ps at FF (top-signoff-3). Timed flat across the
-levels, hold at the input ports misses by 25.1 ps at SS and 4.0 ps at FF
-(flat-timing-2), because the flat mean that sets the reference includes the
-tracker's earlier flip-flops. Until this is closed, a neighbour's hold
-margin at the engine's inputs should allow for it.
+With these budgets the base top meets setup by 12.2 ps at SS and hold by
+30.5 ps at SS and 10.0 ps at FF (top-eco-5). Timed flat across the levels,
+setup holds by 10.5 ps and hold by 29.6 ps at SS and 4.3 ps at FF
+(flat-timing-7). The flat mean that sets the reference includes the
+partitions' flip-flops, so the top repairs the scan inputs' hold against
+arrivals 20 ps earlier than its own reference gives.
 
 Supplies
 --------
@@ -377,22 +374,23 @@ adds to the engine's.
      - Value
      - Source
    * - engine power under the workload activity
-     - 326.6 mW (top 6.3, each lane 76.6, tracker 14.0)
-     - top-signoff-3, flat-ir-2
+     - 333.4 mW (top 9.8, each lane 76.6, tracker 17.2)
+     - top-signoff-6, flat-ir-4
    * - flat static drop, all levels fed at the feed points
-     - 2.14% on VDD (15.0 mV), 2.87% on VSS (20.1 mV)
-     - flat-ir-2, limit 3%
+     - 1.86% on VDD (13.0 mV), 1.93% on VSS (13.5 mV); the top's share
+       1.45% and 1.61%
+     - flat-ir-4, limit 3% (top 2%)
    * - lane's own drop
-     - 0.82%
-     - lane-signoff-3, limit 1%
+     - 0.60%
+     - lane-signoff-6, limit 1%
    * - tracker's own drop
-     - 0.45% on VDD, 0.60% on VSS
-     - tracker-signoff-3, limit 1%
+     - 0.31% on VDD, 0.32% on VSS
+     - tracker-signoff-5, limit 1%
 
 The flat drop rests on the lane's power with each bank taken at 4 mW and
 each tracker macro at 1.5 mW, as the specification sets. The sign-off
-command's own analysis of the top reads 5.63% on VDD and 4.39% on VSS
-(top-signoff-3), because it places each lane's whole power at the middle of
+command's own analysis of the top reads 2.67% on VDD and 3.65% on VSS
+(top-signoff-6), because it places each lane's whole power at the middle of
 its M6 supply pins. That check stands open in the pending list, and the flat
 analysis above stands in for it.
 

@@ -888,3 +888,21 @@ parasitics once routed.
      - not run
      - not run
      - not read
+   * - `flat-ir-5 <flat-ir-5.rst>`_
+     - engine (flat)
+     - flat static IR on top-eco-5 and the restitched lanes: PASS, 1.86% VDD and 1.93% VSS, the top's share 1.45% and 1.61%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - `top-signoff-7 <top-signoff-7.rst>`_
+     - ``lrc_scrub``
+     - sign-off on top-eco-5: SIGNOFF OPEN on IR (the command's 2.67/3.65%) and levels (the tracker's OPEN); DRC, LVS and the rest pass
+     - +12.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,012.6

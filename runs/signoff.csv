@@ -38,18 +38,18 @@ lrc_scrub-base,bench_retire_latency_cycles,14
 lrc_scrub-base,bench_throughput_pct,97.11
 lrc_scrub-base,bench_workload_end_ns,3016.2
 lrc_scrub-base,bench_workload_start_ns,80.6
-lrc_scrub-base,cell_area_um2,2008.19
+lrc_scrub-base,cell_area_um2,2012.64
 lrc_scrub-base,core_area_um2,60158.6
 lrc_scrub-base,die_area_um2,61306.6
 lrc_scrub-base,excepted_endpoints,0
 lrc_scrub-base,exceptions,2
-lrc_scrub-base,hold_slack_ns,0.008882
+lrc_scrub-base,hold_slack_ns,0.010048
 lrc_scrub-base,period_ns,0.943
-lrc_scrub-base,power_mw,333.361
-lrc_scrub-base,setup_slack_ns,0.008437
+lrc_scrub-base,power_mw,333.223
+lrc_scrub-base,setup_slack_ns,0.012206
 lrc_scrub-base,synth_cells,7224
 lrc_scrub-base,timed_endpoints,12623
-lrc_scrub-base,wire_length_um,139695
+lrc_scrub-base,wire_length_um,138656
 lrc_tracker-base,bench_cycles,3369
 lrc_tracker-base,bench_retire_latency_cycles,14
 lrc_tracker-base,bench_throughput_pct,97.11

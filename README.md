@@ -41,11 +41,12 @@ branches arrived early, and repairs the scan inputs' hold against arrivals
 top's parasitics (the tracker's 1.3 kOhm clock port wire had been dropped)
 and passes (flat-timing-7): skew 69.3 ps at SS and 55.9 ps at FF, insertion
 at most 486.3 ps, setup +10.5 ps, hold +4.3 ps at FF; the instance means
-span 17.8 and 14.3 ps against the plan's 20. The top's IR as the command
-judges it stays a design miss (2.67% VDD, 3.65% VSS against 2% in
-top-signoff-6); the flat IR analysis of the whole engine passes
-(flat-ir-4). The top's full sign-off on top-eco-5 (top-signoff-7) is
-described below where it ran.
+span 17.8 and 14.3 ps against the plan's 20. The top's full sign-off on
+it (top-signoff-7) reads SIGNOFF OPEN with 27 items passing, DRC and LVS
+among them: open are the top's IR as the command judges it, a design miss
+(2.67% VDD, 3.65% VSS against 2%), and the level check, which follows the
+tracker's verdict. The flat IR analysis of the whole engine passes
+(flat-ir-5: 1.86% VDD, 1.93% VSS, the top's share 1.45% and 1.61%).
 
 The final revision (in-engine localization) has its layout flow
 (`REVISION=final`), inside the base's outlines and pin maps. Its lane
@@ -66,7 +67,7 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
+runs/. Those of top-signoff-7, flat-ir-5, top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
 tracker-slew-35, tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6,
 lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4, top-ir-d,
 top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
@@ -93,12 +94,12 @@ from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
 | skew over all flip-flops | at most 100 ps | 69.3 ps at SS, 55.9 ps at FF (flat); lane 26.7 ps; tracker 37.7 ps at SS (its views' insertion spread), ports 18.1 ps; top ports 28.8 ps (at most 47.15) | flat-timing-7, lane-signoff-6, tracker-signoff-5, top-eco-5 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS (tracker-signoff-5); top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-4, top-signoff-6, flat-ir-4, top-ir-d |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS (tracker-signoff-5); top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid; top-signoff-6 and top-signoff-7); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
 | SLVT share | at most 28% of cells | lane 24.8%, tracker 14.4%, top 12.0% | lane-signoff-6, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 51.56% (final 56.84%), tracker 56.02% | lane-signoff-6, tracker-signoff-4 (check-utilization), lane-final-3, tracker-final-1 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 42,586, top 12,204: 95,142 | lane-signoff-6, tracker-signoff-4, top-signoff-5 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF OPEN on slew alone (6 pins at SS, 22 at FF, worst 0.332 ns); top: SIGNOFF FAIL on levels (the tracker's verdict), open on IR, every other item passes (top-signoff-6); on top-eco-5 timing and electrical pass | lane-signoff-6, lane-final-3, tracker-signoff-5, top-signoff-6, top-eco-5 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF OPEN on slew alone (6 pins at SS, 22 at FF, worst 0.332 ns); top: SIGNOFF OPEN on IR and levels (the tracker's verdict), every other item passes | lane-signoff-6, lane-final-3, tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
@@ -171,11 +172,14 @@ Closed:
   sign-off command on RTL with coverage and mutants (final-cov, in CI):
   96.80 transfers per 100 cycles and 67 cycles a stripe with one bad drive.
 - Hand-off views of either revision (`make handoff-REV`), with the LEF's
-  pins checked against the pin maps, and doc/integration.rst.
+  pins checked against the pin maps, and doc/integration.rst; the base
+  folder was written again from top-eco-5, lane-signoff-6 and
+  tracker-signoff-5, and the note's clock, budget and supply figures
+  brought to those runs.
 - Flat static IR of the whole engine (`make flat-ir`, `scripts/flat_ir.tcl`)
   on the final databases: 1.86% VDD and 1.93% VSS against 3% a rail, the
   top's share 1.45% and 1.61% against 2% (flat-ir-4, with the feed-row
-  straps of top-ir-d); it stands in where the command judges the top with
+  straps of top-ir-d, and flat-ir-5 after top-eco-5); it stands in where the command judges the top with
   the lanes as abstracts, and is seen to fail on a grid without its M8 to
   M9 vias (`make flat-ir-test`).
 - The tracker's clock tree (tracker-cts-3): clock gates copied next to
@@ -211,18 +215,22 @@ Open:
   sign-off are next.
 - IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
-  (top-signoff-6), after the three design attempts of top-ir-a to top-ir-c
+  (top-signoff-6 and top-signoff-7), after the three design attempts of top-ir-a to top-ir-c
   and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
   build). The command puts each lane's whole current on the line of its
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
-  with every cell's current where it is drawn, passes (flat-ir-4).
+  with every cell's current where it is drawn, passes (flat-ir-5).
 - The plan's shares of the skew on the routed top (flat-timing-7): the
   instance means now span 17.8 ps at SS and 14.3 ps at FF against 20 ps,
   with one clock stage in front of lanes 1 and 3 and the tracker
   (top-eco-5; 25.1 and 33.2 ps before), but the top's own flip-flops reach
   33.3 ps from their mean at SS against 30 ps, and the 394 port registers
-  spread 54.8 ps at SS and 42.9 ps at FF against 40 ps. The
+  spread 54.8 ps at SS and 42.9 ps at FF against 40 ps. The spread lies
+  within the ingress column's 270 registers: ``u_ingress.arrival[192]`` to
+  ``[252]`` arrive at 418.5 to 419 ps and ``arrival[112]`` to ``[124]`` and
+  ``[258]`` at 472 to 473 ps at SS (a flat session on flat-timing-7's
+  netlists), so two leaf branches of the top's tree differ. The
   specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
   pass.
 - The tracker's last detailed-route passes sit in one spot where 21 slot
