@@ -906,3 +906,12 @@ parasitics once routed.
      - 0
      - 0
      - 2,012.6
+   * - `top-scan-3 <top-scan-3.rst>`_
+     - engine
+     - scan shift through all twelve chains on top-eco-5, lane-signoff-6 and tracker-signoff-5: SCAN PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read

@@ -67,7 +67,7 @@ RTL with the tracker's properties (final-cov-2).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of top-signoff-7, flat-ir-5, top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
+runs/. Those of top-scan-3, top-signoff-7, flat-ir-5, top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
 tracker-slew-35, tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6,
 lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4, top-ir-d,
 top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
@@ -138,7 +138,8 @@ Closed:
   input path that missed by 5.3 ps (flat-timing-5) holds: the top's ECO
   repairs the scan inputs' hold against arrivals 20 ps earlier.
 - Scan shift through all twelve chains of the engine on the netlists of
-  top-signoff-5 and tracker-signoff-4 (`make check-scan-lrc_scrub`).
+  top-eco-5, lane-signoff-6 and tracker-signoff-5 (`make
+  check-scan-lrc_scrub`, top-scan-3).
 - The top routed again to the rebuilt tracker's abstract (top-route-3, 0
   router violations), with the scripted ECO stages on the routed database
   (`make eco-lrc_scrub`: threshold swaps, placed hold and slew repair, nets
