@@ -173,7 +173,8 @@ slot is in use, because a stripe whose syndromes mix two codes cannot be
 checked. A write that follows an open by eight transfers or fewer may be
 refused even when that open was refused, and a write may be refused until
 the last stripe result ahead of it has left on the report port. An entry
-above 30 is refused with ``BAD_ENTRY``. Reset clears every entry to zero.
+above 30 is refused with ``BAD_ENTRY``, also while a write would be
+refused with ``COEF_BUSY``. Reset clears every entry to zero.
 
 A register read gives a register record, or an error record with code
 ``BAD_REGISTER`` for an address that the register table does not list.
@@ -225,7 +226,8 @@ Report records
    * - 0x2
      - Error
      - ``[59:56]`` code, ``[55:50]`` ``in_slot``, ``[49:45]``
-       ``in_chunk``, ``[44]`` ``in_beat``, ``[43:36]`` operation code
+       ``in_chunk``, ``[44]`` ``in_beat`` (as offered, for a configuration
+       packet too), ``[43:36]`` operation code
        (``in_data[7:0]`` of a configuration packet, zero for a beat)
    * - 0x3
      - Register data
@@ -297,8 +299,9 @@ stream by one request for each failing group, in ascending group order.
    * - ``[3:0]``
      - zero
 
-The two output streams are independent. A re-verify request can leave
-before or after the stripe result that caused it.
+Requests of different stripes leave in the order of their stripe results.
+A re-verify request can leave before or after the stripe result that caused
+it.
 
 Registers
 ---------
@@ -330,8 +333,9 @@ Registers
      - entry ``e = address - 0x10``: ``[23:16]`` ``C[2][e]``,
        ``[15:8]`` ``C[1][e]``, ``[7:0]`` ``C[0][e]``
 
-The counters count from reset and wrap at 2^32. ``STATUS`` is exact only
-while no stripe is retiring. A coefficient entry reads as written by every
+The counters count from reset and wrap at 2^32. While a stripe is
+retiring, ``STATUS[7:0]`` counts every open and aborted slot and may or
+may not count each retiring slot. A coefficient entry reads as written by every
 accepted write ahead of the read.
 
 Order of records
@@ -358,8 +362,9 @@ Where requests meet on one resource the outcome is as follows.
    * - beat and abort of one slot
      - in request order: a beat after the abort is refused
    * - open of a slot and its stripe's last record
-     - an open that follows the record on the report port is accepted; an
-       earlier open may be refused with ``SLOT_BUSY``
+     - an open accepted in the first cycle after the record is taken on the
+       report port, or later, is accepted, and an earlier open may be
+       refused with ``SLOT_BUSY``
    * - open and coefficient write
      - the write is refused
    * - retirement of a stripe and a register read
@@ -375,8 +380,12 @@ the lane command stream, at most twice for each retired stripe. It also
 falls while the report stream cannot take the records that transfers
 already accepted may need, which with ``report_ready`` high never happens
 in normal traffic, and during a burst of opens faster than stripes retire,
-while the opens' stripe context waits to be written. ``report_valid`` and ``reverify_valid`` stay high until
-the record is taken, with the record unchanged.
+while the opens' stripe context waits to be written. A stripe retires only
+while four of the re-verify queue's 32 entries are free of requests and
+reservations, so while ``reverify_ready`` is low, stripe results and the
+records behind them wait, and ``in_ready`` can fall as it does while the
+report stream cannot take records. ``report_valid`` and ``reverify_valid``
+stay high until the record is taken, with the record unchanged.
 
 Reset
 -----
@@ -398,7 +407,10 @@ With ``report_ready`` and ``reverify_ready`` held high, the engine accepts
 a transfer in every cycle but those taken by drain steps, so back-to-back
 full stripes (one open and 62 beats each) give 63 transfers in 65 cycles.
 From the acceptance of a stripe's last beat to the acceptance of its stripe
-result, at most 20 cycles pass when nothing else waits.
+result, at most 20 cycles pass when, at the acceptance of the last beat, no
+slot opened before the stripe's is still open and every record of an
+earlier transfer has left on the report port, and ``report_ready`` is high
+from then on.
 
 Final revision
 --------------
@@ -414,8 +426,8 @@ In a register record of the final revision, ``STATUS[8]`` is one exactly
 when some stripe result ahead of the record has its localization record
 behind it. ``STATUS[7:0]`` counts every slot whose stripe result is ahead of
 the register record and whose localization record is behind it. A slot
-whose localization record is ahead of the register record may or may not be
-counted, and every other slot is counted as in the base revision.
+whose localization record is ahead of the register record but had not been
+taken when the read was accepted may or may not be counted, and every other slot is counted as in the base revision.
 
 Localization record
 ~~~~~~~~~~~~~~~~~~~
@@ -582,12 +594,9 @@ With ``report_ready`` held high, a localization record leaves at most 80
 cycles after its stripe result when every localization record of an earlier
 stripe leaves ahead of that stripe result.
 
-Re-verify requests leave in the order of their stripe results, and those of
-one stripe in ascending group order. The request of a localization that
-finds nothing is written when its localization record is written, so the
-requests of later stripes wait for it. As in the base revision the two
-streams are independent, and the request can leave before or after the
-localization record.
+The request of a localization that finds nothing is written when its
+localization record is written, so the requests of later stripes wait for
+it. The request can leave before or after the localization record.
 
 Where requests meet a localization, the outcome is as follows.
 
