@@ -204,8 +204,9 @@ check-reset-x:
 check-reset-x-test:
 	bash scripts/check_reset_x.sh tests/cases/lrc_reset_x_egress_count.patch; test $$? -eq 1
 
-# drain latency and the quiet ingress, bound into the tracker on RTL; a lane
-# result one register late must fail
+# drain latency, the quiet ingress and the context write buffer, bound into
+# the tracker on RTL; a lane result one register late must fail, and so must
+# aborted stripes granted whatever the buffer holds
 .PHONY: check-tracker-props check-tracker-props-test
 
 check-tracker-props:
@@ -213,6 +214,8 @@ check-tracker-props:
 
 check-tracker-props-test:
 	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_drain_late.patch; test $$? -eq 1
+	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_aborted_grant.patch; test $$? -eq 1
+	grep -q 'FAIL .*context writes waiting' $(CHECK_WORK)/tracker_props/results.txt
 
 # the same with the request kinds, on the final revision's copy; candidate test
 # results one register late must fail

@@ -672,16 +672,16 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
    logic       free_valid;
    logic [5:0] free_slot;
    logic       decide;
-@@ -182,7 +183,7 @@
+@@ -183,7 +184,7 @@
      .update_chunk(update_chunk),
      .update_beat(update_beat),
      .request_mask(request_mask),
 -    .grant_room(report_room && retire_room),
 +    .grant_room(report_room && retire_room && !block_grant),
+     .aborted_room(aborted_room),
      .granted_last(granted),
      .free_valid(free_valid),
-     .free_slot(free_slot),
-@@ -206,7 +207,22 @@
+@@ -208,7 +209,22 @@
      .result_position_next(result_position_next)
    );
  
@@ -705,7 +705,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        verdict_accept <= 1'b0;
-@@ -214,7 +230,7 @@
+@@ -216,7 +232,7 @@
        granted <= 1'b0;
      end else begin
        verdict_accept <= beat_accept;
@@ -714,7 +714,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
        granted <= grant;
      end
    end
-@@ -223,11 +239,29 @@
+@@ -225,11 +241,29 @@
      verdict_first_local <= first_local;
      verdict_first_global <= first_global;
      if (grant) begin
@@ -745,7 +745,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
    // stripe context
    logic        context_valid;
    logic [5:0]  context_slot;
-@@ -245,7 +279,7 @@
+@@ -246,7 +280,7 @@
      .open_tag(request_tag),
      .open_mask(request_mask),
      .granted(granted),
@@ -754,7 +754,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
      .granted_aborted(granted_aborted),
      .context_valid(context_valid),
      .context_slot(context_slot),
-@@ -256,10 +290,27 @@
+@@ -257,10 +291,27 @@
    );
  
    // drain results, stripe decision and re-verify requests
@@ -782,7 +782,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
    logic        reverify_push;
    logic [45:0] reverify_word;
  
-@@ -276,19 +327,68 @@
+@@ -277,19 +328,68 @@
      .result_valid(lane_valid),
      .result_nonzero(lane_nonzero),
      .decide(decide),
@@ -854,7 +854,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
  
    // record order and report FIFO
    logic        report_push;
-@@ -321,11 +421,15 @@
+@@ -322,11 +422,15 @@
      .result_position(result_position),
      .result_position_next(result_position_next),
      .decide(decide),
@@ -871,7 +871,7 @@ diff -ruN a/rtl/lrc_tracker.sv b/rtl/lrc_tracker.sv
      .report_ready(report_ready),
      .report_push(report_push),
      .report_word(report_word),
-@@ -333,8 +437,6 @@
+@@ -334,8 +438,6 @@
      .hold(report_hold)
    );
  

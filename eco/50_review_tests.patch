@@ -314,19 +314,17 @@
      s_rst_n = 1'b0;
 --- a/tb/lrc_tracker_props.sv	2026-12-25 11:37:33.675255711 +0000
 +++ b/tb/lrc_tracker_props.sv	2026-12-25 12:11:15.527677608 +0000
-@@ -13,7 +13,10 @@
-   input logic       drain_request,
+@@ -14,6 +14,9 @@
    input logic       localize_request,
    input logic       quiet,
--  input logic       request_valid
-+  input logic       request_valid,
+   input logic       request_valid,
 +  input logic       granted,
 +  input logic       granted_aborted,
-+  input logic       aborted_held
++  input logic       aborted_held,
+   input logic [2:0] context_writes
  );
  
-   // The tracker's flops take the top's reset three edges late, through the
-@@ -213,6 +216,28 @@
+@@ -217,6 +220,28 @@
    int closest_redrain = 7;
    int closest_test = 7;
  
@@ -355,7 +353,7 @@
    always_ff @(posedge clk) begin
      if (checking) begin
        drains_seen <= drains_seen + int'(drain);
-@@ -230,6 +255,9 @@
+@@ -234,6 +259,9 @@
    final begin
      $display("tracker properties: %0d drains, %0d re-drains, %0d candidate tests, tests at least %0d edges after a re-drain and %0d after a test",
               drains_seen, redrains_seen, tests_seen, closest_redrain, closest_test);
@@ -365,14 +363,13 @@
    end
  
  endmodule
-@@ -247,5 +275,9 @@
-   .drain_request(drain_request),
+@@ -252,5 +280,9 @@
    .localize_request(localize_request),
    .quiet(u_records.quiet),
--  .request_valid(u_records.request_valid)
-+  .request_valid(u_records.request_valid),
+   .request_valid(u_records.request_valid),
 +  .granted(granted),
 +  .granted_aborted(granted_aborted),
 +  .aborted_held(u_slots.head_valid && u_slots.head_aborted && !granted && report_room && retire_room
-+                && localize_request && (localize_request_kind == SEQ_REDRAIN))
++                && localize_request && (localize_request_kind == SEQ_REDRAIN)),
+   .context_writes(u_context.count)
  );

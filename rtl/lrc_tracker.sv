@@ -161,6 +161,7 @@ module lrc_tracker
   logic       free_valid;
   logic [5:0] free_slot;
   logic       decide;
+  logic       aborted_room;
 
   logic [POSITION_BITS-1:0] boundary;
   logic [POSITION_BITS-1:0] result_position;
@@ -183,6 +184,7 @@ module lrc_tracker
     .update_beat(update_beat),
     .request_mask(request_mask),
     .grant_room(report_room && retire_room),
+    .aborted_room(aborted_room),
     .granted_last(granted),
     .free_valid(free_valid),
     .free_slot(free_slot),
@@ -234,7 +236,6 @@ module lrc_tracker
   logic        context_aborted;
   logic [23:0] context_tag;
   logic [30:0] context_mask;
-  logic        buffer_hold;
 
   lrc_tracker_context u_context (
     .clk(clk),
@@ -252,7 +253,7 @@ module lrc_tracker
     .context_aborted(context_aborted),
     .context_tag(context_tag),
     .context_mask(context_mask),
-    .buffer_hold(buffer_hold)
+    .aborted_room(aborted_room)
   );
 
   // drain results, stripe decision and re-verify requests
@@ -346,7 +347,7 @@ module lrc_tracker
       rpt_valid <= 1'b0;
       rv_valid <= 1'b0;
     end else begin
-      hold <= report_hold || buffer_hold;
+      hold <= report_hold;
       busy <= busy_next;
       rpt_valid <= report_push;
       rv_valid <= reverify_push;

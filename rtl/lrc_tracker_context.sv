@@ -19,14 +19,10 @@ module lrc_tracker_context
   output logic        context_aborted,
   output logic [23:0] context_tag,
   output logic [30:0] context_mask,
-  output logic        buffer_hold
+  output logic        aborted_room
 );
 
-  localparam int BUFFER_DEPTH = 8;
-
-  // Opens can still arrive for INFLIGHT + 2 cycles after the count is
-  // sampled, while the port drains at least every other cycle.
-  localparam int HOLD_LEVEL = BUFFER_DEPTH - (INFLIGHT + 2) / 2;
+  localparam int BUFFER_DEPTH = 4;
 
   // write buffer
   logic [BUFFER_DEPTH-1:0] entry_valid;
@@ -34,14 +30,22 @@ module lrc_tracker_context
   logic [5:0]              entry_slot [BUFFER_DEPTH];
   logic [23:0]             entry_tag [BUFFER_DEPTH];
   logic [30:0]             entry_mask [BUFFER_DEPTH];
-  logic [2:0]              write_pointer;
-  logic [2:0]              read_pointer;
-  logic [3:0]              count;
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [2:0]              count;
   logic                    drain;
 
   // the grant's read, registered one edge after the grant, has the port
   assign drain = (count != '0) && !granted;
-  assign buffer_hold = (count > 4'(HOLD_LEVEL));
+
+  // Each read stops the drain for a cycle, which opens in every cycle never
+  // win back. An aborted stripe is therefore granted only while at most one
+  // write waits, which leaves at most two. A drained stripe's read is won
+  // back three and four edges after its grant, where its drain steps leave
+  // the request stream empty, and can raise two waiting writes to three
+  // until then. So at most three writes ever wait, and the ingress is never
+  // held for them.
+  assign aborted_room = (count < 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +69,7 @@ module lrc_tracker_context
         entry_current[write_pointer] <= 1'b1;
         write_pointer <= write_pointer + 1'b1;
       end
-      count <= count + 4'(open_push) - 4'(drain);
+      count <= count + 3'(open_push) - 3'(drain);
     end
   end
 
@@ -74,7 +78,7 @@ module lrc_tracker_context
 
     lrc_clock_gate u_gate (
       .clk(clk),
-      .enable(open_push && (write_pointer == 3'(i))),
+      .enable(open_push && (write_pointer == 2'(i))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

@@ -19,6 +19,7 @@ module lrc_tracker_slots
   input  logic [30:0]              request_mask,
 
   input  logic                     grant_room,
+  input  logic                     aborted_room,
   input  logic                     granted_last,
   input  logic                     free_valid,
   input  logic [5:0]               free_slot,
@@ -318,10 +319,11 @@ module lrc_tracker_slots
   // retirement grant
   // An open with an empty mask into an empty order queue is its own head.
   // Its grant is kept apart, so that the head's grant waits for no slot
-  // selection.
+  // selection. An aborted head also waits for room in the context write
+  // buffer, since its read takes the port without drain steps.
   logic [SLOTS-1:0] grant_select;
 
-  assign head_grant = head_valid && (head_complete || head_aborted) && grant_room && !granted_last;
+  assign head_grant = head_valid && (head_complete || head_aborted) && (aborted_room || !grant_aborted) && grant_room && !granted_last;
   assign own_grant = !head_valid && mask_empty && grant_room && !granted_last;
   assign grant = head_grant || (own_grant && open_accept);
   assign grant_slot = head_valid ? head_slot : request_slot;

@@ -4,7 +4,8 @@ module lrc_tracker_props (
   input logic       seq_valid,
   input logic [3:0] lane_valid,
   input logic       quiet,
-  input logic       request_valid
+  input logic       request_valid,
+  input logic [2:0] context_writes
 );
 
   // The tracker's flops take the top's reset three edges late, through the
@@ -57,6 +58,9 @@ module lrc_tracker_props (
 
       assert (!(quiet && request_valid))
       else $error("tracker: a transfer reached the tracker after the ingress was quiet");
+
+      assert (context_writes <= 3'd3)
+      else $error("tracker: %0d context writes waiting, more than three", context_writes);
     end
   end
 
@@ -68,5 +72,6 @@ bind lrc_tracker lrc_tracker_props u_props (
   .seq_valid(seq_valid),
   .lane_valid(lane_valid),
   .quiet(u_records.quiet),
-  .request_valid(u_records.request_valid)
+  .request_valid(u_records.request_valid),
+  .context_writes(u_context.count)
 );
