@@ -38,10 +38,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
-      "+test=refusals +seed=3",
+      "+test=refusals,drive_batches +seed=3,20",
       "+test=abort +seed=4",
       "+test=backpressure +seed=5",
-      "+test=opens +seed=6",
+      "+test=opens,abort_chain +seed=6,19",
       "+test=coefficients +seed=7",
       "+test=registers +seed=8",
       "+test=reset +seed=9",

@@ -1,13 +1,14 @@
---- a/design.json	2026-12-23 17:27:31.565831698 +0000
-+++ b/design.json	2026-12-23 17:27:31.570423800 +0000
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-26 06:01:17.000000000 +0000
++++ b/design.json	2026-12-26 06:01:21.000000000 +0000
 @@ -39,15 +39,15 @@
        "+test=workload +seed=1",
        "+test=latency",
-       "+test=refusals +seed=3",
+       "+test=refusals,drive_batches +seed=3,20",
 -      "+test=abort +seed=4",
 +      "+test=abort,reset +seed=4,9",
        "+test=backpressure +seed=5",
-       "+test=opens +seed=6",
+       "+test=opens,abort_chain +seed=6,19",
 -      "+test=coefficients +seed=7",
 -      "+test=registers +seed=8",
 -      "+test=reset +seed=9",

@@ -119,6 +119,9 @@ module lrc_scrub_tb;
   int span_first_id;
   int span_end_id;
   int span_stalls;
+  int span_run;
+  int span_longest;
+  int drains_mark;
 
   // vector file run
   bit vectors_active;
@@ -209,6 +212,12 @@ module lrc_scrub_tb;
         end
         if (s_in_valid && !s_in_ready && s_offered_id >= span_first_id && s_offered_id < span_end_id) begin
           span_stalls++;
+          span_run++;
+          if (span_run > span_longest) begin
+            span_longest = span_run;
+          end
+        end else begin
+          span_run = 0;
         end
         if (s_in_valid && s_in_ready) begin
           taken_id = s_offered_id;
@@ -1152,6 +1161,178 @@ module lrc_scrub_tb;
     end
   endtask
 
+  // in_ready falls while transfers are offered back to back
+
+  function automatic void open_span();
+    span_first_id = source.next_id;
+    span_end_id = 1 << 30;
+    span_stalls = 0;
+    span_run = 0;
+    span_longest = 0;
+    drains_mark = model.drains;
+  endfunction
+
+  // Called once the span's last transfer is accepted. An aborted stripe is not drained,
+  // so it allows no fall.
+  function automatic void check_span(string name);
+    int transfers;
+    int drained;
+    transfers = span_end_id - span_first_id;
+    drained = model.drains - drains_mark;
+    $display("bench: %s: %0d transfers in %0d cycles, %.1f per 100, in_ready low in %0d cycles, %0d of them in a row, %0d drained stripes",
+             name, transfers, transfers + span_stalls, 100.0 * real'(transfers) / real'(transfers + span_stalls),
+             span_stalls, span_longest, drained);
+    if (span_stalls > 2 * drained) begin
+      model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d drained stripes, at most %0d allowed",
+                           name, span_stalls, drained, 2 * drained));
+    end
+    span_first_id = -1;
+    span_end_id = -1;
+  endfunction
+
+  // Aborted slots wait behind one open stripe, whose last beat lets them all retire while
+  // opens of every other slot follow in every cycle.
+  task automatic test_abort_chain();
+    lrc_code code;
+    lrc_stripe head;
+    int aborted_counts [2];
+
+    code = lrc_code::cauchy();
+    source.push_code(code);
+    settle();
+
+    aborted_counts = '{8, 17};
+    foreach (aborted_counts[k]) begin
+      head = source.make_stripe(0, FULL_MASK, code);
+      source.claim(0);
+      source.push_open(head.slot, head.tag, head.mask);
+      source.push_beats(head, 0, head.beats() - 1);
+      for (int s = 1; s <= aborted_counts[k]; s++) begin
+        source.claim(s);
+        source.push_open(s, 24'(rng.next()), FULL_MASK);
+        source.push_abort(s);
+      end
+      settle();
+
+      open_span();
+      source.push_beat(head, head.beats() - 1);
+      for (int s = aborted_counts[k] + 1; s < SLOTS; s++) begin
+        source.claim(s);
+        source.push_open(s, 24'(rng.next()), FULL_MASK);
+      end
+      span_end_id = source.next_id;
+      wait_sent();
+      check_span($sformatf("abort chain, %0d opens behind %0d aborted slots", SLOTS - 1 - aborted_counts[k],
+                           aborted_counts[k]));
+
+      // the new stripes aborted, so that every slot is free again
+      for (int s = aborted_counts[k] + 1; s < SLOTS; s++) begin
+        source.push_abort(s);
+      end
+      settle();
+    end
+  endtask
+
+  // a Cauchy code with C[j][i] = 1 / (j xor (3 + i)) on the data chunks
+  function automatic lrc_code batch_code();
+    lrc_code code;
+    code = new();
+    for (int i = 0; i < 24; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        code.c[i][j] = lrc_gf::inverse(8'(j) ^ 8'(3 + i));
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      code.c[28 + j][j] = 8'h01;
+    end
+    return code;
+  endfunction
+
+  // a transfer offered in every cycle while the scenario builds the next ones
+  task automatic wait_room();
+    while (source.pending.size() >= 4) begin
+      tick();
+    end
+  endtask
+
+  // Four batches of 24 stripes read in drive order, in slots 0 to 23 and 24 to 47 by
+  // turns, each batch with one bad drive. After every spacing-th beat one more transfer
+  // goes in: a STATUS read, a STRIPES_RETIRED read or a beat for a slot that does not exist.
+  task automatic drive_batches(lrc_code code, int spacing);
+    lrc_stripe batch [$];
+    lrc_stripe stripe;
+    int slot;
+    int drive;
+    int beats;
+    int extras;
+    int first;
+    int count;
+
+    beats = 0;
+    extras = 0;
+    open_span();
+    for (int round = 0; round < 4; round++) begin
+      drive = rng.below(24);
+      batch.delete();
+      for (int k = 0; k < 24; k++) begin
+        slot = 24 * (round % 2) + k;
+        wait_room();
+        if (!source.slot_available(slot)) begin
+          model.fail($sformatf("bench: slot %0d still in use when batch %0d opens it", slot, round));
+        end
+        stripe = source.make_stripe(slot, FULL_MASK, code);
+        source.claim(slot);
+        for (int b = 0; b < 2; b++) begin
+          first = rng.below(32);
+          count = 1 + rng.below(4);
+          for (int n = 0; n < count; n++) begin
+            stripe.corrupt(drive, b, (first + 11 * n) % 32, rng.nonzero_byte());
+          end
+        end
+        source.push_open(stripe.slot, stripe.tag, stripe.mask);
+        batch.push_back(stripe);
+      end
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+        foreach (batch[k]) begin
+          for (int b = 0; b < 2; b++) begin
+            wait_room();
+            source.push(batch[k].slot, chunk, 1'(b), batch[k].data[chunk][b]);
+            beats++;
+            if (beats % spacing == 0) begin
+              case (extras % 3)
+                0: source.push_read(REG_STATUS);
+                1: source.push_read(REG_STRIPES_RETIRED);
+                default: source.push(SLOTS, rng.below(CHUNKS), 1'(rng.below(2)), source.junk_beat());
+              endcase
+              extras++;
+            end
+          end
+        end
+      end
+    end
+    span_end_id = source.next_id;
+    wait_sent();
+    if (model.drains - drains_mark != 96) begin
+      model.fail($sformatf("bench: %0d of the 96 stripes drained", model.drains - drains_mark));
+    end
+    check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
+  endtask
+
+  task automatic test_drive_batches();
+    lrc_code code;
+    int spacings [3];
+
+    code = batch_code();
+    source.push_code(code);
+    settle();
+
+    spacings = '{150, 60, 400};
+    foreach (spacings[k]) begin
+      drive_batches(code, spacings[k]);
+      settle();
+    end
+  endtask
+
   task automatic test_coefficients();
     lrc_code code;
     lrc_code other;
@@ -1839,13 +2020,83 @@ module lrc_scrub_tb;
 
   // run
 
+  function automatic void split_list(string text, ref string items [$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text.getc(k) == 8'h2C) begin
+        items.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "refusals": test_refusals();
+      "abort": test_abort();
+      "backpressure": test_backpressure();
+      "opens": test_opens();
+      "coefficients": test_coefficients();
+      "registers": test_registers();
+      "reset": test_reset();
+      "review": test_review();
+      "vectors": test_vectors();
+      "random": test_random();
+      "abort_chain": test_abort_chain();
+      "drive_batches": test_drive_batches();
+      default: model.fail($sformatf("unknown test %s", name));
+    endcase
+    settle();
+    source.push_read(REG_STRIPES_RETIRED);
+    source.push_read(REG_STRIPES_FAILED);
+    source.push_read(REG_ERRORS);
+    source.push_read(REG_STATUS);
+    settle();
+  endtask
+
+  // The next test of a run starts from a reset, with its own seed drawn at the same
+  // cycle of the reset as at power-up, so that it runs as it would alone.
+  task automatic restart(int new_seed);
+    rst_n = 1'b0;
+    report_mode = READY_LOW;
+    reverify_mode = READY_LOW;
+    source.clear_claims();
+    tick();
+    rng = new(new_seed);
+    ready_rng = new(new_seed + 7919);
+    source.rng = rng;
+    report_burst = 0;
+    reverify_burst = 0;
+    ticks(7);
+    report_mode = READY_HIGH;
+    reverify_mode = READY_HIGH;
+    rst_n = 1'b1;
+    ticks(2);
+  endtask
+
   task automatic run_bench();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string test_list;
+    string seed_list;
+    string tests [$];
+    string seed_items [$];
+    int seeds [$];
+
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%s", seed_list)) begin
+      seed_list = "1";
     end
+    split_list(test_list, tests);
+    split_list(seed_list, seed_items);
+    foreach (seed_items[k]) begin
+      seeds.push_back(seed_items[k].atoi());
+    end
+    test_name = tests[0];
+    seed = seeds[0];
     trace = $test$plusargs("trace");
     scenario_delay_ns = period_ns * 0.1;
     drive_delay_ns = period_ns * 0.2;
@@ -1876,6 +2127,9 @@ module lrc_scrub_tb;
     span_first_id = -1;
     span_end_id = -1;
     span_stalls = 0;
+    span_run = 0;
+    span_longest = 0;
+    drains_mark = 0;
     vectors_active = 0;
     s_rst_n = 1'b0;
     s_in_valid = 1'b0;
@@ -1890,8 +2144,11 @@ module lrc_scrub_tb;
     p_report_ready = 1'b0;
     p_reverify_valid = 1'b0;
     p_reverify_ready = 1'b0;
-    $display("bench: test %s, seed %0d, period %.3f ns, %0d slots, revision %0d",
-             test_name, seed, period_ns, SLOTS, REVISION);
+    $display("bench: test %s, seed %s, period %.3f ns, %0d slots, revision %0d",
+             test_list, seed_list, period_ns, SLOTS, REVISION);
+    if (seeds.size() != tests.size()) begin
+      model.fail($sformatf("%0d tests with %0d seeds", tests.size(), seeds.size()));
+    end
 
     started = 1;
     fork
@@ -1906,27 +2163,14 @@ module lrc_scrub_tb;
     rst_n = 1'b1;
     ticks(2);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "refusals": test_refusals();
-      "abort": test_abort();
-      "backpressure": test_backpressure();
-      "opens": test_opens();
-      "coefficients": test_coefficients();
-      "registers": test_registers();
-      "reset": test_reset();
-      "review": test_review();
-      "vectors": test_vectors();
-      "random": test_random();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    settle();
-    source.push_read(REG_STRIPES_RETIRED);
-    source.push_read(REG_STRIPES_FAILED);
-    source.push_read(REG_ERRORS);
-    source.push_read(REG_STATUS);
-    settle();
+    foreach (tests[k]) begin
+      if (k > 0 && k < seeds.size()) begin
+        restart(seeds[k]);
+      end
+      test_name = tests[k];
+      seed = (k < seeds.size()) ? seeds[k] : seed;
+      run_test(test_name);
+    end
     ticks(20);
 
     $display("bench: %0d transfers, %0d beats accepted, results %0d passed %0d failed %0d aborted, %0d register records, %0d re-verify requests",
@@ -1939,7 +2183,7 @@ module lrc_scrub_tb;
     $display("bench: free outcomes %0d refused, %0d accepted", model.free_refused, model.free_accepted);
     $display("FIGURE cycles %0d", cycle);
     if (model.failures > 0 || stopped) begin
-      $display("BENCH FAIL: %0d failed checks in test %s", model.failures, test_name);
+      $display("BENCH FAIL: %0d failed checks in test %s", model.failures, test_list);
     end else begin
       $display("BENCH PASS");
     end
