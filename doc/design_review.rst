@@ -87,9 +87,11 @@ Bench runs are named by their plusargs.
      - medium
      - A burst of opens delays the grants' reads of the single-port context
        memory, so a stripe result leaves late or with the wrong tag.
-     - The grant's read has priority. Opens wait in a write buffer and
-       ``in_ready`` falls before it fills.
-     - ``test=opens``
+     - The grant's read has priority. Opens wait in a four-entry write
+       buffer, and an aborted stripe, which has no drain steps to free the
+       port, is granted only while at most one write waits, so the buffer
+       never fills and ``in_ready`` is not held for it.
+     - ``test=opens,abort_chain``
    * - R8
      - medium
      - A coefficient write after a stripe's last beat changes the

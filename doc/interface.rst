@@ -376,11 +376,10 @@ Backpressure
 ------------
 
 ``in_ready`` falls for a cycle when a drain step of a retired stripe takes
-the lane command stream, at most twice for each retired stripe. It also
-falls while the report stream cannot take the records that transfers
-already accepted may need, which with ``report_ready`` high never happens
-in normal traffic, and during a burst of opens faster than stripes retire,
-while the opens' stripe context waits to be written. A stripe retires only
+the lane command stream, at most twice for each retired stripe. An aborted
+stripe takes no drain step. ``in_ready`` also falls while the report stream
+cannot take the records that transfers already accepted may need, which
+with ``report_ready`` high never happens in normal traffic. A stripe retires only
 while four of the re-verify queue's 32 entries are free of requests and
 reservations, so while ``reverify_ready`` is low, stripe results and the
 records behind them wait, and ``in_ready`` can fall as it does while the

@@ -362,11 +362,17 @@ Slot context
 
 The tag and mask of each slot are kept in two 64x28 single-port macros.
 An open writes them, a grant reads them, and a read has priority on the
-port. An open's write waits in an eight-entry write buffer. Grants come
-at most every other cycle, so the buffer drains at least that fast, and
-``hold`` rises while fewer entries are free than the opens that can still
-arrive before ``hold`` takes effect could add. A grant whose slot matches a
-waiting entry takes the tag and mask from the buffer, newest entry first.
+port. An open's write waits in a four-entry write buffer, which writes one
+entry in every cycle that the port has free. Every grant reads, an aborted
+stripe's too, since its result carries the tag. A drained stripe's read
+is won back three and four edges after its grant, when its drain steps
+take the ingress cycles. An aborted stripe has no drain steps, so it is
+granted only while at most one write waits. At most three writes then
+wait, and the buffer never holds the ingress. Under opens in every cycle
+an aborted stripe's grant, and the grants behind it, wait for a cycle
+without an open, which comes at the latest when every slot is in use. A
+grant whose slot matches a waiting entry takes the tag and mask from the
+buffer, newest entry first.
 
 Memories
 --------

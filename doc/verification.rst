@@ -29,10 +29,14 @@ Runs
      - one stripe at a time with every beat position completing; prints
        ``FIGURE retire_latency_cycles`` and requires equal latency for every
        uncontended stripe
-   * - ``+test=refusals +seed=3``
+   * - ``+test=refusals,drive_batches +seed=3,20``
      - every error code, duplicates back to back, retirement cascades
        followed at once by reads and refused transfers, beats and aborts to
-       retiring slots
+       retiring slots; then four batches of 24 stripes read in drive order
+       with one bad data chunk a batch under a Cauchy code, with a register
+       read or refused beat after every 150th, 60th or 400th beat, counting
+       the cycles in which ``in_ready`` falls against two for each retired
+       stripe
    * - ``+test=abort +seed=4``
      - aborts in mid-stripe, before any beat, of a free slot and of the
        oldest slot
@@ -40,9 +44,12 @@ Runs
      - both output streams held low in long and random stretches, failing
        stripes, reads held behind stripes waiting for room, cascades with
        ``report_ready`` low
-   * - ``+test=opens +seed=6``
-     - a burst of opens against retirements that fills the context write
-       buffer, and the grant that reads a slot's context from that buffer
+   * - ``+test=opens,abort_chain +seed=6,19``
+     - a burst of opens against retirements, and the grant that reads a
+       slot's context from the write buffer; then a chain of 8 and of 17
+       aborted stripes retiring behind one full stripe while 39 and 30 opens
+       arrive back to back, counting the cycles in which ``in_ready`` falls
+       against the drain steps
    * - ``+test=coefficients +seed=7``
      - coefficient writes with slots open and right after opens, new codes
        used by later stripes, read-back of every entry
@@ -159,8 +166,10 @@ Known weaknesses
 
 - The scoreboard accepts no transfer while an open that races its slot's
   last record is unresolved, so such opens are never mixed into bursts.
-- The fixed-latency check and the check that ``in_ready`` falls during an
-  open burst assume the base revision and an eight-entry write buffer.
+- The fixed-latency check assumes the base revision.
+- The counts of ``in_ready`` falls allow two for each stripe counted as
+  retired when its last beat is accepted, so the last stripe's drain steps
+  are allowed even when they fall after the counted span.
 - The bit sweep relies on a code whose local parities have zero global
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
