@@ -32,64 +32,20 @@ if {$setup_clean ne "1" || [string trim $setup] ne ""} {
   lappend failures "$sdc: check_setup\n$setup"
 }
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so in
-# the shift mode the registers behind the gates have no clock, and nor do the
-# scan inputs and ports that they drive. Those endpoints are counted and left to
-# sign-off, which times them.
-proc gated {cell} {
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$clock_pin eq ""} {
-    return 0
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] \
-    -filter "direction == output"]
-  return [expr {$driver ne ""
-    && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]}]
-}
-
-proc launching_cell {net} {
-  while 1 {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-      return $cell
-    }
-    set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-  }
-}
-
-with_output_to_variable endpoints {
+# every unconstrained endpoint fails, in every mode; check_setup returns 1 when
+# it finds none, and a list that does not parse fails whole
+set endpoints_clean [with_output_to_variable endpoints {
   check_setup -verbose -unconstrained_endpoints
-}
-set untimed 0
+}]
+set listed 0
 foreach line [split $endpoints \n] {
-  if {![regexp {^  (\S+)$} $line -> pin_name]} {
-    continue
-  }
-  set excused 0
-  if {[string match *.shift.sdc $sdc]} {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin ne ""} {
-      set launcher [launching_cell [get_nets -of_objects $pin]]
-      set excused [expr {[gated [get_cells -of_objects $pin]]
-        || ($launcher ne "" && [gated $launcher])}]
-    } else {
-      set port_net [[[ord::get_db_block] findBTerm $pin_name] getNet]
-      set launcher [launching_cell [get_nets [$port_net getName]]]
-      set excused [expr {$launcher ne "" && [gated $launcher]}]
-    }
-  }
-  if {$excused} {
-    incr untimed
-  } else {
+  if {[regexp {^  (\S+)$} $line -> pin_name]} {
     lappend failures "$sdc: unconstrained endpoint $pin_name"
+    incr listed
   }
 }
-if {$untimed} {
-  puts "note: $sdc leaves $untimed endpoints behind clock gates held open untimed"
+if {!$listed && ($endpoints_clean ne "1" || [string trim $endpoints] ne "")} {
+  lappend failures "$sdc: check_setup -unconstrained_endpoints\n$endpoints"
 }
 
 # macros: placed, fixed, inside the core, on the grid and clear of each other
