@@ -158,6 +158,27 @@ $(addprefix check-place-,$(LEVELS)): check-place-%:
 	    || exit 1; \
 	done
 
+# The lane's shift constraints without the input delays of scan_in[0], which
+# enters chain 0 at a gated flip-flop, must fail on that flip-flop's scan input.
+.PHONY: check-place-test check-place-test-lrc_lane
+place_test_sdc = $(CHECK_WORK)/$(1)_scan_in_open.shift.sdc
+
+check-place-test: check-place-test-lrc_lane
+
+check-place-test-lrc_lane: check-place-test-%:
+	mkdir -p $(CHECK_WORK)
+	openroad -python -exit tests/cases/gated_scan_entry.py --odb $(call results,$*)/3_place.odb \
+	  --port 'scan_in[0]' > $(CHECK_WORK)/$*_scan_entry.txt
+	sed 's/\[all_inputs -no_clocks\]/[lsearch -all -inline -not -exact & [get_ports {scan_in[0]}]]/' \
+	  constraints/$*.shift.sdc > $(call place_test_sdc,$*)
+	grep -q 'scan_in\[0\]' $(call place_test_sdc,$*)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl CHECK_STAGE=3_place \
+	  CHECK_SDC=$(CURDIR)/$(call place_test_sdc,$*) RUN_LOG_NAME_STEM=3_check_test \
+	  > $(CHECK_WORK)/$*_place_test.log 2>&1
+	grep '^FAIL ' $(CHECK_WORK)/$*_place_test.log
+	grep -qxF "FAIL $(notdir $(call place_test_sdc,$*)): unconstrained endpoint $$(tail -n 1 $(CHECK_WORK)/$*_scan_entry.txt)" \
+	  $(CHECK_WORK)/$*_place_test.log
+
 $(addprefix early-,$(LEVELS)): early-%:
 	signoff run signoff/$*.toml --early $(call results,$*)/3_place.odb
 
