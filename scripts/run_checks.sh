@@ -37,6 +37,7 @@ check reset-x make --no-print-directory check-reset-x check-reset-x-test
 (
   check place-lrc_lane make --no-print-directory ci-place &&
   check early-lrc_lane make --no-print-directory early-lrc_lane &&
+  check place-test make --no-print-directory check-place-test &&
   check utilization-lrc_lane make --no-print-directory check-utilization-lrc_lane check-utilization-test
   check tracker-props make --no-print-directory check-tracker-props check-tracker-props-test
 ) &
@@ -54,7 +55,7 @@ check early-synth-lrc_scrub make --no-print-directory early-synth-lrc_scrub &&
 check place-lrc_scrub make --no-print-directory place-lrc_scrub &&
 check floorplan-lrc_scrub make --no-print-directory check-top-floorplan check-top-floorplan-test
 
-expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane utilization-lrc_lane place-lrc_tracker pins-lrc_tracker early-lrc_tracker views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
+expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane place-test utilization-lrc_lane place-lrc_tracker pins-lrc_tracker early-lrc_tracker views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
 passed=0
 failed=0
 for name in $expected; do

@@ -314,6 +314,7 @@ and its sign-off (34 minutes when CI ran alone on 0be551d). Other targets:
 | `make views-early` | the partitions' views from their latest database, for the top |
 | `make early-LEVEL`, `early-synth-LEVEL` | early sign-off on the placed database or the netlist |
 | `make power-sources` | the IR analysis feed points of every level, from the top's grid |
+| `make check-place-LEVEL`, `check-place-test` | a placed level's constraints of every mode, macros and supplies, and the bad case (the lane's shift constraints without the input delays of `scan_in[0]`, which enters chain 0 at a gated flip-flop) |
 | `make check-floorplan-LEVEL`, `check-top-floorplan` | floorplan and scan targets of a placed level |
 | `make check-reset-x`, `check-scan-LEVEL`, `check-utilization-LEVEL` | four-state reset simulation, scan shift through every chain, utilization and SLVT share |
 | `make check-pins-LEVEL`, `check-pins-test` | a built level's die, pins and partition places against its pin map in flow/pins |
