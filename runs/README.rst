@@ -915,3 +915,12 @@ parasitics once routed.
      - not run
      - not run
      - not read
+   * - `ci-shift-1 <ci-shift-1.rst>`_
+     - every level
+     - detailed placement; the CI constraint check without the clock-gate exemption passes in every mode, and its bad case fails
+     - +82.3 (lane), +27.0 (tracker), +79.7 (top)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,438.0 (lane), 6,456.1 (tracker), 1,673.6 (top)
