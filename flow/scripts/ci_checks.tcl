@@ -32,8 +32,9 @@ if {$setup_clean ne "1" || [string trim $setup] ne ""} {
   lappend failures "$sdc: check_setup\n$setup"
 }
 
-# every unconstrained endpoint fails, in every mode; check_setup returns 1 when
-# it finds none, and a list that does not parse fails whole
+# unconstrained endpoints, in every mode
+# A report that lists no endpoint but is not clean fails whole, so that a change
+# of its format cannot pass.
 set endpoints_clean [with_output_to_variable endpoints {
   check_setup -verbose -unconstrained_endpoints
 }]
