@@ -924,3 +924,12 @@ parasitics once routed.
      - not run
      - not run
      - 1,438.0 (lane), 6,456.1 (tracker), 1,673.6 (top)
+   * - `lane-signoff-7 <lane-signoff-7.rst>`_
+     - ``lrc_lane`` (both)
+     - built again from an empty folder to GDS and sign-off: SIGNOFF PASS in both revisions, scan shift passes, figures as lane-signoff-6 and lane-final-3
+     - +31.7 (base), +13.2 (final)
+     - 0
+     - +7.9 (base), +8.4 (final)
+     - 0
+     - 0
+     - 1,478.2 (base), 1,835.6 (final)
