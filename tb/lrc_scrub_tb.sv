@@ -1235,17 +1235,7 @@ module lrc_scrub_tb;
 
   // a Cauchy code with C[j][i] = 1 / (j xor (3 + i)) on the data chunks
   function automatic lrc_code batch_code();
-    lrc_code code;
-    code = new();
-    for (int i = 0; i < 24; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        code.c[i][j] = lrc_gf::inverse(8'(j) ^ 8'(3 + i));
-      end
-    end
-    for (int j = 0; j < 3; j++) begin
-      code.c[28 + j][j] = 8'h01;
-    end
-    return code;
+    return lrc_code::cauchy_shifted(3, 0);
   endfunction
 
   // a transfer offered in every cycle while the scenario builds the next ones

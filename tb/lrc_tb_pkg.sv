@@ -132,17 +132,22 @@ package lrc_tb_pkg;
       end
     endfunction
 
-    static function lrc_code cauchy();
+    // C[j][i] = 1 / ((i + data_offset) xor (j + row_offset)) on the data chunks
+    static function lrc_code cauchy_shifted(int data_offset, int row_offset);
       lrc_code code = new();
       for (int i = 0; i < 24; i++) begin
         for (int j = 0; j < 3; j++) begin
-          code.c[i][j] = lrc_gf::inverse(8'(i) ^ 8'(32 + j));
+          code.c[i][j] = lrc_gf::inverse(8'(i + data_offset) ^ 8'(j + row_offset));
         end
       end
       for (int j = 0; j < 3; j++) begin
         code.c[28 + j][j] = 8'h01;
       end
       return code;
+    endfunction
+
+    static function lrc_code cauchy();
+      return cauchy_shifted(0, 32);
     endfunction
 
     static function lrc_code vandermonde();
