@@ -593,9 +593,9 @@ With ``report_ready`` held high, a localization record leaves at most 80
 cycles after its stripe result when every localization record of an earlier
 stripe leaves ahead of that stripe result.
 
-The request of a localization that finds nothing is written when its
-localization record is written, so the requests of later stripes wait for
-it. The request can leave before or after the localization record.
+The request of a localization that finds nothing keeps the order of its
+stripe result among the requests of other stripes ("Re-verify requests"),
+and it can leave before or after the localization record.
 
 Where requests meet a localization, the outcome is as follows.
 
@@ -643,18 +643,20 @@ stripes that each have one bad data chunk (one bad drive) give 63 transfers
 in 67 cycles, and stripes whose bad chunk is a parity give 63 in 65 as in
 the base revision.
 
-Localizations are served one at a time, and a stripe whose localization has
-not ended holds engine resources that later stripes need to retire. The
-latency bound of 20 cycles ("Throughput and latency") therefore holds in the
-final revision when, at the acceptance of the stripe's last beat, at most
-seven stripe results lie between the oldest stripe result whose
+Localizations are served one at a time. Until a localization that tests
+candidates has ended, its stripe keeps one entry of the re-verify queue,
+found or not, and no re-verify request of a later stripe leaves. Those
+requests keep their entries too, and a stripe needs four free entries to
+retire ("Backpressure"). With ``reverify_ready`` held high, the latency
+bound of 20 cycles ("Throughput and latency") holds in the final revision
+when the condition given there holds and, at the acceptance of the stripe's
+last beat, the stripe results between the oldest stripe result whose
 localization record has not yet left on the report port (that result
-included) and the stripe's own. Otherwise its stripe result can wait for
-localization records ahead of it to be written, and the bound does not
-apply. While it waits, error and register records of later transfers wait
-behind it ("Order of records"), and ``in_ready`` may fall while at least one
-of them waits. Accepted beats and opens give no such record, so with them
-alone ``in_ready`` falls only as given above.
+included) and the stripe's own call for at most 28 re-verify requests, each
+stripe whose localization tests candidates counting as one. Otherwise its
+stripe result can wait until localizations ahead of it end, and the bound
+does not apply. While it waits, error and register records of later
+transfers wait behind it ("Order of records").
 
 Reset during a localization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
