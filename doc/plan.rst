@@ -336,11 +336,11 @@ processed by the tracker, counting the ones accepted before a rise of
 ``hold`` reaches ``in_ready``. Each such transfer can need one record, which
 is reserved when the transfer is processed. The tracker raises ``hold``
 while ``F`` is below ``N`` plus the records that one cycle can add, and
-grants a retirement while ``F`` also leaves room for the stripe's own
-records (one; the final revision adds room of its own for localization
-records). A grant also needs
-four free unreserved entries in the re-verify queue. ``F`` therefore never
-falls below the records still owed to accepted transfers.
+grants a retirement while ``F`` also leaves room for the stripe result,
+which the grant reserves. The final revision's localization records take an
+entry outside ``F`` ("Tracker additions"). A grant also needs four free
+unreserved entries in the re-verify queue. ``F`` therefore never falls below
+the records still owed to accepted transfers.
 
 Records keep the order of their transfers (interface specification, "Order
 of records"). A stripe result belongs to the transfer that made its
@@ -712,12 +712,23 @@ Localization sequence
 At the decision the tracker marks every stripe that the interface
 specification localizes ("Stripes that are localized"), and the stripe
 result is written as in the base revision. A marked stripe keeps its slot in
-use, its entry among the eight granted-stripe entries of the retirement unit
-and its re-verify reservation for its failing group ``g`` until its
-localization record is written. Marked stripes are localized one at a time,
-in the order of their stripe results. A localization starts at its stripe's
-decision, or when the record of the one before it is written if that is
-later.
+use until its localization record is written, and it leaves its
+granted-stripe entry of the retirement unit as any other stripe does, once
+its re-verify request is written ("Tracker additions"). Marked stripes are
+localized one at a time, in the order of their stripe results.
+
+A stripe marked while no localization is pending starts at its decision,
+from the decision's own slot, tag, failing group, parity flag and
+candidates. For the candidates the decision registers keep the mask's 24
+data bits. A stripe marked while another is localized joins a list kept in
+the rows of the retiring slots, which no beat updates before the slot's next
+open. A listed slot holds its successor in its missing-bit field and its
+group and parity flag in its three lowest written bits, and the localization
+unit holds the list's head and tail. When the record before it is written,
+the head's tag and mask are read again from the context macros. That read
+takes the port as an aborted stripe's grant does, so it waits for the same
+room in the write buffer ("Slot context") and for a cycle with neither a
+grant nor a grant's read, and at most three writes still wait.
 
 A localization that needs no lane work is settled when it starts. With no
 failing global syndrome the record names the local parity ``24 + g``, and a
@@ -730,13 +741,10 @@ and clears a bit on every test that fails in any lane. With exactly one bit
 left the record names its chunk, and with none or several it has found
 clear.
 
-The record, and with found clear the group's re-verify request, are written
-in the first cycle in which the lane work is done and the pointer that
-writes re-verify requests in stripe order stands at the stripe's entry. The
-lane work does not wait for the pointer. The pointer writes one request a
-cycle, and at most seven stripes with four requests each lie ahead of an
-entry, so the pointer reaches a stripe's entry at most 28 cycles after its
-decision.
+The record is written in the first cycle in which the lane work is done and
+the localization's report entry is free ("Tracker additions"). A
+localization that tested candidates hands its outcome, found or not, to the
+re-verify queue in the same cycle.
 
 A candidate's test compares each byte of the three global syndromes with
 its coefficient times the local syndrome. With one bad data chunk ``i`` the
@@ -858,18 +866,14 @@ cost no stream cycle.
 Tracker additions
 ~~~~~~~~~~~~~~~~~
 
-* Record room. The report FIFO has 24 entries, and its pointers wrap at 24.
+* Record room. The report FIFO has 17 entries, and its pointers wrap at 17.
   ``F`` counts 16 of them exactly as in the base revision, so a grant
   reserves one entry of ``F`` and the limits for ``hold`` and for a grant
-  are the base revision's. The other eight are the localization room. A
-  grant also reserves one of them. The decision returns it for a stripe
-  that is not marked, and a marked stripe's record is written into it. An
-  entry is free again when its record leaves the FIFO. A grant, on the
-  quiet rule too, needs a free entry of the localization room. A stripe
-  holds its reservation no longer than its granted-stripe entry, so this
-  holds back a grant only while localization records wait in the FIFO.
-  That room is freed by the report port alone, and a record waits for no
-  grant, so the condition closes no loop with the rules for waiting
+  are the base revision's. The 17th is the localization room. A
+  localization record is written only while no other localization record
+  is in the FIFO, and nothing reserves the entry, since the record belongs
+  to no transfer and may wait. The entry is freed by the report port alone
+  and holds back no grant, so it closes no loop with the rules for waiting
   records. The held-record queue keeps its 16 entries.
 * Report FIFO. A localization record takes the FIFO's first write port in
   its cycle, and a stripe result or held record due in that cycle waits one
@@ -878,14 +882,24 @@ Tracker additions
   stripe result for an unmarked stripe and the localization record for a
   marked one. A localization record and a stripe result are never written
   in the same cycle, so at most one slot is freed in a cycle.
-* Re-verify requests. The group's reservation is returned when the record
-  has found set. When found is clear the request is written in the cycle of
-  the record, and requests of later stripes wait behind it.
+* Re-verify requests. At the decision a stripe found in its parity returns
+  all four reserved entries and writes no request, and one whose group has
+  no expected data chunk writes its request as in the base revision. A
+  stripe that tests candidates keeps one entry, and its request is written
+  in stripe order with bit 0 set. The queue's reader holds such a request
+  at the head until the localization's outcome arrives, then drops it when
+  a chunk was found and sends it with bit 0 cleared otherwise, and either
+  returns its entry. Requests of later stripes wait behind it. The outcomes
+  are kept one bit for each localization that tests candidates, in the
+  order of their stripe results, which is the order of the held requests.
+  Each outcome not yet used has its request's entry reserved, so 32 bits
+  suffice.
 * Registers. ``STATUS[7:0]`` is taken when the read is processed, as in the
-  base revision. ``STATUS[8]`` is the OR of the marks of the eight
-  granted-stripe entries, taken when the register record is written. It
-  counts a stripe result written ahead of the register record in the same
-  cycle, and not a localization record written ahead of it in that cycle.
+  base revision. ``STATUS[8]`` is taken when the register record is
+  written, and it is one while a localization is in progress or listed, or
+  when a marked stripe's result is written ahead of the register record in
+  the same cycle. No localization record is written in the cycle of a
+  register record.
 * Lane results. ``result_match_valid`` and ``result_match`` are registered
   at the edge like the drain results. A test's result reaches the tracker's
   input register six edges after its request leaves the tracker, the
@@ -911,7 +925,7 @@ one at which it leaves the tracker.
      - stripe result written, stripe marked, localization started
    * - ``W + 1``
      - re-drain of beat 0, or in the parity case and with no candidate the
-       record, if the pointer stands at the stripe's entry
+       record, if its report entry is free
    * - ``W + 4 + 3m``
      - test of candidate ``m`` on beat 0 (``m`` from 0 to ``n - 1``, in
        ascending chunk order)
@@ -922,39 +936,46 @@ one at which it leaves the tracker.
    * - ``W + 8 + 6n``
      - last result in the tracker's input register
    * - ``W + 9 + 6n``
-     - lane work done, and the record written if the pointer stands at the
-       stripe's entry
+     - lane work done, and the record written if its report entry is free
    * - record edge plus one
      - slot free
 
-The record is written at the later of the edge in the table and the
-pointer's arrival at the stripe's entry, which is at most ``W + 28``. Drain
-requests can delay the lane work. Each delays the requests behind it by one
-cycle, or by two when it meets a re-drain, and no drain request can meet a
-re-drain that already waits. A localization sees at most seven grants,
-because the stripes granted after its own hold their granted-stripe entries
-until its record is written, so the delay is at most 7 + 2 = 9 cycles. With
-six candidates the lane work therefore ends at ``W + 45``, or ``W + 54`` at
-most, which is also later than the pointer, and the record is written by ``W
-+ 54`` in every case.
+The record is written at the later of the edge in the table and the edge at
+which its report entry is free. The localization record before it lies ahead
+of the stripe result in the report FIFO, so with ``report_ready`` held high
+the entry is free by ``W + 17``, earlier than lane work with two or more
+candidates ends. Grants can delay the lane work, and each delay moves every
+later request. A test goes only in a cycle without a grant, and grants are
+at least two cycles apart, so each test slips by at most one cycle. The
+re-drain of beat 0 does not go in the cycle after a drain request, and no
+grant is made while it waits, so it slips by at most one cycle. The re-drain
+of beat 1 goes in the cycle after the last test of beat 0, which had no
+grant, so it never slips. The delay is therefore at most ``2n + 1`` cycles.
+With six candidates the lane work ends at ``W + 45``, or ``W + 58`` at most,
+and the record is written by ``W + 58`` in every case.
 
-On the report port the record then waits behind at most 23 records, since
-the FIFO holds 24, and leaves three edges after it reaches the head, while
+On the report port the record then waits behind at most 16 records, since
+the FIFO holds 17, and leaves three edges after it reaches the head, while
 the stripe result left three edges after ``W`` at the earliest. That is at
-most 54 + 23 = 77 cycles between the two with ``report_ready`` held high,
-inside the interface specification's bound of 80 cycles.
+most 58 + 16 = 74 cycles between the two with ``report_ready`` held high,
+inside the interface specification's bound of 80 cycles. A localization
+taken from the list follows the table with ``W`` three edges after the
+record before it, or later when its context read waits.
 
 A stripe result's own latency grows by at most three cycles while a
 localization runs, two for a grant held back by a waiting re-drain and one
 for a write that a localization record takes. That gives 17 cycles against
-the bound of 20, as long as the stripe's grant finds a free granted-stripe
-entry and a free entry of the localization room. Both are free when at most
-seven stripes retire between the oldest stripe whose localization record
-has not left the engine (that stripe included) and the stripe itself, and
-every older stripe has its re-verify requests written. Each of those seven
-holds at most one entry of each kind, and no older stripe holds a
-localization entry. The interface specification gives the condition at the
-ports.
+the bound of 20, as long as the stripe's grant finds four free entries in
+the re-verify queue. Under the base revision's condition every earlier
+stripe is decided before the stripe's last beat, so no earlier grant still
+reserves entries, and from the last beat on entries are only freed. The
+stripes between the oldest one whose localization record has not left the
+engine (that stripe included) and the stripe itself hold at most 28 entries
+by the interface specification's condition. Every localization before them
+wrote its record at least three edges before the last beat, so the requests
+ahead of theirs are held no longer and leave or are dropped one a cycle. In
+the five cycles before the grant these free five of the 32 entries, or all
+that they hold, and either way four are free.
 
 Stream cycles
 ~~~~~~~~~~~~~
@@ -997,31 +1018,34 @@ Localizations in drive order
 
 Localizations cost no stream cycles beyond their re-drains, but they are
 served one at a time. With one bad data drive every full stripe is marked
-with six candidates, and each localization takes 45 cycles (54 at most)
-from its start to its record, against 67 cycles for each stripe read. The
-localizations therefore keep pace with the stream on average, and they
-queue only where stripe results come in bursts.
+with six candidates. A localization started at its decision writes its
+record 45 cycles later, and one taken from the list writes it 48 cycles
+after the record before it, against 67 cycles for each stripe read. The
+localizations therefore keep pace with the stream on average, and they queue
+only where stripe results come in bursts.
 
 When stripes are read in drive order, ``S`` stripes are open together and
 each drive's chunk is read for all of them in turn, so the last drive
 completes the ``S`` stripes within about ``4S`` cycles (two beats and two
-drain steps each). The ``S`` localizations then queue, and the record of
-the ``k``-th is written about ``45k`` cycles after the first stripe result.
-The first eight stripes of a burst are granted as they complete. Each
-later one waits for a granted-stripe entry, which the first record of the
-queue frees, so the ``(8 + m)``-th stripe result leaves about ``45m`` cycles
-after the burst, beyond the bound of 20 cycles.
+drain steps each). Their stripe results leave as the stripes complete, and
+the ``S`` localizations queue, so the record of the ``k``-th is written
+about ``48k`` cycles after the first stripe result. Each stripe of the burst
+keeps one re-verify entry until its localization ends, and each grant
+reserves four until its stripe's decision eight cycles later. The grants
+come about four cycles apart, so a grant finds at most two stripes granted
+and not yet decided, and the first localization ends before the 24th grant.
+A burst of 24 stripes therefore leaves four of the 32 entries free for its
+last grant (20 kept and 8 reserved), and no stripe result waits for a
+localization.
 
-The next ``S`` stripes take ``67S`` cycles to read, longer than the ``45S``
+The next ``S`` stripes take ``67S`` cycles to read, longer than the ``48S``
 that the queue needs, so the queue is empty before their burst. Their slots
 are opened while the queue still holds the earlier batch's slots, so batches
 of at most 24 stripes (half of the 48 slots) can follow each other without
-an open being refused. With ``S`` at most eight no stripe result waits. In
-the base revision's ``test=workload +seed=1`` run up to seven stripe results
-came within 14 cycles. With every stripe marked, such a burst fills seven of
-the eight entries and its last record is written about 315 cycles later.
-The final bench's bad-drive workload with twelve interleaved stripes will
-show whether such bursts reach the eighth entry.
+an open being refused. In the base revision's ``test=workload +seed=1`` run
+up to seven stripe results came within 14 cycles. With every stripe marked,
+such a burst keeps seven re-verify entries and its last record is written
+about 333 cycles later.
 
 Abort, reset and coefficient writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1053,9 +1077,9 @@ revision's ``test=workload +seed=1`` run keep the test logic busy for 216 of
 about 3,124 cycles (7%) and load the hold register twelve times. At the
 lane's cell power the test logic (the candidate test's 1,172 cells below,
 about 1,640 with the allowance) then adds about 0.5 mW a lane, and the hold
-register next to nothing. The tracker's added report entries are written
-once for each record, as the sixteen are, and the top's coefficient read
-port switches only during tests, so together they are taken as under 0.5 mW.
+register next to nothing. The tracker's added report entry is written once
+for each localization record, and the top's coefficient read port switches
+only during tests, so together they are taken as under 0.5 mW.
 The engine would draw about 329 mW against the 326.6 mW of top-signoff-3,
 0.8% more.
 
@@ -1164,11 +1188,17 @@ runs are made.
      - 2.9
    * -
      - localization state
-     - marks of the eight entries, sequence state and counters, match bits,
-       ``seq_kind``, ``seq_group`` and ``seq_chunk``: 42 flip-flops, one
-       clock gate
-     - 43
-     - 15.6
+     - slot, tag, group, parity flag and candidates of the stripe being
+       localized, head and tail of the waiting list, sequence state and
+       counters, match bits, ``seq_kind``, ``seq_group`` and ``seq_chunk``:
+       87 flip-flops
+     - 87
+     - 31.7
+   * -
+     - decision data
+     - the mask's 24 data bits, kept with the stripe decision
+     - 24
+     - 8.7
    * -
      - candidate selection and decision
      - next candidate, match update, test for exactly one, chunk number
@@ -1180,28 +1210,30 @@ runs are made.
      - 70
      - 8.9
    * -
+     - waiting list and outcomes
+     - successor, group and parity flag written into the slot rows and
+       selected from the head's row, 32 outcome bits with their pointers and
+       count, a tested flag in each granted-stripe entry, the hold and drop
+       of the re-verify queue's head
+     -
+     -
+   * -
      - other control
-     - slot free select, localization room count and reservations,
-       re-verify request, ``STATUS[8]``, request select
-     - 73
-     - 6.6
+     - slot free select, localization room bit, re-verify request,
+       ``STATUS[8]``, request select, the context read of a listed stripe
+     -
+     -
    * -
      - granted slot
      - ``granted_slot`` (6 flip-flops) and the select of ``seq_slot``
      - 12
      - 3.0
    * -
-     - report FIFO, eight more entries
-     - 512 flip-flops, eight clock gates, 512 write selects, the head
-       select widened from 16 to 24 words (about 320 cells), pointers that
-       wrap at 24
-     - 1,372
-     - 298.7
-   * -
-     - total, with allowance
-     - 1,645 counted
-     - about 2,300
-     - about 410
+     - report FIFO, one more entry
+     - 64 flip-flops, one clock gate, 64 write selects, the head select
+       widened from 16 to 17 words, pointers that wrap at 17
+     -
+     -
    * - ``lrc_scrub`` (own cells)
      - coefficient read port
      - 24-bit select of 31 entries and its decode
@@ -1225,9 +1257,10 @@ runs are made.
      - about 650
      - about 96
 
-The engine gains about 12,150 cells (four lanes and the tracker at 2,300
-each, the top 650), 12% over the base's 100,001 routed cells (lane-route-2,
-tracker-route-3, top-eco-2), three quarters of it in the lanes.
+The tracker's rows without figures are not counted, so its total is left to
+the final revision's synthesis. The lanes and the top gain about 9,850 cells
+(four lanes at 2,300 each, the top 650), 10% over the base's 100,001 routed
+cells (lane-route-2, tracker-route-3, top-eco-2).
 
 The specification's utilization limits hold on the placed database, after
 placement and its repair and before the clock tree, counting standard
@@ -1267,23 +1300,21 @@ checks").
      - about 4,390
    * - estimate
      - about 330 um2, 2,300 cells
-     - about 410 um2, 2,300 cells
+     -
    * - final, placed (estimate)
      - 55.2%
-     - 52.6%
+     -
 
 The two-decimal figures fix each budget to within 0.7 um2. The placed cell
 count of tracker-route-3 is not recorded, so the tracker's mean cell area is
 that of tracker-route-2, whose RTL and settings the rebuilt tracker shares.
 The lane's estimate leaves about 53 um2 (16%) for the real synthesis to come
-out larger, and the tracker's about 330 um2, most of its estimate being the
-eight report entries. The routed figure, which adds the clock tree and hold
-buffers, is reported beside the placed one. The base lane routed at 52.08%
+out larger. The routed figure, which adds the clock tree and hold buffers,
+is reported beside the placed one. The base lane routed at 52.08%
 (lane-route-2) and the tracker at 57.25% (tracker-route-3), so the final
-revision can be expected near 57.0% and 60.2%.
+lane can be expected near 57.0%.
 
 The hold register and the candidate flip-flops lengthen the lane's two scan
 chains from 778 to about 922 flip-flops each. The tracker's chains gain
-about 290 flip-flops each, most of them in the eight report entries, and
-the top's about 26 each. The floorplan check's chain limits follow for the
-final revision.
+about 135 flip-flops each, and the top's about 26 each. The floorplan
+check's chain limits follow for the final revision.
