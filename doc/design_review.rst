@@ -239,14 +239,15 @@ sentence claims an approval, a meeting or a result that was not run.
        eight granted-stripe entries. The 20-cycle bound of the final
        revision and the rule that ``in_ready`` stays high in normal traffic
        both fail.
-     - Count localization records against room of their own, for example
-       eight more report FIFO entries, one for each granted-stripe entry
-       (about 190 um2 of the tracker's 743 um2), so that a grant still
-       reserves one entry under the base limit. The interface specification
-       then states when the latency bound and ``in_ready`` are affected by
-       pending localizations, including the eight-entry limit, and the plan
-       derives the rate at which localizations can queue with stripes read
-       in drive order.
+     - A localization record takes a report FIFO entry of its own when it
+       is written, one beyond the base revision's 16, which no grant
+       reserves, so a grant reserves one entry under the base limit as
+       before. A marked stripe leaves its granted-stripe entry as any other
+       stripe does, since its re-verify request is queued with its stripe
+       result and held at the queue's head until the localization's
+       outcome. The interface specification states when the latency bound
+       holds with localizations pending, and the plan derives the rate at
+       which localizations can queue with stripes read in drive order.
      - final bench ``test=localize_burst +seed=16``: stripes A, B and C
        with one bad data chunk each complete together in drive order, a
        clean stripe D follows with them or after them, and a ``STATUS``
@@ -272,7 +273,7 @@ sentence claims an approval, a meeting or a result that was not run.
        with the aborted result's slot and tag and the localization record
        checked (final-cov-3). The tracker's property bench counts the
        re-drain requests after each aborted grant: none came in the cycle
-       after one, and two grants due in a re-drain request's cycle were
+       after one, and three grants due in a re-drain request's cycle were
        held back a cycle (``make check-tracker-props-final``).
    * - F3
      - medium
@@ -287,11 +288,12 @@ sentence claims an approval, a meeting or a result that was not run.
        about 92 cycles after the stripe result. The allowance
        of one cycle for each of twelve tests assumes more grants than the
        eight entries admit while the pointer waits.
-     - Start the lane work at the decision, and let only the record and its
-       re-verify request wait for the pointer (at most 28 request cycles).
-       Derive the bound again from the later of the two, with the grants
-       that the entries allow, and give it once in the interface
-       specification.
+     - Start the lane work at the decision. The record waits only for the
+       lane work and its report entry, and the stripe's re-verify request is
+       queued in stripe order with its stripe result and held until the
+       outcome. The plan derives the bound from the lane work with the slip
+       that grants can cause, and the interface specification gives it
+       once.
      - final bench ``test=localize_order +seed=18``: seven stripes that
        fail all four groups finish two cycles apart ahead of a marked
        stripe, in three rounds (found, found clear, and ``reverify_ready``

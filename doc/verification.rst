@@ -73,9 +73,10 @@ passed.
 Tracker properties
 ------------------
 
-The retirement decision depends on a fixed drain latency inside the
-tracker. Two properties of the tracker are held on its internal signals
-by ``lrc_tracker_props``, a module bound into every instance of
+The retirement decision depends on a fixed drain latency inside the tracker,
+and the context write buffer on a bound of three waiting writes. Three
+properties of the tracker are held on its internal signals by
+``lrc_tracker_props``, a module bound into every instance of
 ``lrc_tracker``.
 
 .. list-table::
@@ -91,9 +92,12 @@ by ``lrc_tracker_props``, a module bound into every instance of
    * - quiet ingress
      - no request reaches the record stage once the quiet count has run out
      - ``u_records.quiet``, ``u_records.request_valid``
+   * - context writes
+     - at most three opens' writes wait in the context write buffer
+     - ``u_context.count``
 
 The tracker takes the top's ``rst_n`` three edges late, and nothing inside
-it tells that reset has acted. Both properties are held from the fourth
+it tells that reset has acted. The properties are held from the fourth
 edge after ``rst_n`` was last low. The module's own state is initialized,
 so it needs no reset.
 
@@ -107,14 +111,15 @@ seven edges after the request, so the decision has no cycle in hand. Seeds
 1 to 25 of all twelve runs (300 runs, 29,907 drains) gave the same.
 
 The retirement had a queue for drain results that arrive ahead of their
-stripe's decision, whose lines were the uncovered ones. A third property of
+stripe's decision, whose lines were the uncovered ones. Another property of
 the same module held that the queue is never written, and no run wrote it:
 the twelve runs from zeros, from random values and from all ones, and seeds
 1 to 25 of each. The queue was then removed as dead logic, and the property
 with it.
 
 Each property fails on a copy of the RTL with one change. The last change
-passes the scoreboard. ``make check-tracker-props-test`` applies the first.
+passes the scoreboard. ``make check-tracker-props-test`` applies the first
+two.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +130,9 @@ passes the scoreboard. ``make check-tracker-props-test`` applies the first.
    * - one more register on the lane results in the tracker
      - drain latency
      - 24 of 24
+   * - aborted stripes granted whatever the write buffer holds
+     - context writes (4 waiting)
+     - 2 of 24, the opens run from zeros and from random values
    * - a quiet count of 2 instead of 6
      - quiet ingress
      - 7 of 12 (with the queue still in)
@@ -174,6 +182,18 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
+- Error and register records that arrive among back-to-back opens while a
+  long chain of aborted stripes waits for room in the context write buffer
+  can still use up the report room, and ``in_ready`` then falls although
+  both output streams are ready. The abort chain runs send no such records.
+- In the final revision more than about 28 pending localizations that test
+  candidates, or many re-verify requests queued behind one that has not
+  ended, use up the re-verify queue's room, so grants wait with
+  ``reverify_ready`` high. Error and register records that wait behind the
+  delayed stripe results can then lower ``in_ready``.
+- No run of the final bench reaches a listed localization that needs no
+  lane work, a stripe found in its parity or without candidates queued
+  behind another localization.
 
 Outline, pin and utilization checks
 -----------------------------------
@@ -356,8 +376,9 @@ the final runs. It passed 15 of 15 bench items with 96.8 transfers per 100
 cycles, 67 cycles a bad-drive stripe and a retirement latency of 14 cycles,
 and gave the same coverage and mutant figures as ``final-cov-2``. Each new
 check was seen to fail on a copy with a wrong expectation, and
-``localize_burst`` fails on RTL with room for one localization record only
-(a clean stripe's result 171 cycles after its last beat).
+``localize_burst`` fails on a copy of that run's RTL whose grants each
+reserve the only localization report entry (a clean stripe's result 171
+cycles after its last beat).
 
 The uncovered lines and branches are in ``lrc_tracker_localize`` (a queued
 localization that needs no lane work, lines 164 and 165, and a re-drain that
@@ -431,7 +452,7 @@ changes a context read.
 
 Decision registers. ``pushed`` only opens the clock gate of the decision
 registers (``decide_slot``, ``decide_tag``, ``decide_aborted``,
-``checked_local``, ``checked_global`` and ``decide_members``). With the
+``checked_local``, ``checked_global`` and ``decide_chunks``). With the
 mutant they also load during reset and in the first cycle after it, from
 granted-stripe entry 0. Every use of them is qualified by ``decide``, which
 cannot rise before the eighth cycle after the first grant that follows
@@ -483,9 +504,12 @@ random values.
    * - quiet ingress
      - as in the base revision
      - ``u_records.quiet``, ``u_records.request_valid``
+   * - context writes
+     - as in the base revision
+     - ``u_context.count``
 
-All 24 runs pass on the final RTL. The twelve runs sent 1,540 drain
-requests, 420 re-drains and 2,500 candidate tests, and the closest test
+All 24 runs pass on the final RTL. The twelve runs sent 1,910 drain
+requests, 1,098 re-drains and 6,568 candidate tests, and the closest test
 came three cycles after a re-drain or a test, the least that the rules
 allow. Not held by the module are the candidates' choice from the mask and
 the outcome, which the scoreboard checks, and the bound of two cycles on a
