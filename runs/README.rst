@@ -933,3 +933,30 @@ parasitics once routed.
      - 0
      - 0
      - 1,478.2 (base), 1,835.6 (final)
+   * - `tracker-final-2 <tracker-final-2.rst>`_
+     - ``lrc_tracker`` (final)
+     - global route with the flow's repair, on the mended RTL; placed at 50.50%
+     - -6.8
+     - -6.8
+     - +7.1
+     - 0
+     - not run
+     - 6,674.1 (placed)
+   * - `top-route-9 <top-route-9.rst>`_
+     - ``lrc_scrub``
+     - global route with the flow's repair, on the mended tracker's global-route views
+     - +7.5
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - 2,108.7
+   * - `top-final-4 <top-final-4.rst>`_
+     - ``lrc_scrub`` (final)
+     - global route with the flow's repair, on tracker-final-2's views
+     - -8.9
+     - -38.4
+     - +10.0
+     - 0
+     - not run
+     - 2,274.6
