@@ -13,6 +13,8 @@ if {![file exists $pre_eco]} {
   file copy -force $routed $pre_eco
 }
 file copy -force $pre_eco $routed
+# markers of an earlier ECO run's route
+file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 load_design 5_route.odb 5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
 

@@ -32,9 +32,13 @@ proc eco_report {label} {
 }
 eco_report before
 
-# signal nets in the router's last markers are routed again with the ECO's
+# signal nets in the router's last markers are routed again with the ECO's;
+# after a first pass the last markers are those of the ECO's own route
 set marker_nets [dict create]
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+if {![file exists $drc_report]} {
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
   foreach name [regexp -all -inline {net:\S+} [read $stream]] {
