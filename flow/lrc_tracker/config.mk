@@ -85,9 +85,9 @@ export SLEW_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_slew.tcl
 export DRT_SLEW_MARGIN = 35
 
-# Detailed routing left 36 markers after its fifth pass and then took 2 h 23 min
-# on one or two threads to remove them (three guide-tile passes and a
+# Detailed routing left 31 markers after its sixth pass and then took 1 h 46 min
+# on one or two threads to remove them (two more guide-tile passes and a
 # stubborn-tile pass; tracker-route-9, 5 h 34 min in all). It stops after the
-# fifth pass, and the routed ECO routes the nets in its last markers again,
+# sixth pass, and the routed ECO routes the nets in its last markers again,
 # as the top's does.
 export DETAILED_ROUTE_END_ITERATION = 5
