@@ -960,3 +960,12 @@ parasitics once routed.
      - 0
      - not run
      - 2,274.6
+   * - `tracker-route-10 <tracker-route-10.rst>`_
+     - ``lrc_tracker``
+     - detailed route stopped after six passes with 426 markers in two spots of crowded clock-gate copies; the routed ECO stopped in its route
+     - +7.0 (after the ECO's swaps)
+     - 0
+     - -6.0 (after the swaps)
+     - 0
+     - 426 router markers
+     - 6,336.9 (placed)
