@@ -87,6 +87,9 @@ block, with 33 and 38 copies of the slot rows' arrival clock gates
 (``u_arrival_gate.u_icg_copy3`` to ``copy5`` of most of the 48 rows) and 75
 and 110 BUFx12 of the trees below them. The copies of every row's gate are
 placed at the centres of the same register groups (``cts_clone_gates.tcl``),
-so the rows' copies and their tree buffers pile up there. Spreading those
-copies, or padding them and their tree buffers, is the next change, to be
-judged at global route and the first pass of detailed routing.
+so the rows' copies and their tree buffers pile up there. On the clock-tree
+database each copy's gated net has a tree of three BUFx12 (``clkbuf_0`` and
+the two ``clkbuf_1_*`` below it), 65 of them in each spot, and the second
+spot adds 33 of the leaf-balance stages (``leaf_stage``). Spreading those
+copies, or giving their small groups smaller trees, is the next change, to
+be judged at global route and the first pass of detailed routing.

@@ -11,114 +11,109 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level of the base revision with the partitions after its routed ECO (top-eco-5; written by the flow's final report)](runs/lrc_scrub-route.png)
+![Routed top level of the base revision with the partitions after its routed ECO, tracker RTL before the mend (top-eco-5; written by the flow's final report)](runs/lrc_scrub-route.png)
 
-![Routed top level of the final revision (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
+![Routed top level of the final revision, tracker RTL before the mend (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
-The engine is **not signed off**, in either revision. The base revision
-is built to GDS at every level, and every level has been through the whole
-sign-off. Both lanes pass (SIGNOFF PASS, lane-signoff-6 and lane-final-3),
-with their scan chains stitched after the clock tree.
+The engine is **not signed off**, in either revision. The tracker's RTL
+changed in both revisions after its last layouts: an aborted stripe is now
+granted only while at most one context write waits, and the context write
+buffer no longer holds the ingress (9619264, both revisions); in the final
+revision a stripe result no longer waits for localization, and waiting
+localizations are listed in their retiring slots' rows (027ecc3). So the
+tracker and the top of both revisions are being built again, and every
+tracker and top figure from tracker-route-9, tracker-signoff-5, top-eco-5,
+top-signoff-7, flat-timing-7, flat-ir-5, top-scan-3 and the final
+revision's tracker-final-1 and top-final-3 is of the RTL before the mend.
 
-The base tracker is open on slew alone (SIGNOFF OPEN, tracker-signoff-5):
-6 clock-gate enable pins over the 320 ps limit at SS and 22 pins of one
-53-load net at FF, worst 332 ps; setup +6.6 ps, hold +3.4 ps, IR 0.32%, DRC
-and LVS pass. It was routed with a slew repair on the global route with
-20% in hand (tracker-route-9), but those nets' routed wires read 1.3 to 1.4
-times the estimate, and the routed ECO's slew repair could not be routed:
-its detailed route stopped three times on DRT-1231 at a flip-flop pin that
-it had not touched (tracker-eco-2). The flow now repairs with 35% in hand
-before detailed routing, which takes both nets under 66 ps on the
-estimate (tracker-slew-35); the tracker's next detailed route (about five
-and a half hours on fourteen threads) takes it.
+The lane's RTL did not change. Both revisions of the lane were built again
+from an empty folder and pass (SIGNOFF PASS, lane-signoff-7), with every
+figure as in lane-signoff-6 and lane-final-3.
 
-The base top's routed ECO (top-eco-5, on tracker-signoff-5's views) passes
-the command's timing and electrical groups: setup +12.2 ps, hold +10.0 ps,
-port skew 28.8 ps against 47.15 ps, clock slew 49.5 ps against 60. It adds
-one clock stage in front of lanes 1 and 3 and the tracker, whose routed
-branches arrived early, and repairs the scan inputs' hold against arrivals
-20 ps earlier. Flat timing now stitches the partitions' port nets into the
-top's parasitics (the tracker's 1.3 kOhm clock port wire had been dropped)
-and passes (flat-timing-7): skew 69.3 ps at SS and 55.9 ps at FF, insertion
-at most 486.3 ps, setup +10.5 ps, hold +4.3 ps at FF; the instance means
-span 17.8 and 14.3 ps against the plan's 20. The top's full sign-off on
-it (top-signoff-7) reads SIGNOFF OPEN with 27 items passing, DRC and LVS
-among them: open are the top's IR as the command judges it, a design miss
-(2.67% VDD, 3.65% VSS against 2%), and the level check, which follows the
-tracker's verdict. The flat IR analysis of the whole engine passes
-(flat-ir-5: 1.86% VDD, 1.93% VSS, the top's share 1.45% and 1.61%).
+The base tracker on the mended RTL places at 48.05% and is globally
+routed with no overflow, setup +4.8 ps and hold -5.3 ps at FF on one
+endpoint. Its detailed route, which the flow now stops after the sixth
+pass, left 426 markers in two 10 x 10 um spots where the copies of the slot
+rows' arrival clock gates and their tree buffers pile up (75% and 82% cell
+area against 48% over the block). The routed ECO's route of those nets went
+through the whole block like a first pass and could not end within the
+session, so it was stopped (tracker-route-10). Spreading those copies is the
+next change to the tracker's flow.
 
-The final revision (in-engine localization) has its layout flow
-(`REVISION=final`), inside the base's outlines and pin maps. Its lane
-passes sign-off and scan shift with the stitch after the tree
-(lane-final-3). Its tracker places at 52.8% against 55% and is globally
-routed with no overflow (tracker-final-1); it has no detailed route, since
-one tracker route takes about five hours on fourteen threads. Its top
-places at a target density of 0.45: at the base's 0.60 the coefficient
-table's 31 clock gates packed into 8 x 7 um on the spine and pushed the
-structure's clock branch down to M2 and M3 (top-final-1); at 0.45 global
-routing with the flow's repair reads setup -7.6 ps and hold +10.1 ps at FF
-(top-final-2), on the tracker's clock-tree views. Its detailed route is
-complete with no violation (4 h 18 min on three threads; 6,488, 1,288, 796,
-55, 11, 2 and 2 violations after passes 0 to 6, and none after a stubborn-tile
-pass; top-final-3). Finished without GDS (the final tracker has no routed GDS), it reads setup +6.4 ps and hold -9.5 ps at FF against lane-final-3's views; its routed ECO and sign-off wait for the tracker's routed views. The final revision's bench passes on
-RTL with the tracker's properties (final-cov-2).
+The final revision's tracker on the mended RTL places at 50.50% against
+55% (52.78% before the mend) and is globally routed with no overflow, setup
+-6.8 ps at one endpoint and hold +7.1 ps (tracker-final-2). The base top
+and the final top are globally routed on the partitions' new views with no
+overflow: base setup +7.5 ps and hold +5.4 ps (top-route-9), final setup
+-8.9 ps and hold +10.0 ps (top-final-4). Their detailed routes, routed
+ECOs and sign-off are next.
+
+The top's IR drop as the command judges it was a design miss on the
+routed top before the mend (2.67% VDD, 3.65% VSS against 2%, top-signoff-7),
+while the flat analysis with every cell's current where it is drawn passed
+(flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and 1.61%). The grid is
+unchanged, so the miss is expected again.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of top-scan-3, top-signoff-7, flat-ir-5, top-eco-5, flat-timing-7, tracker-signoff-5, tracker-eco-2,
-tracker-slew-35, tracker-route-9, flat-timing-6, final-cov-3, lane-signoff-6,
-lane-final-3, top-signoff-6, top-eco-3, flat-timing-5, flat-ir-4, top-ir-d,
-top-final-3, tracker-signoff-4, tracker-eco-1, top-signoff-4,
-top-signoff-5, flat-timing-3, flat-timing-4, top-final-2, tracker-cts-5 and
-lane-cts-2 come from builds on the flow of this README's commit, except
-that the tracker's routes (tracker-route-8 and tracker-route-9, and so
-tracker-eco-2 and tracker-signoff-5) predate the pre-route slew repair
-with 35% in hand (tracker-route-9 had 20%), the top's ECO up to
-top-signoff-5 was run as described in top-signoff-4 and top-signoff-5,
-top-signoff-6 took the new grid by the ECO's grid step alone on
-top-signoff-5's routed database, and flat timing up to flat-timing-6 read
-the partitions' port nets without their inner part (flat-timing-7). Those of
-tracker-route-8, top-final-1 and tracker-final-1's second global route
-come from commit f77434f; those of tracker-place-6, tracker-route-7,
-tracker-grt-1 and top-route-8 from commit 1dcf40e; the lane's
-(lane-signoff-5, lane-final-2), tracker-cts-3, top-clock-2 and final-cov-2
-from commit 4548ff5; top-ir-a to top-ir-c and final-cov from commit
-0be551d.
+runs/. Those of lane-signoff-7, tracker-route-10, tracker-final-2,
+top-route-9 and top-final-4 come from builds on the RTL and flow of this
+README's commit, and the bench's from `make test` on 4098437, whose RTL and
+bench are this commit's. Figures marked "before the mend" come from layouts
+of the tracker RTL before 9619264 (tracker-route-9, tracker-signoff-5,
+top-eco-5, top-signoff-7, flat-timing-7, flat-ir-5, top-scan-3 and earlier,
+built up to commit 2e0f0cb as their records give); they are not of this
+commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF); tracker: setup +6.6, hold +3.4 ps (FF); top: setup +12.2, hold +10.0 ps; flat: setup +10.5 ps (SS), hold +29.6 ps (SS) and +4.3 ps (FF) | lane-signoff-6, tracker-signoff-5, top-eco-5, flat-timing-7 |
-| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, final-cov |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +4.8, -5.3 ps (FF, one endpoint), routed with the ECO's swaps +7.0, -6.0 ps, not finished; top: global route +7.5, +5.4 ps; before the mend: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-10, top-route-9; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on 4098437 |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
-| skew over all flip-flops | at most 100 ps | 69.3 ps at SS, 55.9 ps at FF (flat); lane 26.7 ps; tracker 37.7 ps at SS (its views' insertion spread), ports 18.1 ps; top ports 28.8 ps (at most 47.15) | flat-timing-7, lane-signoff-6, tracker-signoff-5, top-eco-5 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; tracker 0.31% VDD, 0.32% VSS (tracker-signoff-5); top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts; 3.15%/3.01% on the previous grid; top-signoff-6 and top-signoff-7); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass; 2.04%/3.28% on the previous grid) | lane-signoff-6, tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8%, tracker 14.4%, top 12.0% | lane-signoff-6, tracker-signoff-4 (check-utilization), top-signoff-5 (final report) |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.92%; final revision lane 55.29%, tracker 52.78%; routed, not judged: lane 51.56% (final 56.84%), tracker 56.02% | lane-signoff-6, tracker-signoff-4 (check-utilization), lane-final-3, tracker-final-1 |
+| clock insertion | at most 595 ps to every flip-flop | before the mend 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
+| skew over all flip-flops | at most 100 ps | lane 26.7 ps; before the mend 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; before the mend: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); placed tracker 8.1% (final 9.4%); before the mend, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-10, tracker-final-2; tracker-signoff-4, top-signoff-5 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.05%; final revision lane 55.29%, tracker 50.50%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-10, tracker-final-2 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 42,586, top 12,204: 95,142 | lane-signoff-6, tracker-signoff-4, top-signoff-5 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (lane-signoff-6); lane, final revision: SIGNOFF PASS (lane-final-3); tracker: SIGNOFF OPEN on slew alone (6 pins at SS, 22 at FF, worst 0.332 ns); top: SIGNOFF OPEN on IR and levels (the tracker's verdict), every other item passes | lane-signoff-6, lane-final-3, tracker-signoff-5, top-signoff-7 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 42,360 and top 11,567 after global routing: 94,279 | lane-signoff-7, tracker-route-10, top-route-9 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of the mended RTL: not yet signed off; before the mend: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
-Closed:
+Closed (items that name tracker or top runs up to top-scan-3 hold for the
+layouts of the tracker RTL before the mend, and are to be run again on the
+rebuilt levels):
 
+- `in_ready` falls, with both sinks ready, only for drain and re-drain
+  steps in the cases that the bench's `abort_chain` and `drive_batches`
+  drive: 2 falls against 2 allowed behind chains of 8 and 17 aborted
+  stripes (11 and 20 before the mend), and 336 against 384 for four batches
+  of 24 localized stripes in the final revision (646 and 1,456 before), in
+  `make test` on 4098437. Two cases that the mend does not reach are listed
+  under "Open".
+- The CI constraint check fails on every unconstrained endpoint in every
+  mode; the exemption of clock-gated registers in the shift mode is gone,
+  and `check-place-test` (the lane's shift constraints without the input
+  delays of `scan_in[0]`, which enters chain 0 at a gated flip-flop) fails
+  as it must, in CI (ci-shift-1).
 - Interface specification, plan and design review, with every review finding
   covered by a named bench run or left to the final revision.
 - RTL of every level at full size, with 48 open slots; RTL freeze.
-- Testbench: all twelve runs pass; mutants 29 of 30 and 16 of 20 in control;
-  line coverage 99.3%, branch coverage 98.7%; coverage runs in CI (`make test`).
+- Testbench: all twelve runs pass, with `abort_chain` and `drive_batches`
+  counting the falls of `in_ready` against the drain and re-drain steps;
+  mutants 29 of 30 and 17 of 20 in control, line and branch coverage 100%;
+  coverage and mutants run in CI (`make test`).
 - The lane to GDS and hand-off views with SIGNOFF PASS in both revisions,
   with the scan chains stitched after the clock tree (lane-signoff-6,
-  lane-final-3): 129 hold buffers instead of 455 in the base lane's tree,
+  lane-final-3, built again with the same figures in lane-signoff-7): 129 hold buffers instead of 455 in the base lane's tree,
   scan shift, placed utilization (50.33%, final 55.29%) and the pin map
   pass. `make check-scan-test` now fails its bad case through the stitch
   after the tree.
 - The tracker rebuilt with its stacked memories 96 nm apart passed
-  sign-off on the RTL of d8ceb97 (tracker-signoff-3). The tracker at the
-  head of main (RTL of 458e3d5, tree of tracker-cts-3), routed with no
+  sign-off on the RTL of d8ceb97 (tracker-signoff-3). The tracker on the
+  RTL of 458e3d5 (tree of tracker-cts-3), routed with no
   router violation (tracker-route-9) and with the routed ECO's threshold
   swaps, passes every sign-off item but slew (tracker-signoff-5): setup
   +6.6 ps, hold +3.4 ps, port skew 18.1 ps, IR 0.32%, DRC and LVS. Scan
@@ -206,23 +201,41 @@ Closed:
 
 Open:
 
-- The tracker's slew (tracker-signoff-5): 6 clock-gate enable pins at SS
-  and 22 pins of a 53-load net at FF up to 332 ps against 320 ps, on
-  tracker-route-9 with the routed ECO's threshold swaps. The ECO's slew
-  repair could not be routed (DRT-1231 three times at an untouched pin,
-  tracker-eco-2); the flow now repairs slew before detailed routing with 35%
-  in hand (tracker-slew-35). The base tracker's next detailed route, its
-  views and sign-off, then the top's routed ECO on them and the top's full
-  sign-off are next.
-- IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
-  against 2% at the middles of lane 2's and lane 3's supply pins
+- The tracker and the top of both revisions on the mended RTL: the base
+  tracker's detailed route converges slowly in two spots crowded with the
+  slot rows' clock-gate copies and their tree buffers (tracker-route-10);
+  the same crowding held the last passes of earlier routes (tracker-cts-5,
+  where padding moved the tree's buffers out but not the copies). The base
+  top (top-route-9) is in detailed routing on thirteen threads at the end
+  of this README's session; the final tracker (tracker-final-2) and the
+  final top (top-final-4) are globally routed. Then come the routed ECOs,
+  the views, each level's sign-off, flat timing, flat IR and scan on the
+  rebuilt levels, and the hand-off folders. The clock stages that the base
+  top's ECO puts in front of lanes 1 and 3 and the tracker
+  (`ECO_CLOCK_STAGES`) were read from top-eco-5's route (2e0f0cb) and are
+  to be read again from the new route.
+- The tracker's slew before the mend (tracker-signoff-5): 6 clock-gate
+  enable pins at SS and 22 pins of a 53-load net at FF up to 332 ps against
+  320 ps. The flow now repairs slew before detailed routing with 35% in
+  hand (tracker-slew-35, and 179 buffers on 100 nets in tracker-route-10);
+  the routed result is not measured yet. The row stays in signoff/pending.
+- Two stalls that the mend does not reach (doc/verification.rst, "Known
+  weaknesses"): error or register records among back-to-back opens while a
+  long chain of aborted stripes waits for the context write buffer can still
+  fill the report room, and in the final revision more than about 28 pending
+  localizations that test candidates hold enough re-verify queue entries to
+  delay grants, so that records wait and `in_ready` can fall with both sinks
+  ready. No bench run drives either case.
+- IR drop at the top as the command judges it, before the mend: 2.67% VDD
+  and 3.65% VSS against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6 and top-signoff-7), after the three design attempts of top-ir-a to top-ir-c
   and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
   build). The command puts each lane's whole current on the line of its
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
   with every cell's current where it is drawn, passes (flat-ir-5).
-- The plan's shares of the skew on the routed top (flat-timing-7): the
+- The plan's shares of the skew on the routed top before the mend
+  (flat-timing-7): the
   instance means now span 17.8 ps at SS and 14.3 ps at FF against 20 ps,
   with one clock stage in front of lanes 1 and 3 and the tracker
   (top-eco-5; 25.1 and 33.2 ps before), but the top's own flip-flops reach
@@ -234,20 +247,15 @@ Open:
   netlists), so two leaf branches of the top's tree differ. The
   specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
   pass.
-- The tracker's last detailed-route passes sit in one spot where 21 slot
-  rows' clock-gate copies share their groups' centre; padding moved the
-  tree's buffers out but not the copies (tracker-cts-5).
 - The final revision: the lane passes sign-off and scan shift
-  (lane-final-3); the tracker is placed at 52.8% and globally routed
-  (tracker-final-1) with no detailed route; the top places at density 0.45
-  and is routed with no violation on the tracker's clock-tree views
-  (top-final-3); its ECO, grid step and sign-off wait for the tracker's
-  routed views. `make check-revision` on the
-  built databases passes the lane (outline, pins, 55.29% placed) and fails
-  the tracker and the top for want of their final databases.
+  (lane-signoff-7); the tracker on the mended RTL places at 50.50% and is
+  globally routed (tracker-final-2), and the top is globally routed on its
+  views at density 0.45 (top-final-4); neither has a detailed route yet.
+  `make check-revision` passed the lane (outline, pins, 55.29% placed) and
+  failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
-  one tracker route takes about five hours on fourteen threads, so one run
-  takes well over eight hours. A run cut short goes on with
+  one tracker route takes three to five and a half hours on thirteen or
+  fourteen threads, so one run takes well over eight hours. A run cut short goes on with
   `SIGNOFF_RESUME=1 make signoff`. A step (a flow stage of a level, a
   sign-off or a check) that passed is kept while the sources that it reads
   have the same content, a level whose sources changed is built again from
@@ -264,9 +272,14 @@ frozen with it and derived in doc/plan.rst (Floorplan): lane core
 107.514 x 62.910 um (die 7,136.5 um2), tracker core 90.072 x 152.820 um (die
 14,294.1 um2), top die 366.228 x 167.400 um (61,306.6 um2). From here an RTL
 change needs a reason from a report, a review finding or a failing test,
-written in its commit. One such change followed: 458e3d5 removed the
+written in its commit. Three such changes followed: 458e3d5 removed the
 tracker retirement's early-result queue, which no run of the bench had ever
-written (design review finding on its uncovered lines).
+written (design review finding on its uncovered lines); 9619264 grants an
+aborted stripe only while at most one context write waits and takes the
+context write buffer out of the ingress hold, and 027ecc3 (final revision)
+writes a stripe result without waiting for localization, both for bench
+runs (`abort_chain`, `drive_batches`) that counted falls of `in_ready`
+beyond the drain and re-drain steps that the specification allows.
 
 ## Documents
 
@@ -296,11 +309,12 @@ It runs the reference model's self-test, `signoff run --only
 lock,design,bench` on every level (with coverage and mutants at the top, for the
 base and for the final revision), the tracker's properties, the lane and
 the tracker through placement with the lane's constraint, macro, supply and
-floorplan checks, the top from the placed partitions' views through
-placement with its floorplan check, and `signoff run --early` on every
-level. The rehearsal of 58d8b09 on a clean clone with an empty home folder passed
-19 of 19 checks in about 45 minutes, on 15 cores shared with a routed ECO
-and its sign-off (34 minutes when CI ran alone on 0be551d). Other targets:
+floorplan checks and the constraint check's bad case (`check-place-test`),
+the top from the placed partitions' views through placement with its
+floorplan check, and `signoff run --early` on every level. The rehearsal
+of 4098437 on a clean clone with an empty home folder passed 20 of 20
+checks in 83 minutes at the lowest priority beside a tracker route on
+thirteen threads (CI passed alone in 1,713 s on 2e0f0cb). Other targets:
 
 | target | does |
 |---|---|
