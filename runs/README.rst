@@ -944,12 +944,12 @@ parasitics once routed.
      - 6,674.1 (placed)
    * - `top-route-9 <top-route-9.rst>`_
      - ``lrc_scrub``
-     - global route with the flow's repair, on the mended tracker's global-route views
-     - +7.5
+     - global and detailed route on the mended tracker's global-route views, 0 router violations after seven passes (43 min 33 s)
+     - +7.5 (global route)
      - 0
-     - +5.4
+     - +5.4 (global route)
      - 0
-     - not run
+     - 0 router violations
      - 2,108.7
    * - `top-final-4 <top-final-4.rst>`_
      - ``lrc_scrub`` (final)
