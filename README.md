@@ -45,8 +45,9 @@ The final revision's tracker on the mended RTL places at 50.50% against
 -6.8 ps at one endpoint and hold +7.1 ps (tracker-final-2). The base top
 and the final top are globally routed on the partitions' new views with no
 overflow: base setup +7.5 ps and hold +5.4 ps (top-route-9), final setup
--8.9 ps and hold +10.0 ps (top-final-4). Their detailed routes, routed
-ECOs and sign-off are next.
+-8.9 ps and hold +10.0 ps (top-final-4). The base top is also routed in
+detail with no violation in 44 minutes (top-route-9). Their routed ECOs and
+sign-off wait for the tracker's routed views.
 
 The top's IR drop as the command judges it was a design miss on the
 routed top before the mend (2.67% VDD, 3.65% VSS against 2%, top-signoff-7),
@@ -206,8 +207,9 @@ Open:
   slot rows' clock-gate copies and their tree buffers (tracker-route-10);
   the same crowding held the last passes of earlier routes (tracker-cts-5,
   where padding moved the tree's buffers out but not the copies). The base
-  top (top-route-9) is in detailed routing on thirteen threads at the end
-  of this README's session; the final tracker (tracker-final-2) and the
+  top is routed with no router violation (top-route-9, 44 minutes on
+  thirteen threads) on the tracker's global-route views, and waits for the
+  tracker's routed views for its routed ECO and finish; the final tracker (tracker-final-2) and the
   final top (top-final-4) are globally routed. Then come the routed ECOs,
   the views, each level's sign-off, flat timing, flat IR and scan on the
   rebuilt levels, and the hand-off folders. The clock stages that the base
