@@ -969,3 +969,12 @@ parasitics once routed.
      - 0
      - 426 router markers
      - 6,336.9 (placed)
+   * - `tracker-clone-60 <tracker-clone-60.rst>`_
+     - ``lrc_tracker``
+     - trial: clock-gate copies for groups of 60 um instead of 40; first pass of detailed routing 22,127 violations against 23,717, 255 copies against 533
+     - +10.4 (global route)
+     - 0
+     - -1.1 (global route)
+     - 0
+     - not run to the end
+     - 7,022.6 (global route)

@@ -32,11 +32,15 @@ export PDN_MACRO_HALO = 1
 
 # clock tree: the clock gates of the slot rows drive registers all over the
 # block, so each is copied next to every group of its registers that spans
-# more than 40 um (cts_clone_gates.tcl). With one gate a row, the routed tree
+# more than 60 um (cts_clone_gates.tcl). With one gate a row, the routed tree
 # spread 116 ps (tracker-route-3); on the placed database of that build,
 # measured after global routing, copies within 25 um and 40 um spread 49 and
-# 50 ps against 116, and 40 um takes 480 copies against 1,103.
-export CTS_CLONE_GATES = 40
+# 50 ps against 116, and 40 um takes 480 copies against 1,103. At 40 um the
+# copies of every slot row met at the same group centres with their trees,
+# and the route's last markers sat there (tracker-route-10); 60 um takes 255
+# copies against 533, 1,439 fewer cells and the same spread after global
+# routing, and leaves 7% fewer violations after the first pass (tracker-clone-60).
+export CTS_CLONE_GATES = 60
 # The gates keep the builder's tree below them. With each gate driving its
 # registers itself (CTS_GATE_DIRECT, cts_gate_direct.tcl) the block lost 2,774
 # cells and 3.7 points of routed utilization, but detailed routing's first
