@@ -37,8 +37,10 @@ pass, left 426 markers in two 10 x 10 um spots where the copies of the slot
 rows' arrival clock gates and their tree buffers pile up (75% and 82% cell
 area against 48% over the block). The routed ECO's route of those nets went
 through the whole block like a first pass and could not end within the
-session, so it was stopped (tracker-route-10). Spreading those copies is the
-next change to the tracker's flow.
+session, so it was stopped (tracker-route-10). The flow now copies the
+gates for groups of 60 um, which halves the copies, and on a trial the
+first pass of detailed routing left 22,127 violations against 23,717
+(tracker-clone-60); the tracker's next route is on it.
 
 The final revision's tracker on the mended RTL places at 50.50% against
 55% (52.78% before the mend) and is globally routed with no overflow, setup
@@ -58,10 +60,12 @@ unchanged, so the miss is expected again.
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-10, tracker-final-2,
-top-route-9 and top-final-4 come from builds on the RTL and flow of this
-README's commit, and the bench's from `make test` on 4098437, whose RTL and
-bench are this commit's. Figures marked "before the mend" come from layouts
+runs/. Those of lane-signoff-7 come from builds on the RTL and flow of this
+README's commit; those of tracker-route-10, tracker-final-2, top-route-9
+and top-final-4 on its RTL and the flow of dd9d5b9, whose tracker copied its
+clock gates for register groups of 40 um, where the flow now takes 60 um
+(tracker-clone-60, a trial on this commit's flow). The bench's figures come
+from `make test` on 4098437, whose RTL and bench are this commit's. Figures marked "before the mend" come from layouts
 of the tracker RTL before 9619264 (tracker-route-9, tracker-signoff-5,
 top-eco-5, top-signoff-7, flat-timing-7, flat-ir-5, top-scan-3 and earlier,
 built up to commit 2e0f0cb as their records give); they are not of this
