@@ -89,9 +89,7 @@ export SLEW_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_slew.tcl
 export DRT_SLEW_MARGIN = 35
 
-# Detailed routing left 31 markers after its sixth pass and then took 1 h 46 min
-# on one or two threads to remove them (two more guide-tile passes and a
-# stubborn-tile pass; tracker-route-9, 5 h 34 min in all). It stops after the
-# sixth pass, and the routed ECO routes the nets in its last markers again,
-# as the top's does.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing runs to its end. Stopped after its sixth pass, it left 426
+# markers, and the routed ECO's route of their 252 nets swept the whole block
+# like a first pass (4,266 violations at 60% after 13 minutes), where the
+# route's own later passes work only where the markers are (tracker-route-10).
