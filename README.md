@@ -32,8 +32,8 @@ figure as in lane-signoff-6 and lane-final-3.
 
 The base tracker on the mended RTL places at 48.05% and is globally
 routed with no overflow, setup +4.8 ps and hold -5.3 ps at FF on one
-endpoint. Its detailed route, which the flow now stops after the sixth
-pass, left 426 markers in two 10 x 10 um spots where the copies of the slot
+endpoint. Its detailed route, stopped after the sixth pass (a setting
+that the flow has dropped again), left 426 markers in two 10 x 10 um spots where the copies of the slot
 rows' arrival clock gates and their tree buffers pile up (75% and 82% cell
 area against 48% over the block). The routed ECO's route of those nets went
 through the whole block like a first pass and could not end within the
