@@ -30,9 +30,10 @@ one floorplan of the controller takes either.
    * - base
      - 1
      - as given in the interface specification, without localization
-     - built to GDS (top-eco-5 with lane-signoff-6 and tracker-signoff-5),
-       not signed off (the tracker's slew and the top's IR as the sign-off
-       command judges it are open)
+     - built to GDS on the tracker RTL before its context write buffer
+       mend (top-eco-5 with lane-signoff-6 and tracker-signoff-5), not
+       signed off; the tracker and the top are being built again on the
+       mended RTL, and the figures below are those of the earlier build
    * - final
      - 2
      - adds localization records (type 0x4), ``STATUS[8]`` and two
