@@ -318,9 +318,8 @@ the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
-of 4098437 on a clean clone with an empty home folder passed 20 of 20
-checks in 83 minutes at the lowest priority beside a tracker route on
-thirteen threads (CI passed alone in 1,713 s on 2e0f0cb). Other targets:
+of b9c6814 on a clean clone with an empty home folder passed 20 of 20
+checks in 27 minutes, with nothing else running on the machine. Other targets:
 
 | target | does |
 |---|---|
