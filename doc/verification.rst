@@ -188,6 +188,12 @@ Known weaknesses
 - No run of the final bench reaches a listed localization that needs no
   lane work, a stripe found in its parity or without candidates queued
   behind another localization.
+- The final revision's latency condition (interface specification,
+  "Throughput and latency in the final revision") rests on the plan's
+  argument that the re-verify requests ahead of the oldest pending
+  localization leave one a cycle once released. That step is reasoned from
+  the RTL, not proven for every traffic mix, and no run drives its worst
+  case.
 
 Outline, pin and utilization checks
 -----------------------------------
