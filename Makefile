@@ -225,9 +225,12 @@ check-reset-x:
 check-reset-x-test:
 	bash scripts/check_reset_x.sh tests/cases/lrc_reset_x_egress_count.patch; test $$? -eq 1
 
-# drain latency, the quiet ingress and the context write buffer, bound into
-# the tracker on RTL; a lane result one register late must fail, and so must
-# aborted stripes granted whatever the buffer holds
+# drain latency, the ingress after hold, the context write buffer, the record
+# room and the retirement unit's entries, bound into the tracker on RTL; a
+# lane result one register late must fail, and so must aborted stripes
+# granted whatever the buffer holds, a hold limit that leaves out the
+# transfers in flight (with the room cut to 24 so that the bench reaches it)
+# and entries freed before their results leave (with 4 of them)
 .PHONY: check-tracker-props check-tracker-props-test
 
 check-tracker-props:
@@ -237,6 +240,10 @@ check-tracker-props-test:
 	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_drain_late.patch; test $$? -eq 1
 	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_aborted_grant.patch; test $$? -eq 1
 	grep -q 'FAIL .*context writes waiting' $(CHECK_WORK)/tracker_props/results.txt
+	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_record_room.patch; test $$? -eq 1
+	grep -q 'FAIL .*records held' $(CHECK_WORK)/tracker_props/results.txt
+	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_stripe_entries.patch; test $$? -eq 1
+	grep -q 'FAIL .*stripes. requests held' $(CHECK_WORK)/tracker_props/results.txt
 
 # the same with the request kinds, on the final revision's copy; candidate test
 # results one register late must fail

@@ -312,19 +312,19 @@
      end
      vectors_active = 0;
      s_rst_n = 1'b0;
---- a/tb/lrc_tracker_props.sv	2026-12-25 11:37:33.675255711 +0000
-+++ b/tb/lrc_tracker_props.sv	2026-12-25 12:11:15.527677608 +0000
-@@ -14,6 +14,9 @@
-   input logic       localize_request,
-   input logic       quiet,
-   input logic       request_valid,
+--- a/tb/lrc_tracker_props.sv
++++ b/tb/lrc_tracker_props.sv
+@@ -18,6 +18,9 @@
+   input logic       stripe_pushed,
+   input logic       stripe_left,
+   input logic       stripe_requested,
 +  input logic       granted,
 +  input logic       granted_aborted,
 +  input logic       aborted_held,
    input logic [2:0] context_writes
  );
  
-@@ -217,6 +220,28 @@
+@@ -255,6 +258,28 @@
    int closest_redrain = 7;
    int closest_test = 7;
  
@@ -353,7 +353,7 @@
    always_ff @(posedge clk) begin
      if (checking) begin
        drains_seen <= drains_seen + int'(drain);
-@@ -234,6 +259,9 @@
+@@ -272,6 +297,9 @@
    final begin
      $display("tracker properties: %0d drains, %0d re-drains, %0d candidate tests, tests at least %0d edges after a re-drain and %0d after a test",
               drains_seen, redrains_seen, tests_seen, closest_redrain, closest_test);
@@ -363,13 +363,13 @@
    end
  
  endmodule
-@@ -252,5 +280,9 @@
-   .localize_request(localize_request),
-   .quiet(u_records.quiet),
-   .request_valid(u_records.request_valid),
+@@ -294,5 +322,9 @@
+   .stripe_pushed(u_retire.context_valid),
+   .stripe_left(u_retire.leaving_taken),
+   .stripe_requested(u_retire.stripe_done),
 +  .granted(granted),
 +  .granted_aborted(granted_aborted),
-+  .aborted_held(u_slots.head_valid && u_slots.head_aborted && !granted && report_room && retire_room
++  .aborted_held(u_slots.head_valid && u_slots.head_aborted && !(granted && !granted_aborted) && retire_room
 +                && localize_request && (localize_request_kind == SEQ_REDRAIN)),
    .context_writes(u_context.count)
  );

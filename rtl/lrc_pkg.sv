@@ -10,9 +10,13 @@ package lrc_pkg;
   parameter int ARRIVAL_BITS = 2 * CHUNKS;
   parameter int REVISION = 1;
 
-  // transfers accepted and not yet processed by the tracker, and report room
+  // transfers accepted and not yet processed by the tracker, and the room
+  // for their records
   parameter int INFLIGHT = 10;
-  parameter int REPORT_DEPTH = 16;
+  parameter int REPORT_DEPTH = 48;
+
+  // granted stripes held by the retirement unit
+  parameter int STRIPES = 8;
 
   // request kinds, top to tracker
   parameter logic [2:0] REQ_BEAT = 3'd0;

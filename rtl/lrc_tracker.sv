@@ -156,7 +156,6 @@ module lrc_tracker
   logic       busy_next;
   logic       granted;
   logic       granted_aborted;
-  logic       report_room;
   logic       retire_room;
   logic       free_valid;
   logic [5:0] free_slot;
@@ -164,8 +163,6 @@ module lrc_tracker
   logic       aborted_room;
 
   logic [POSITION_BITS-1:0] boundary;
-  logic [POSITION_BITS-1:0] result_position;
-  logic [POSITION_BITS-1:0] result_position_next;
 
   lrc_tracker_slots u_slots (
     .clk(clk),
@@ -183,9 +180,9 @@ module lrc_tracker
     .update_chunk(update_chunk),
     .update_beat(update_beat),
     .request_mask(request_mask),
-    .grant_room(report_room && retire_room),
+    .grant_room(retire_room),
     .aborted_room(aborted_room),
-    .granted_last(granted),
+    .drained_last(granted && !granted_aborted),
     .free_valid(free_valid),
     .free_slot(free_slot),
     .stripe_written(decide),
@@ -203,9 +200,7 @@ module lrc_tracker
     .grant_aborted(grant_aborted),
     .slots_in_use(slots_in_use),
     .busy_next(busy_next),
-    .boundary(boundary),
-    .result_position(result_position),
-    .result_position_next(result_position_next)
+    .boundary(boundary)
   );
 
   // verdict and drain request
@@ -261,6 +256,13 @@ module lrc_tracker
   logic [3:0]  stripe_failed_local;
   logic [2:0]  stripe_failed_global;
   logic        stripe_aborted;
+  logic        leaving_valid;
+  logic [5:0]  leaving_slot;
+  logic [23:0] leaving_tag;
+  logic [3:0]  leaving_failed_local;
+  logic [2:0]  leaving_failed_global;
+  logic        leaving_aborted;
+  logic        leaving_taken;
   logic        reverify_push;
   logic [45:0] reverify_word;
 
@@ -282,13 +284,20 @@ module lrc_tracker
     .stripe_failed_local(stripe_failed_local),
     .stripe_failed_global(stripe_failed_global),
     .stripe_aborted(stripe_aborted),
+    .leaving_valid(leaving_valid),
+    .leaving_slot(leaving_slot),
+    .leaving_tag(leaving_tag),
+    .leaving_failed_local(leaving_failed_local),
+    .leaving_failed_global(leaving_failed_global),
+    .leaving_aborted(leaving_aborted),
+    .leaving_taken(leaving_taken),
     .reverify_ready(reverify_ready),
     .reverify_push(reverify_push),
     .reverify_word(reverify_word),
     .room(retire_room)
   );
 
-  // the slot is free once its stripe result is in the report FIFO
+  // the slot is free once its stripe result is decided
   assign free_valid = decide;
 
   // record order and report FIFO
@@ -316,25 +325,20 @@ module lrc_tracker
     .refuse_code(refuse_code),
     .refuse_opcode(refuse_opcode),
     .grant(grant),
-    .granted(granted),
-    .holding(hold),
     .boundary(boundary),
-    .result_position(result_position),
-    .result_position_next(result_position_next),
     .decide(decide),
-    .stripe_slot(free_slot),
-    .stripe_tag(stripe_tag),
-    .stripe_failed_local(stripe_failed_local),
-    .stripe_failed_global(stripe_failed_global),
-    .stripe_aborted(stripe_aborted),
+    .leaving_valid(leaving_valid),
+    .leaving_slot(leaving_slot),
+    .leaving_tag(leaving_tag),
+    .leaving_failed_local(leaving_failed_local),
+    .leaving_failed_global(leaving_failed_global),
+    .leaving_aborted(leaving_aborted),
+    .leaving_taken(leaving_taken),
     .report_ready(report_ready),
     .report_push(report_push),
     .report_word(report_word),
-    .room(report_room),
     .hold(report_hold)
   );
-
-
 
   // output registers
   logic report_clk;

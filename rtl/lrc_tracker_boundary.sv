@@ -12,9 +12,7 @@ module lrc_tracker_boundary
   input  logic                     stripe_written,
 
   output logic                     retiring,
-  output logic [POSITION_BITS-1:0] boundary,
-  output logic [POSITION_BITS-1:0] result_position,
-  output logic [POSITION_BITS-1:0] result_position_next
+  output logic [POSITION_BITS-1:0] boundary
 );
 
   localparam int INDEX_BITS = POSITION_BITS - 1;
@@ -147,8 +145,9 @@ module lrc_tracker_boundary
     end
   end
 
-  // stripe results written, in order position
-  logic [SLOTS-1:0] result_select;
+  // stripe results decided, in order position
+  logic [POSITION_BITS-1:0] result_position;
+  logic [SLOTS-1:0]         result_select;
 
   always_comb begin
     for (int p = 0; p < SLOTS; p++) begin
@@ -159,17 +158,15 @@ module lrc_tracker_boundary
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_position <= '0;
-      result_position_next <= POSITION_BITS'(1);
     end else if (stripe_written) begin
-      result_position <= result_position_next;
-      result_position_next <= advance(result_position_next);
+      result_position <= advance(result_position);
     end
   end
 
   // retiring positions
   // An open slot before the boundary has retired in the order of transfers,
   // though its grant may still wait for room or for the grants ahead of it.
-  // The positions from the next result to be written up to the boundary,
+  // The positions from the next result to be decided up to the boundary,
   // the boundary itself and the run of done positions just past it are
   // registered, so the request only needs to know whether the last
   // transfer finished the boundary position.

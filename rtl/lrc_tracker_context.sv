@@ -40,12 +40,13 @@ module lrc_tracker_context
 
   // Each read stops the drain for a cycle, which opens in every cycle never
   // win back. An aborted stripe is therefore granted only while at most one
-  // write waits, which leaves at most two. A drained stripe's read is won
-  // back three and four edges after its grant, where its drain steps leave
-  // the request stream empty, and can raise two waiting writes to three
-  // until then. So at most three writes ever wait, and the ingress is never
-  // held for them.
-  assign aborted_room = (count < 3'd2);
+  // write waits, counting the read of a grant in the cycle before as a
+  // write, which leaves at most two. A drained stripe's read is won back
+  // three and four edges after its grant, where its drain steps leave the
+  // request stream empty, and can raise two waiting writes to three until
+  // then. So at most three writes ever wait, and the ingress is never held
+  // for them.
+  assign aborted_room = (count == '0) || ((count == 3'd1) && !granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

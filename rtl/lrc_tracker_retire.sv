@@ -22,29 +22,43 @@ module lrc_tracker_retire
   output logic [2:0]  stripe_failed_global,
   output logic        stripe_aborted,
 
+  // decided stripe results, in order
+  output logic        leaving_valid,
+  output logic [5:0]  leaving_slot,
+  output logic [23:0] leaving_tag,
+  output logic [3:0]  leaving_failed_local,
+  output logic [2:0]  leaving_failed_global,
+  output logic        leaving_aborted,
+  input  logic        leaving_taken,
+
   input  logic        reverify_ready,
   output logic        reverify_push,
   output logic [45:0] reverify_word,
   output logic        room
 );
 
-  localparam int STRIPES = 8;
   localparam int QUEUE_DEPTH = 32;
+  localparam int ENTRY_BITS = $clog2(STRIPES);
+  localparam int USED_BITS = $clog2(STRIPES + 1);
 
   // granted stripes
-  // An entry is held from the context read until its re-verify requests
-  // are written.
+  // An entry is held from the grant until its stripe result has left and
+  // its re-verify requests are written.
   logic [5:0]  stripe_slot_entry [STRIPES];
   logic        stripe_aborted_entry [STRIPES];
   logic [23:0] stripe_tag_entry [STRIPES];
   logic [30:0] stripe_mask_entry [STRIPES];
   logic [3:0]  stripe_pending [STRIPES];
+  logic [3:0]  stripe_local [STRIPES];
   logic [2:0]  stripe_global [STRIPES];
-  logic [2:0]  push_pointer;
-  logic [2:0]  decide_pointer;
-  logic [2:0]  request_pointer;
-  logic [3:0]  stripes_used;
-  logic [3:0]  stripes_decided;
+  logic [ENTRY_BITS-1:0] push_pointer;
+  logic [ENTRY_BITS-1:0] decide_pointer;
+  logic [ENTRY_BITS-1:0] request_pointer;
+  logic [ENTRY_BITS-1:0] leaving_pointer;
+  logic [USED_BITS-1:0]  stripes_used;
+  logic [USED_BITS-1:0]  stripes_granted;
+  logic [USED_BITS-1:0]  stripes_decided;
+  logic [USED_BITS-1:0]  results_waiting;
 
   for (genvar i = 0; i < STRIPES; i++) begin : g_stripe
     logic        stripe_clk;
@@ -55,7 +69,7 @@ module lrc_tracker_retire
 
     lrc_clock_gate u_gate (
       .clk(clk),
-      .enable(context_valid && (push_pointer == 3'(i))),
+      .enable(context_valid && (push_pointer == ENTRY_BITS'(i))),
       .test_enable(scan_en),
       .gated_clk(stripe_clk)
     );
@@ -116,7 +130,7 @@ module lrc_tracker_retire
   // The entry to be decided next is copied whenever the pointer moves and
   // in the cycle after an entry is written, so the decision reads flops.
   // Entries are written six cycles ahead of their decision.
-  logic [2:0]  decide_next;
+  logic [ENTRY_BITS-1:0] decide_next;
   logic [5:0]  decide_slot;
   logic [23:0] decide_tag;
   logic        decide_aborted;
@@ -158,12 +172,11 @@ module lrc_tracker_retire
   assign stripe_failed_local = checked_local & stripe_nonzero[3:0];
   assign stripe_failed_global = checked_global & stripe_nonzero[6:4];
 
-  // re-verify entries not needed by the stripe go back at once
-  logic [3:0] release_count;
-
-  assign release_count = 4'd4 - 4'(stripe_failed_local[0]) - 4'(stripe_failed_local[1]) - 4'(stripe_failed_local[2]) - 4'(stripe_failed_local[3]);
-
   // re-verify requests in ascending group order
+  // A decided stripe writes one request a cycle while the queue has a free
+  // entry, and keeps its entry here until the last is written, so its
+  // result does not wait for the queue.
+  logic        queue_space;
   logic        request_active;
   logic [3:0]  pending;
   logic [3:0]  lowest;
@@ -176,8 +189,8 @@ module lrc_tracker_retire
   assign pending = stripe_pending[request_pointer];
   assign lowest = pending & -pending;
   assign request_mask = stripe_mask_entry[request_pointer];
-  assign request_write = request_active && (pending != '0);
-  assign stripe_done = request_active && ((pending & ~lowest) == '0);
+  assign request_write = request_active && (pending != '0) && queue_space;
+  assign stripe_done = request_active && ((pending & ~lowest) == '0) && ((pending == '0) || queue_space);
 
   always_comb begin
     request_group = 2'd0;
@@ -190,10 +203,11 @@ module lrc_tracker_retire
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STRIPES; i++) begin
-      if (decide && (decide_pointer == 3'(i))) begin
+      if (decide && (decide_pointer == ENTRY_BITS'(i))) begin
         stripe_pending[i] <= stripe_failed_local;
+        stripe_local[i] <= stripe_failed_local;
         stripe_global[i] <= stripe_failed_global;
-      end else if (request_active && (request_pointer == 3'(i))) begin
+      end else if (request_write && (request_pointer == ENTRY_BITS'(i))) begin
         stripe_pending[i] <= pending & ~lowest;
       end
     end
@@ -213,13 +227,35 @@ module lrc_tracker_retire
 
   assign request_word = {stripe_tag_entry[request_pointer], stripe_slot_entry[request_pointer], request_group, stripe_global[request_pointer], group_chunks, 4'd0};
 
+  // decided stripe results, read by the report writer
+  assign leaving_valid = (results_waiting != '0);
+  assign leaving_slot = stripe_slot_entry[leaving_pointer];
+  assign leaving_tag = stripe_tag_entry[leaving_pointer];
+  assign leaving_failed_local = stripe_local[leaving_pointer];
+  assign leaving_failed_global = stripe_global[leaving_pointer];
+  assign leaving_aborted = stripe_aborted_entry[leaving_pointer];
+
+  // An entry is free once its result has left and its requests are written,
+  // whichever comes last, so the entries in use are the granted stripes not
+  // yet decided and the longer of the two waits behind the decision.
+  logic [USED_BITS-1:0] decided_next;
+  logic [USED_BITS-1:0] waiting_next;
+  logic [USED_BITS-1:0] granted_next;
+
+  assign decided_next = stripes_decided + USED_BITS'(decide) - USED_BITS'(stripe_done);
+  assign waiting_next = results_waiting + USED_BITS'(decide) - USED_BITS'(leaving_taken);
+  assign granted_next = stripes_granted + USED_BITS'(granted) - USED_BITS'(decide);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_pointer <= '0;
       decide_pointer <= '0;
       request_pointer <= '0;
+      leaving_pointer <= '0;
       stripes_used <= '0;
+      stripes_granted <= '0;
       stripes_decided <= '0;
+      results_waiting <= '0;
     end else begin
       if (context_valid) begin
         push_pointer <= push_pointer + 1'b1;
@@ -230,8 +266,13 @@ module lrc_tracker_retire
       if (stripe_done) begin
         request_pointer <= request_pointer + 1'b1;
       end
-      stripes_used <= stripes_used + 4'(granted) - 4'(stripe_done);
-      stripes_decided <= stripes_decided + 4'(decide) - 4'(stripe_done);
+      if (leaving_taken) begin
+        leaving_pointer <= leaving_pointer + 1'b1;
+      end
+      stripes_used <= granted_next + ((decided_next > waiting_next) ? decided_next : waiting_next);
+      stripes_granted <= granted_next;
+      stripes_decided <= decided_next;
+      results_waiting <= waiting_next;
     end
   end
 
@@ -253,6 +294,7 @@ module lrc_tracker_retire
   logic [45:0] head_word;
   logic        head_clk;
 
+  assign queue_space = (queue_room != '0);
   assign reverify_push = head_loaded && reverify_ready;
   assign queue_fetch = (queue_count != '0) && (!head_loaded || reverify_push);
   assign reverify_word = head_fresh ? queue_data : head_word;
@@ -279,9 +321,7 @@ module lrc_tracker_retire
     head_word <= queue_data;
   end
 
-  // The grant reserves four entries one edge late, which the next grant,
-  // at least two edges later, already sees. An entry returns to the room
-  // when it is pushed, not when it is read.
+  // An entry returns to the room when it is pushed, not when it is read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -298,12 +338,13 @@ module lrc_tracker_retire
         queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count + 6'(request_write) - 6'(queue_fetch);
-      queue_room <= queue_room - (granted ? 6'd4 : 6'd0) + (decide ? 6'(release_count) : 6'd0) + 6'(reverify_push);
+      queue_room <= queue_room - 6'(request_write) + 6'(reverify_push);
       head_loaded <= queue_fetch || (head_loaded && !reverify_push);
       head_fresh <= queue_fetch;
     end
   end
 
-  assign room = (queue_room >= 6'd4) && (stripes_used < 4'(STRIPES));
+  // a grant in the cycle before is not yet counted in stripes_used
+  assign room = ((stripes_used + USED_BITS'(granted)) < USED_BITS'(STRIPES));
 
 endmodule

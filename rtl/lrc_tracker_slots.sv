@@ -20,7 +20,7 @@ module lrc_tracker_slots
 
   input  logic                     grant_room,
   input  logic                     aborted_room,
-  input  logic                     granted_last,
+  input  logic                     drained_last,
   input  logic                     free_valid,
   input  logic [5:0]               free_slot,
   input  logic                     stripe_written,
@@ -39,9 +39,7 @@ module lrc_tracker_slots
   output logic                     grant_aborted,
   output logic [7:0]               slots_in_use,
   output logic                     busy_next,
-  output logic [POSITION_BITS-1:0] boundary,
-  output logic [POSITION_BITS-1:0] result_position,
-  output logic [POSITION_BITS-1:0] result_position_next
+  output logic [POSITION_BITS-1:0] boundary
 );
 
   // request decode
@@ -320,11 +318,13 @@ module lrc_tracker_slots
   // An open with an empty mask into an empty order queue is its own head.
   // Its grant is kept apart, so that the head's grant waits for no slot
   // selection. An aborted head also waits for room in the context write
-  // buffer, since its read takes the port without drain steps.
+  // buffer, since its read takes the port without drain steps. No grant
+  // follows a drained stripe's grant in the next cycle, so drain steps never
+  // queue, while a grant after an aborted stripe's needs no gap.
   logic [SLOTS-1:0] grant_select;
 
-  assign head_grant = head_valid && (head_complete || head_aborted) && (aborted_room || !grant_aborted) && grant_room && !granted_last;
-  assign own_grant = !head_valid && mask_empty && grant_room && !granted_last;
+  assign head_grant = head_valid && (head_complete || head_aborted) && (aborted_room || !grant_aborted) && grant_room && !drained_last;
+  assign own_grant = !head_valid && mask_empty && grant_room && !drained_last;
   assign grant = head_grant || (own_grant && open_accept);
   assign grant_slot = head_valid ? head_slot : request_slot;
 
@@ -364,9 +364,7 @@ module lrc_tracker_slots
     .finish(finish),
     .stripe_written(stripe_written),
     .retiring(retiring),
-    .boundary(boundary),
-    .result_position(result_position),
-    .result_position_next(result_position_next)
+    .boundary(boundary)
   );
 
   // slot state

@@ -1,10 +1,16 @@
-module lrc_tracker_props (
+module lrc_tracker_props
+  import lrc_pkg::*;
+(
   input logic       clk,
   input logic       top_rst_n,
   input logic       seq_valid,
   input logic [3:0] lane_valid,
-  input logic       quiet,
+  input logic       hold,
   input logic       request_valid,
+  input logic [6:0] records_held,
+  input logic       stripe_pushed,
+  input logic       stripe_left,
+  input logic       stripe_requested,
   input logic [2:0] context_writes
 );
 
@@ -49,6 +55,32 @@ module lrc_tracker_props (
     end
   end
 
+  // transfers that reach the tracker from the cycle in which hold rises
+  logic [4:0] after_hold = '0;
+
+  always_ff @(posedge clk) begin
+    if (!checking || !hold) begin
+      after_hold <= '0;
+    end else begin
+      after_hold <= after_hold + 5'(request_valid);
+    end
+  end
+
+  // granted stripes whose result has not left, or whose requests are not
+  // written, each holding an entry of the retirement unit
+  logic [4:0] results_held = '0;
+  logic [4:0] requests_held = '0;
+
+  always_ff @(posedge clk) begin
+    if (!checking) begin
+      results_held <= '0;
+      requests_held <= '0;
+    end else begin
+      results_held <= results_held + 5'(stripe_pushed) - 5'(stripe_left);
+      requests_held <= requests_held + 5'(stripe_pushed) - 5'(stripe_requested);
+    end
+  end
+
   // The decision takes a drain's second result seven edges after the drain
   // request at the latest, and would not notice one that came later.
   always_ff @(posedge clk) begin
@@ -56,11 +88,19 @@ module lrc_tracker_props (
       assert (!drain_due[DRAIN_LATENCY-1] || ((results_ahead + 4'(result_now)) >= 4'd2))
       else $error("tracker: second drain result later than %0d edges after the drain request", DRAIN_LATENCY);
 
-      assert (!(quiet && request_valid))
-      else $error("tracker: a transfer reached the tracker after the ingress was quiet");
-
       assert (context_writes <= 3'd3)
       else $error("tracker: %0d context writes waiting, more than three", context_writes);
+
+      assert (!hold || ((after_hold + 5'(request_valid)) <= 5'(INFLIGHT + 1)))
+      else $error("tracker: %0d transfers reached the tracker after hold rose, more than %0d", after_hold + 5'(request_valid),
+                  INFLIGHT + 1);
+
+      assert (records_held <= 7'(REPORT_DEPTH))
+      else $error("tracker: %0d records held, more than %0d", records_held, REPORT_DEPTH);
+
+      assert ((results_held <= 5'(STRIPES)) && (requests_held <= 5'(STRIPES)))
+      else $error("tracker: %0d stripe results and %0d stripes' requests held, more than %0d", results_held,
+                  requests_held, STRIPES);
     end
   end
 
@@ -71,7 +111,11 @@ bind lrc_tracker lrc_tracker_props u_props (
   .top_rst_n(lrc_scrub.rst_n),
   .seq_valid(seq_valid),
   .lane_valid(lane_valid),
-  .quiet(u_records.quiet),
+  .hold(u_records.hold),
   .request_valid(u_records.request_valid),
+  .records_held(7'(u_records.held_count) + 7'(u_records.entry_valid) + 7'(u_records.record_valid)),
+  .stripe_pushed(u_retire.context_valid),
+  .stripe_left(u_retire.leaving_taken),
+  .stripe_requested(u_retire.stripe_done),
   .context_writes(u_context.count)
 );
