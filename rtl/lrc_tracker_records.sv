@@ -208,7 +208,6 @@ module lrc_tracker_records
   logic [31:0]              held_payload [REPORT_DEPTH];
   logic [POSITION_BITS-1:0] held_position [REPORT_DEPTH];
   logic [HELD_BITS-1:0]     held_write;
-  logic [HELD_BITS-1:0]     held_read;
   logic [HELD_BITS-1:0]     held_follow;
   logic [COUNT_BITS-1:0]    held_count;
 
@@ -239,8 +238,9 @@ module lrc_tracker_records
   // writer
   // Records and stripe results leave one a cycle in transfer order. The
   // head record goes once every stripe before its boundary has left, and
-  // otherwise the next stripe result goes. The head's boundary is kept in
-  // a register, so the choice is a compare of flops.
+  // otherwise the next stripe result goes. The head record is copied into
+  // registers as it becomes the head, so the choice is a compare of flops
+  // and the record leaves through no select of the queue.
   function automatic logic [POSITION_BITS-1:0] next_position(input logic [POSITION_BITS-1:0] position);
     if (position[POSITION_BITS-2:0] == (POSITION_BITS - 1)'(SLOTS - 1)) begin
       return {!position[POSITION_BITS-1], (POSITION_BITS - 1)'(0)};
@@ -250,6 +250,8 @@ module lrc_tracker_records
 
   logic                     head_valid;
   logic [POSITION_BITS-1:0] head_position;
+  logic                     head_register;
+  logic [31:0]              head_payload;
   logic [POSITION_BITS-1:0] out_position;
   logic                     record_due;
   logic                     record_taken;
@@ -270,7 +272,6 @@ module lrc_tracker_records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_write <= '0;
-      held_read <= '0;
       held_follow <= HELD_BITS'(1);
       held_count <= '0;
     end else begin
@@ -278,7 +279,6 @@ module lrc_tracker_records
         held_write <= advance(held_write);
       end
       if (record_taken) begin
-        held_read <= held_follow;
         held_follow <= advance(held_follow);
       end
       held_count <= held_count + COUNT_BITS'(entry_valid) - COUNT_BITS'(record_taken);
@@ -298,26 +298,35 @@ module lrc_tracker_records
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic head_clk;
+
+  lrc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(record_taken || !head_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (record_taken && more_held) begin
       head_position <= held_position[held_follow];
-    end else if (record_taken || !head_valid) begin
+      head_register <= held_register[held_follow];
+      head_payload <= held_payload[held_follow];
+    end else begin
       head_position <= boundary;
+      head_register <= entry_register;
+      head_payload <= entry_payload;
     end
   end
 
   // records leaving
-  logic        out_register;
-  logic [31:0] out_payload;
   logic [7:0]  out_address;
   logic        leaving_failed;
   logic [63:0] leaving_word;
   logic [63:0] record_word;
   logic [31:0] read_value;
 
-  assign out_register = held_register[held_read];
-  assign out_payload = held_payload[held_read];
-  assign out_address = out_payload[31:24];
+  assign out_address = head_payload[31:24];
   assign leaving_failed = (leaving_failed_local != '0) || (leaving_failed_global != '0);
   assign leaving_word = {RECORD_STRIPE, leaving_slot, leaving_tag, leaving_failed_local, leaving_failed_global, leaving_aborted, 22'd0};
 
@@ -331,7 +340,7 @@ module lrc_tracker_records
 
   assign count_retired = leaving_taken;
   assign count_failed = leaving_taken && leaving_failed;
-  assign count_error = record_taken && !out_register;
+  assign count_error = record_taken && !head_register;
 
   always_comb begin
     case (out_address)
@@ -348,12 +357,12 @@ module lrc_tracker_records
         read_value = error_count;
       end
       default: begin
-        read_value = {8'd0, out_payload[23:0]};
+        read_value = {8'd0, head_payload[23:0]};
       end
     endcase
   end
 
-  assign record_word = out_register ? {RECORD_REGISTER, out_address, 20'd0, read_value} : {RECORD_ERROR, out_payload[31:8], 36'd0};
+  assign record_word = head_register ? {RECORD_REGISTER, out_address, 20'd0, read_value} : {RECORD_ERROR, head_payload[31:8], 36'd0};
   assign report_word = record_due ? record_word : leaving_word;
 
   logic retired_clk;
