@@ -377,14 +377,27 @@ Backpressure
 
 ``in_ready`` falls for a cycle when a drain step of a retired stripe takes
 the lane command stream, at most twice for each retired stripe. An aborted
-stripe takes no drain step. ``in_ready`` also falls while the report stream
-cannot take the records that transfers already accepted may need, which
-with ``report_ready`` high never happens in normal traffic. A stripe retires only
-while four of the re-verify queue's 32 entries are free of requests and
-reservations, so while ``reverify_ready`` is low, stripe results and the
-records behind them wait, and ``in_ready`` can fall as it does while the
-report stream cannot take records. ``report_valid`` and ``reverify_valid``
-stay high until the record is taken, with the record unchanged.
+stripe takes no drain step.
+
+``in_ready`` also falls when the room for the records of accepted transfers
+runs short, and never while 36 or fewer error and register records of
+accepted transfers wait to leave on the report stream. A record waits for
+every stripe result ahead of it ("Order of records"), and the report stream
+takes one record a cycle. With ``report_ready`` high, more than 36 records
+wait only when they arrive faster than the stream can send them together
+with the stripe results ahead of them, for example register reads in every
+cycle after the transfer that lets 30 aborted stripes retire at once.
+
+A stripe result can leave before its re-verify requests. The requests wait
+in a queue of 32 entries, and the stripes whose requests have not yet
+entered it wait in eight places of the tracker, which also hold every
+stripe from its retirement until its stripe result has left. While the
+queue is full, so while ``reverify_ready`` is low, stripes go on retiring
+until these places are taken. Stripe results then wait, and the records
+behind them, and ``in_ready`` can fall as above.
+
+``report_valid`` and ``reverify_valid`` stay high until the record is
+taken, with the record unchanged.
 
 Reset
 -----
@@ -403,8 +416,9 @@ Throughput and latency
 ----------------------
 
 With ``report_ready`` and ``reverify_ready`` held high, the engine accepts
-a transfer in every cycle but those taken by drain steps, so back-to-back
-full stripes (one open and 62 beats each) give 63 transfers in 65 cycles.
+a transfer in every cycle but those taken by drain steps and the falls for
+waiting records given under "Backpressure", so back-to-back full stripes
+(one open and 62 beats each) give 63 transfers in 65 cycles.
 From the acceptance of a stripe's last beat to the acceptance of its stripe
 result, at most 20 cycles pass when, at the acceptance of the last beat, no
 slot opened before the stripe's is still open and every record of an
@@ -646,17 +660,19 @@ the base revision.
 Localizations are served one at a time. Until a localization that tests
 candidates has ended, its stripe keeps one entry of the re-verify queue,
 found or not, and no re-verify request of a later stripe leaves. Those
-requests keep their entries too, and a stripe needs four free entries to
-retire ("Backpressure"). With ``reverify_ready`` held high, the latency
-bound of 20 cycles ("Throughput and latency") holds in the final revision
-when the condition given there holds and, at the acceptance of the stripe's
-last beat, the stripe results between the oldest stripe result whose
-localization record has not yet left on the report port (that result
-included) and the stripe's own call for at most 28 re-verify requests, each
-stripe whose localization tests candidates counting as one. Otherwise its
+requests keep their entries too, and once the queue is full later stripes
+retire only while the tracker's eight places last ("Backpressure"). With
+``reverify_ready`` held high, the latency bound of 20 cycles ("Throughput
+and latency") holds in the final revision when the condition given there
+holds and, at the acceptance of the stripe's last beat, the stripe results
+between the oldest stripe result whose localization record has not yet left
+on the report port (that result included) and the stripe's own call for at
+most 28 re-verify requests, each stripe whose localization tests candidates
+counting as one. Otherwise its
 stripe result can wait until localizations ahead of it end, and the bound
 does not apply. While it waits, error and register records of later
-transfers wait behind it ("Order of records").
+transfers wait behind it ("Order of records"), and ``in_ready`` can fall
+as given under "Backpressure".
 
 Reset during a localization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ Levels
    * - ``lrc_tracker``
      - ``u_tracker``
      - arrival bits, completion and retirement, slot state, stripe context,
-       record ordering, report FIFO, re-verify queue
+       record ordering, held-record queue, re-verify queue
 
 The open-slot count ``SLOTS`` is a parameter of the package ``lrc_pkg``.
 It sizes the tracker's arrival array and slot state. Lane ``k`` carries
@@ -96,7 +96,7 @@ stripe's last beat at edge 0, with no contention.
    * - 11
      -
      -
-     - report record written
+     - stripe decided
    * - 12
      -
      -
@@ -321,41 +321,67 @@ the tracker has left reset.
 
 Each grant of a stripe that is not aborted gives one drain request, and the
 top issues its two drain steps in the two cycles after it arrives, ahead of
-any beat. The tracker grants at most one retirement in any two consecutive
-cycles, so drain steps never queue.
+any beat. No grant follows such a grant in the next cycle, so drain steps
+never queue. Aborted stripes have no drain steps and can be granted in
+consecutive cycles.
 
 Record room
 ~~~~~~~~~~~
 
-The package sets ``INFLIGHT`` (10) as the bound ``N`` below, and the
-report FIFO holds 16 records.
-
-Let ``F`` be the report FIFO's free entries less its reservations, and let
-``N`` be the most transfers that can be accepted at the ingress and not yet
-processed by the tracker, counting the ones accepted before a rise of
-``hold`` reaches ``in_ready``. Each such transfer can need one record, which
-is reserved when the transfer is processed. The tracker raises ``hold``
-while ``F`` is below ``N`` plus the records that one cycle can add, and
-grants a retirement while ``F`` also leaves room for the stripe result,
-which the grant reserves. The final revision's localization records take an
-entry outside ``F`` ("Tracker additions"). A grant also needs four free
-unreserved entries in the re-verify queue. ``F`` therefore never falls below
-the records still owed to accepted transfers.
+The package sets ``INFLIGHT`` (10) as the bound ``N`` below,
+``REPORT_DEPTH`` (48) as the entries of the held-record queue and
+``STRIPES`` (8) as the places of the retirement unit.
 
 Records keep the order of their transfers (interface specification, "Order
 of records"). A stripe result belongs to the transfer that made its
 retirement possible, which can lie several grants back when complete
 stripes wait behind an older one. The tracker therefore keeps, for each
 order position, whether its slot can retire, and after each transfer the
-first position that cannot (the retirement boundary). An error or register
-record waits with that boundary and is written only once every stripe
-before it has its result written. Waiting records keep their reservations,
-so a grant could wait for room that only its own result can free. To avoid
-that deadlock a grant also goes when ``hold`` has been high for six cycles
-with no grant, which is longer than any accepted transfer takes to reach
-the tracker, and the report FIFO has room for the stripe's result. ``hold``
-also rises while a waiting record needs a stripe that only such a grant can
-release.
+first position that cannot (the retirement boundary). Every error or
+register record enters the held-record queue with that boundary. The
+writer sends one record a cycle to the egress: the head record once every
+stripe result before its boundary has left, and otherwise the next stripe
+result. ``STRIPES_RETIRED``, ``STRIPES_FAILED`` and ``ERRORS`` count the
+records that have left, so a register record reads them as it leaves.
+
+Stripe results do not use the queue. A stripe takes one of the retirement
+unit's places at its grant and keeps it until its result has left and its
+re-verify requests are in the re-verify queue, which it writes one a cycle
+while the queue has a free entry. A grant needs a free place and nothing of
+the record room, and every stripe before a held record's boundary can
+retire without another transfer, so the records wait only for grants that
+will come, and no grant waits for them.
+
+Let ``N`` be the most transfers that can be accepted at the ingress and not
+yet processed by the tracker, counting the ones accepted before a rise of
+``hold`` reaches ``in_ready``. Each such transfer can need one record, which
+reserves an entry from its record stage, a cycle after the transfer is
+processed. The tracker raises ``hold`` while the free entries less
+reservations are fewer than ``N + 2``, the two being the transfers
+processed in the cycle in which the limit is sampled and in the cycle
+before ``hold`` leaves the tracker. The queue therefore never overflows,
+and ``hold`` rises only while more than 48 - 12 = 36 records wait.
+
+With ``rpt_ready`` and ``rv_ready`` high, records pile up only behind stripe
+results that wait. A record waits for the results ahead of it to be granted,
+eight edges from each grant to its decision and one cycle for each result
+at the writer. Drained stripes are granted at least two cycles apart and
+each takes two ingress cycles with its drain steps, so while a run of them
+retires almost no transfer is accepted, and at most about 12 records wait,
+those accepted between the transfer that made the last of them retirable
+and the departure of its result. Aborted stripes take no ingress cycle. A
+run of ``R`` aborted stripes that become retirable at once leaves at one a
+cycle, so the records behind it are those of about ``R + 12`` transfers.
+The 36 entries hold them for runs of up to about 22 when every transfer
+gives a record, and for runs of up to 46 when every second one does and
+accepted beats fill the others. An aborted stripe's grant reads the context
+port ("Slot context"), so where opens fill the other cycles it is granted
+only in the cycles without one. A record in every second transfer then
+fills the 36 entries behind runs of about 38 and more, and a record in
+every third transfer behind a run of 47. A stripe whose requests cannot
+enter a full re-verify queue keeps its place, so with eight such places
+taken the grants wait for localizations in the final revision
+("Localizations in drive order").
 
 Slot context
 ~~~~~~~~~~~~
@@ -367,8 +393,9 @@ entry in every cycle that the port has free. Every grant reads, an aborted
 stripe's too, since its result carries the tag. A drained stripe's read
 is won back three and four edges after its grant, when its drain steps
 take the ingress cycles. An aborted stripe has no drain steps, so it is
-granted only while at most one write waits. At most three writes then
-wait, and the buffer never holds the ingress. Under opens in every cycle
+granted only while at most one write waits, a read for the grant in the
+cycle before counting as a waiting write. At most three writes then wait,
+and the buffer never holds the ingress. Under opens in every cycle
 an aborted stripe's grant, and the grants behind it, wait for a cycle
 without an open, which comes at the latest when every slot is in use. A
 grant whose slot matches a waiting entry takes the tag and mask from the
@@ -686,8 +713,9 @@ before scan and placement buffers).
 The open-slot count moves only the tracker, whose size is set mostly by the
 arrival bits (``SLOTS`` x 62), the per-slot mask copy that tells a chunk
 outside the mask from a duplicate beat (``SLOTS`` x 31), the written bits
-(``SLOTS`` x 10) and the 16-entry report FIFO. ``SLOTS`` is set to 48, the
-end of the accepted range that comes nearest the tracker's planned size.
+(``SLOTS`` x 10) and the 48-entry held-record queue. ``SLOTS`` is set to
+48, the end of the accepted range that comes nearest the tracker's planned
+size.
 Even so the tracker is about twice its estimate. The lanes and the top
 are about half their estimates, because the lane's datapath is 24 byte
 multipliers and a few pipeline registers, and the top's largest parts are
@@ -712,10 +740,10 @@ Localization sequence
 At the decision the tracker marks every stripe that the interface
 specification localizes ("Stripes that are localized"), and the stripe
 result is written as in the base revision. A marked stripe keeps its slot in
-use until its localization record is written, and it leaves its
-granted-stripe entry of the retirement unit as any other stripe does, once
-its re-verify request is written ("Tracker additions"). Marked stripes are
-localized one at a time, in the order of their stripe results.
+use until its localization record is written, and it leaves its place in
+the retirement unit as any other stripe does, once its stripe result has
+left and its re-verify request is written ("Tracker additions"). Marked
+stripes are localized one at a time, in the order of their stripe results.
 
 A stripe marked while no localization is pending starts at its decision,
 from the decision's own slot, tag, failing group, parity flag and
@@ -742,7 +770,7 @@ left the record names its chunk, and with none or several it has found
 clear.
 
 The record is written in the first cycle in which the lane work is done and
-the localization's report entry is free ("Tracker additions"). A
+the localization record's room is free ("Tracker additions"). A
 localization that tested candidates hands its outcome, found or not, to the
 re-verify queue in the same cycle.
 
@@ -866,40 +894,37 @@ cost no stream cycle.
 Tracker additions
 ~~~~~~~~~~~~~~~~~
 
-* Record room. The report FIFO has 17 entries, and its pointers wrap at 17.
-  ``F`` counts 16 of them exactly as in the base revision, so a grant
-  reserves one entry of ``F`` and the limits for ``hold`` and for a grant
-  are the base revision's. The 17th is the localization room. A
-  localization record is written only while no other localization record
-  is in the FIFO, and nothing reserves the entry, since the record belongs
-  to no transfer and may wait. The entry is freed by the report port alone
-  and holds back no grant, so it closes no loop with the rules for waiting
-  records. The held-record queue keeps its 16 entries.
-* Report FIFO. A localization record takes the FIFO's first write port in
-  its cycle, and a stripe result or held record due in that cycle waits one
-  cycle. At most two records are written in a cycle, as before.
-* Slots. A slot is freed at the edge after its last record is written, the
-  stripe result for an unmarked stripe and the localization record for a
-  marked one. A localization record and a stripe result are never written
-  in the same cycle, so at most one slot is freed in a cycle.
-* Re-verify requests. At the decision a stripe found in its parity returns
-  all four reserved entries and writes no request, and one whose group has
-  no expected data chunk writes its request as in the base revision. A
-  stripe that tests candidates keeps one entry, and its request is written
-  in stripe order with bit 0 set. The queue's reader holds such a request
-  at the head until the localization's outcome arrives, then drops it when
-  a chunk was found and sends it with bit 0 cleared otherwise, and either
+* Record room. A localization record has a room of its own beside the
+  held-record queue, a register of 38 bits. It is written only while the
+  room is empty, and nothing reserves the room, since the record belongs to
+  no transfer and may wait. The writer sends it ahead of held records and
+  stripe results once its own stripe result has left, which a count of the
+  marked stripe results that have left ahead of their localization records
+  tells, since both kinds leave in stripe order. The room is freed as the
+  record leaves and holds back no grant, so it closes no loop with the
+  rules for waiting records.
+* Decisions. A stripe decided in the cycle in which a localization record
+  is written waits one cycle, and the retirement unit keeps its drain pair
+  until it is used.
+* Slots. A slot is freed at the edge after its stripe is decided, for an
+  unmarked stripe, or after its localization record is written, for a
+  marked one. The two never happen in the same cycle, so at most one slot is
+  freed in a cycle.
+* Re-verify requests. A stripe found in its parity writes no request, and
+  one whose group has no expected data chunk writes its request as in the
+  base revision. A stripe that tests candidates writes its request in
+  stripe order with bit 0 set. The queue's reader holds such a request at
+  the head until the localization's outcome arrives, then drops it when a
+  chunk was found and sends it with bit 0 cleared otherwise, and either
   returns its entry. Requests of later stripes wait behind it. The outcomes
   are kept one bit for each localization that tests candidates, in the
   order of their stripe results, which is the order of the held requests.
-  Each outcome not yet used has its request's entry reserved, so 32 bits
-  suffice.
+  Each outcome not yet used has its request in the queue or in one of the
+  retirement unit's places, so 40 bits suffice, and 64 are kept.
 * Registers. ``STATUS[7:0]`` is taken when the read is processed, as in the
-  base revision. ``STATUS[8]`` is taken when the register record is
-  written, and it is one while a localization is in progress or listed, or
-  when a marked stripe's result is written ahead of the register record in
-  the same cycle. No localization record is written in the cycle of a
-  register record.
+  base revision. ``STATUS[8]`` is taken when the register record leaves the
+  writer, from the count of marked stripe results that have left ahead of
+  their localization records.
 * Lane results. ``result_match_valid`` and ``result_match`` are registered
   at the edge like the drain results. A test's result reaches the tracker's
   input register six edges after its request leaves the tracker, the
@@ -911,10 +936,10 @@ covers a pending localization.
 Timeline
 ~~~~~~~~
 
-Edges are counted from the edge ``W`` at which the stripe result is written
-into the report FIFO, for a group with ``n`` candidates, no localization
-pending before it and no drain request in the way. A request's edge is the
-one at which it leaves the tracker.
+Edges are counted from the edge ``W`` at which the stripe is decided, for a
+group with ``n`` candidates, no localization pending before it and no drain
+request in the way. A request's edge is the one at which it leaves the
+tracker.
 
 .. list-table::
    :header-rows: 1
@@ -922,10 +947,10 @@ one at which it leaves the tracker.
    * - Edge
      - Event
    * - ``W``
-     - stripe result written, stripe marked, localization started
+     - stripe decided and marked, localization started
    * - ``W + 1``
      - re-drain of beat 0, or in the parity case and with no candidate the
-       record, if its report entry is free
+       record, if its room is free
    * - ``W + 4 + 3m``
      - test of candidate ``m`` on beat 0 (``m`` from 0 to ``n - 1``, in
        ascending chunk order)
@@ -936,46 +961,49 @@ one at which it leaves the tracker.
    * - ``W + 8 + 6n``
      - last result in the tracker's input register
    * - ``W + 9 + 6n``
-     - lane work done, and the record written if its report entry is free
+     - lane work done, and the record written if its room is free
    * - record edge plus one
      - slot free
 
 The record is written at the later of the edge in the table and the edge at
-which its report entry is free. The localization record before it lies ahead
-of the stripe result in the report FIFO, so with ``report_ready`` held high
-the entry is free by ``W + 17``, earlier than lane work with two or more
-candidates ends. Grants can delay the lane work, and each delay moves every
-later request. A test goes only in a cycle without a grant, and grants are
-at least two cycles apart, so each test slips by at most one cycle. The
-re-drain of beat 0 does not go in the cycle after a drain request, and no
-grant is made while it waits, so it slips by at most one cycle. The re-drain
-of beat 1 goes in the cycle after the last test of beat 0, which had no
-grant, so it never slips. The delay is therefore at most ``2n + 1`` cycles.
-With six candidates the lane work ends at ``W + 45``, or ``W + 58`` at most,
-and the record is written by ``W + 58`` in every case.
+which its room is free. The localization record before it leaves ahead of
+every other record once its own stripe result has left, and that result
+leaves ahead of this stripe's, so the room is free at the latest two cycles
+after this stripe's result leaves. Grants can delay the lane work, and each
+delay moves every later request. A test goes only in a cycle without a
+drained stripe's grant, whose drain request takes the sequencer port, and
+those grants are at least two cycles apart, so each test slips by at most
+one cycle. The re-drain of beat 0 does not go in the cycle after a drain
+request, and no grant is made while it waits, so it slips by at most one
+cycle. The re-drain of beat 1 goes in the cycle after the last test of beat
+0, which had no drain request, so it never slips. The delay is therefore at
+most ``2n + 1`` cycles. With six candidates the lane work ends at
+``W + 45``, or ``W + 58`` at most.
 
-On the report port the record then waits behind at most 16 records, since
-the FIFO holds 17, and leaves three edges after it reaches the head, while
-the stripe result left three edges after ``W`` at the earliest. That is at
-most 58 + 16 = 74 cycles between the two with ``report_ready`` held high,
-inside the interface specification's bound of 80 cycles. A localization
-taken from the list follows the table with ``W`` three edges after the
-record before it, or later when its context read waits.
+With ``report_ready`` held high the record leaves three edges after the
+later of its writing and its stripe result's departure, and the stripe
+result left three edges after ``W`` at the earliest. That is at most 58
+cycles between the two, inside the interface specification's bound of 80
+cycles. A localization taken from the list follows the table with ``W``
+three edges after the record before it, or later when its context read
+waits.
 
-A stripe result's own latency grows by at most three cycles while a
-localization runs, two for a grant held back by a waiting re-drain and one
-for a write that a localization record takes. That gives 17 cycles against
-the bound of 20, as long as the stripe's grant finds four free entries in
-the re-verify queue. Under the base revision's condition every earlier
-stripe is decided before the stripe's last beat, so no earlier grant still
-reserves entries, and from the last beat on entries are only freed. The
-stripes between the oldest one whose localization record has not left the
-engine (that stripe included) and the stripe itself hold at most 28 entries
-by the interface specification's condition. Every localization before them
-wrote its record at least three edges before the last beat, so the requests
-ahead of theirs are held no longer and leave or are dropped one a cycle. In
-the five cycles before the grant these free five of the 32 entries, or all
-that they hold, and either way four are free.
+A stripe result's own latency grows by at most four cycles while a
+localization runs, two for a grant held back by a waiting re-drain, one for
+a decision that the writing of a localization record puts off and one for a
+localization record that the writer sends first. That gives 18 cycles
+against the bound of 20, as long as the stripe's grant finds a free place in
+the retirement unit. Under the base revision's condition the result of
+every earlier stripe has left before the stripe's last beat, so the places
+still taken are those of earlier stripes whose re-verify requests are not
+all in the queue. The stripes between the oldest one whose localization
+record has not left the engine (that stripe included) and the stripe itself
+call for at most 28 requests by the interface specification's condition.
+Every localization before them wrote its record at least three edges before
+the last beat, so the requests ahead of theirs are held no longer and leave
+or are dropped one a cycle. In the five cycles before the grant these free
+five of the 32 entries, or all that they hold, and either way four are
+free, so no earlier stripe waits for room, and the grant finds a place.
 
 Stream cycles
 ~~~~~~~~~~~~~
@@ -1030,13 +1058,11 @@ completes the ``S`` stripes within about ``4S`` cycles (two beats and two
 drain steps each). Their stripe results leave as the stripes complete, and
 the ``S`` localizations queue, so the record of the ``k``-th is written
 about ``48k`` cycles after the first stripe result. Each stripe of the burst
-keeps one re-verify entry until its localization ends, and each grant
-reserves four until its stripe's decision eight cycles later. The grants
-come about four cycles apart, so a grant finds at most two stripes granted
-and not yet decided, and the first localization ends before the 24th grant.
-A burst of 24 stripes therefore leaves four of the 32 entries free for its
-last grant (20 kept and 8 reserved), and no stripe result waits for a
-localization.
+keeps one re-verify entry until its localization ends. The 32 entries and
+the retirement unit's eight places hold the requests of 40 such stripes,
+so no stripe result of a burst of up to 40 stripes waits for a
+localization. In a larger burst the last stripes wait in their places
+until localizations end and free entries, one for each.
 
 The next ``S`` stripes take ``67S`` cycles to read, longer than the ``48S``
 that the queue needs, so the queue is empty before their burst. Their slots
@@ -1206,15 +1232,17 @@ runs are made.
      - 6.2
    * -
      - record write
-     - localization word and its select into the report FIFO
-     - 70
-     - 8.9
+     - localization room (38 flip-flops, one clock gate), the count of
+       marked stripe results ahead of their localization records (6
+       flip-flops) and the writer's select
+     -
+     -
    * -
      - waiting list and outcomes
      - successor, group and parity flag written into the slot rows and
-       selected from the head's row, 32 outcome bits with their pointers and
-       count, a tested flag in each granted-stripe entry, the hold and drop
-       of the re-verify queue's head
+       selected from the head's row, 64 outcome bits with their pointers and
+       count, a tested and a marked flag in each granted-stripe entry, the
+       hold and drop of the re-verify queue's head
      -
      -
    * -
@@ -1228,12 +1256,6 @@ runs are made.
      - ``granted_slot`` (6 flip-flops) and the select of ``seq_slot``
      - 12
      - 3.0
-   * -
-     - report FIFO, one more entry
-     - 64 flip-flops, one clock gate, 64 write selects, the head select
-       widened from 16 to 17 words, pointers that wrap at 17
-     -
-     -
    * - ``lrc_scrub`` (own cells)
      - coefficient read port
      - 24-bit select of 31 entries and its decode

@@ -74,8 +74,9 @@ Tracker properties
 ------------------
 
 The retirement decision depends on a fixed drain latency inside the tracker,
-and the context write buffer on a bound of three waiting writes. Three
-properties of the tracker are held on its internal signals by
+the context write buffer on a bound of three waiting writes, and the
+held-record queue and the retirement unit's places on bounds of their own.
+Five properties of the tracker are held on its internal signals by
 ``lrc_tracker_props``, a module bound into every instance of
 ``lrc_tracker``.
 
@@ -89,12 +90,23 @@ properties of the tracker are held on its internal signals by
      - the second result of every drain arrives in the input register at
        most seven edges after the drain request
      - ``seq_valid``, ``lane_valid``
-   * - quiet ingress
-     - no request reaches the record stage once the quiet count has run out
-     - ``u_records.quiet``, ``u_records.request_valid``
    * - context writes
      - at most three opens' writes wait in the context write buffer
      - ``u_context.count``
+   * - ingress after hold
+     - at most ``INFLIGHT`` + 1 transfers reach the tracker from the cycle in
+       which its hold limit is reached while it stays reached
+     - ``u_records.hold``, ``u_records.request_valid``
+   * - record room
+     - the records held or in the record and entry stages never outnumber
+       the held-record queue's 48 entries
+     - ``u_records.held_count``, ``u_records.entry_valid``,
+       ``u_records.record_valid``
+   * - retirement places
+     - at most eight granted stripes have a result that has not left or
+       requests that are not written
+     - ``u_retire.context_valid``, ``u_retire.leaving_taken``,
+       ``u_retire.stripe_done``
 
 The tracker takes the top's ``rst_n`` three edges late, and nothing inside
 it tells that reset has acted. The properties are held from the fourth
@@ -117,9 +129,11 @@ the twelve runs from zeros, from random values and from all ones, and seeds
 1 to 25 of each. The queue was then removed as dead logic, and the property
 with it.
 
-Each property fails on a copy of the RTL with one change. The last change
-passes the scoreboard. ``make check-tracker-props-test`` applies the first
-two.
+Each property but the ingress bound fails on a copy of the RTL with one
+change, and ``make check-tracker-props-test`` applies each. The bench's
+records never come near filling the held-record queue, so the room's change
+also cuts the queue to 24 entries, and the places' change cuts them to
+four.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +147,13 @@ two.
    * - aborted stripes granted whatever the write buffer holds
      - context writes (4 waiting)
      - 2 of 24, the opens run from zeros and from random values
-   * - a quiet count of 2 instead of 6
-     - quiet ingress
-     - 7 of 12 (with the queue still in)
+   * - a hold limit that leaves out the transfers in flight, and 24 entries
+     - record room (25 held)
+     - 6 of 24, the backpressure, random and reset runs
+   * - places freed once the requests are written, whether or not the
+       result has left, and four places
+     - retirement places
+     - 4 of 24, the backpressure and random runs
 
 Mutants and coverage
 --------------------
@@ -501,12 +519,9 @@ random values.
        names its beat in bit 0 of ``seq_chunk`` alone, and no request has
        kind 3.
      - ``seq_*``, ``drain_request``, ``localize_request``
-   * - quiet ingress
+   * - context writes, ingress after hold, record room, retirement places
      - as in the base revision
-     - ``u_records.quiet``, ``u_records.request_valid``
-   * - context writes
      - as in the base revision
-     - ``u_context.count``
 
 All 24 runs pass on the final RTL. The twelve runs sent 1,910 drain
 requests, 1,098 re-drains and 6,568 candidate tests, and the closest test
