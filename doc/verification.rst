@@ -118,9 +118,9 @@ among its files and takes no part in the gate-level runs. Instead
 ``scripts/check_tracker_props.sh`` (``make check-tracker-props``, in CI)
 builds the same bench with it on the RTL and runs each of the twelve runs
 above twice, from zeros and from random initial values. All 24 pass. In the
-twelve runs, every one of the 1,198 drains had its second result exactly
+twelve runs, every one of the 1,496 drains had its second result exactly
 seven edges after the request, so the decision has no cycle in hand. Seeds
-1 to 25 of all twelve runs (300 runs, 29,907 drains) gave the same.
+1 to 25 of all twelve runs (300 runs, 37,332 drains) gave the same.
 
 The retirement had a queue for drain results that arrive ahead of their
 stripe's decision, whose lines were the uncovered ones. Another property of
@@ -523,8 +523,8 @@ random values.
      - as in the base revision
      - as in the base revision
 
-All 24 runs pass on the final RTL. The twelve runs sent 1,910 drain
-requests, 1,098 re-drains and 6,568 candidate tests, and the closest test
+All 24 runs pass on the final RTL. The twelve runs sent 1,919 drain
+requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
 came three cycles after a re-drain or a test, the least that the rules
 allow. Not held by the module are the candidates' choice from the mask and
 the outcome, which the scoreboard checks, and the bound of two cycles on a
