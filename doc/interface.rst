@@ -189,7 +189,7 @@ Slot states
      - Entered
      - Left
    * - Free
-     - reset, or when the stripe's last record is written
+     - reset, or once its stripe has been checked
      - open
    * - Open
      - open
@@ -199,13 +199,18 @@ Slot states
      - its stripe can retire
    * - Retiring
      - its stripe can retire
-     - last record written
+     - its stripe has been checked
 
 A slot is in use in every state but free. Slots retire in the order in
 which they were opened. A stripe can retire once it is complete (or
 aborted) and every slot opened before it has retired or can retire. From
 the transfer that makes this so, the slot is retiring: later beats for it
 are refused with ``SLOT_NOT_OPEN`` and an abort with ``ABORT_NOT_OPEN``.
+A retiring slot is freed inside the engine once its syndromes have been
+checked (an aborted stripe's once its result is prepared), which can be
+before its stripe result leaves. At the ports the slot is therefore free at
+the latest when its stripe's last record is taken on the report port, and
+an open of it before then may be accepted or refused ("Order of records").
 
 Report records
 --------------
@@ -380,21 +385,28 @@ the lane command stream, at most twice for each retired stripe. An aborted
 stripe takes no drain step.
 
 ``in_ready`` also falls when the room for the records of accepted transfers
-runs short, and never while 36 or fewer error and register records of
-accepted transfers wait to leave on the report stream. A record waits for
-every stripe result ahead of it ("Order of records"), and the report stream
-takes one record a cycle. With ``report_ready`` high, more than 36 records
+runs short. An error or register record waits in a cycle when its transfer
+was accepted at or before the rising edge that starts the cycle and the
+record had not been taken on the report port by that edge. Apart from the
+falls for drain steps, ``in_ready`` is low in a cycle only when more than 36
+such records waited two cycles earlier. At most two of them can leave in
+between, so ``in_ready`` is never low for waiting records while 34 or fewer
+wait. A record waits for every stripe result ahead of it ("Order of
+records"), and the report stream takes one record a cycle. With ``report_ready`` high, more than 36 records
 wait only when they arrive faster than the stream can send them together
 with the stripe results ahead of them, for example register reads in every
 cycle after the transfer that lets 30 aborted stripes retire at once.
 
 A stripe result can leave before its re-verify requests. The requests wait
-in a queue of 32 entries, and the stripes whose requests have not yet
-entered it wait in eight places of the tracker, which also hold every
-stripe from its retirement until its stripe result has left. While the
-queue is full, so while ``reverify_ready`` is low, stripes go on retiring
-until these places are taken. Stripe results then wait, and the records
-behind them, and ``in_ready`` can fall as above.
+in a queue of 32 entries. A retiring stripe takes one of eight places of
+the tracker when its syndromes are drained (an aborted stripe when its
+result is prepared), and keeps it until its stripe result has left and
+every request of it has entered the queue. While the queue is full, stripes
+go on retiring until these places are taken. Stripe results then wait, and
+the records behind them, and ``in_ready`` can fall as above. In the base
+revision the queue fills only while ``reverify_ready`` is low or soon
+after. In the final revision it also fills while a localization holds its
+head ("Throughput and latency in the final revision").
 
 ``report_valid`` and ``reverify_valid`` stay high until the record is
 taken, with the record unchanged.
@@ -422,8 +434,10 @@ waiting records given under "Backpressure", so back-to-back full stripes
 From the acceptance of a stripe's last beat to the acceptance of its stripe
 result, at most 20 cycles pass when, at the acceptance of the last beat, no
 slot opened before the stripe's is still open and every record of an
-earlier transfer has left on the report port, and ``report_ready`` is high
-from then on.
+earlier transfer has left on the report port, ``report_ready`` is high
+from then on and ``reverify_ready`` is held high. With ``reverify_ready``
+low the re-verify queue and the eight places of "Backpressure" fill, and a
+later stripe waits for a place.
 
 Final revision
 --------------
@@ -489,7 +503,7 @@ A stripe is localized when its stripe result shows exactly one failing local
 group ``g``, its mask holds all three global parities (chunks 28 to 30), and
 it is not aborted. Its slot stays retiring until its localization record is
 written. Every other stripe is handled as in the base revision, and its
-slot is free once its stripe result is written.
+slot is freed once its syndromes have been checked ("Slot states").
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +673,9 @@ the base revision.
 
 Localizations are served one at a time. Until a localization that tests
 candidates has ended, its stripe keeps one entry of the re-verify queue,
-found or not, and no re-verify request of a later stripe leaves. Those
+found or not, and no re-verify request of a later stripe leaves. While no
+localization is pending, no request is held and the queue empties one
+request a cycle as in the base revision. Those
 requests keep their entries too, and once the queue is full later stripes
 retire only while the tracker's eight places last ("Backpressure"). With
 ``reverify_ready`` held high, the latency bound of 20 cycles ("Throughput
