@@ -328,9 +328,10 @@ consecutive cycles.
 Record room
 ~~~~~~~~~~~
 
-The package sets ``INFLIGHT`` (10) as the bound ``N`` below,
-``REPORT_DEPTH`` (48) as the entries of the held-record queue and
-``STRIPES`` (8) as the places of the retirement unit.
+The package sets ``INFLIGHT`` (10) for the transfers that can still bring
+records after the record room is judged (derived below), ``REPORT_DEPTH``
+(48) as the entries of the held-record queue and ``STRIPES`` (8) as the
+places of the retirement unit.
 
 Records keep the order of their transfers (interface specification, "Order
 of records"). A stripe result belongs to the transfer that made its
@@ -344,6 +345,16 @@ stripe result before its boundary has left, and otherwise the next stripe
 result. ``STRIPES_RETIRED``, ``STRIPES_FAILED`` and ``ERRORS`` count the
 records that have left, so a register record reads them as it leaves.
 
+An order position is seven bits wide: the index of one of the 48 entries of
+the order queue and a lap bit, which gives 96 values. The writer compares
+the head record's boundary with the position of the next stripe result for
+equality. The positions that can lie between them belong to the slots in
+use (48 at most) and to stripes whose slot is already free but whose result
+still waits in a place (eight at most), so a boundary lies at most 56
+positions ahead of the writer. That is more than a lap of 48, which the
+index alone could not tell apart, and less than the 96 values with the lap
+bit, so every outstanding position has a value of its own.
+
 Stripe results do not use the queue. A stripe takes one of the retirement
 unit's places at its grant and keeps it until its result has left and its
 re-verify requests are in the re-verify queue, which it writes one a cycle
@@ -352,15 +363,43 @@ the record room, and every stripe before a held record's boundary can
 retire without another transfer, so the records wait only for grants that
 will come, and no grant waits for them.
 
-Let ``N`` be the most transfers that can be accepted at the ingress and not
-yet processed by the tracker, counting the ones accepted before a rise of
-``hold`` reaches ``in_ready``. Each such transfer can need one record, which
-reserves an entry from its record stage, a cycle after the transfer is
-processed. The tracker raises ``hold`` while the free entries less
-reservations are fewer than ``N + 2``, the two being the transfers
-processed in the cycle in which the limit is sampled and in the cycle
-before ``hold`` leaves the tracker. The queue therefore never overflows,
-and ``hold`` rises only while more than 48 - 12 = 36 records wait.
+The slot is freed at the edge after the decision, and can be opened again
+with a new tag and mask before the stripe's result has left or its
+requests are in the queue. A place therefore holds everything that the
+result and the requests need, 73 bits: the slot, the aborted flag, the tag
+and the whole expected-chunk mask, written from the context read in the
+cycle after the grant, and from the decision the failing local groups, the
+failing global syndromes and the groups whose requests are still to be
+written. The mask's parity bits give the checked syndromes at the decision,
+and its data and local parity bits the expected chunks of each request. In
+the final revision a place also keeps a tested and a marked flag.
+
+A record reserves its entry from its record stage, a cycle after its
+transfer is processed. In every cycle the tracker compares the free entries
+less reservations with ``INFLIGHT + 2`` (12) and raises ``hold`` when they
+are fewer, that is when more than 48 - 12 = 36 entries are occupied or
+reserved. ``hold`` is registered in the tracker and ``in_ready`` in the
+ingress, so ``in_ready`` falls two cycles after the comparison. The records
+that the comparison of a cycle does not count come from the transfers
+processed in that cycle or later and accepted before ``in_ready`` falls:
+
+.. code-block:: text
+
+   tracker's arrival register, processed in the cycle     1
+   top's request register                                 1
+   ingress in register and queue together                 2
+   accepted at the next three edges, the last as it falls 3
+   transfers that can still bring a record                7
+
+The ingress holds at most two transfers, because it lowers ``in_ready`` one
+edge ahead for the transfer that may still arrive. Seven is the bound
+``N``. ``INFLIGHT`` keeps three entries over it and the comparison two
+more, so the queue holds at most 36 + 7 = 43 records and never overflows.
+At the ports, the error and register records of accepted transfers that
+have not been taken on the report port are never fewer than the entries
+counted here, since a record stays in the egress for at least two cycles
+after it leaves the writer. The writer takes at most one record a cycle, so
+when ``in_ready`` is low for the room, at least 35 such records wait.
 
 With ``rpt_ready`` and ``rv_ready`` high, records pile up only behind stripe
 results that wait. A record waits for the results ahead of it to be granted,
@@ -369,18 +408,26 @@ at the writer. Drained stripes are granted at least two cycles apart and
 each takes two ingress cycles with its drain steps, so while a run of them
 retires almost no transfer is accepted, and at most about 12 records wait,
 those accepted between the transfer that made the last of them retirable
-and the departure of its result. Aborted stripes take no ingress cycle. A
-run of ``R`` aborted stripes that become retirable at once leaves at one a
-cycle, so the records behind it are those of about ``R + 12`` transfers.
-The 36 entries hold them for runs of up to about 22 when every transfer
-gives a record, and for runs of up to 46 when every second one does and
-accepted beats fill the others. An aborted stripe's grant reads the context
-port ("Slot context"), so where opens fill the other cycles it is granted
-only in the cycles without one. A record in every second transfer then
-fills the 36 entries behind runs of about 38 and more, and a record in
-every third transfer behind a run of 47. A stripe whose requests cannot
-enter a full re-verify queue keeps its place, so with eight such places
-taken the grants wait for localizations in the final revision
+and the departure of its result. Aborted stripes take no ingress cycle and
+can be granted in consecutive cycles, but each holds a place from its grant
+until its result leaves the writer nine cycles later, and the place is
+granted again one cycle after it is released. The eight places therefore
+let a run of aborted stripes that become retirable at once leave at eight
+results in ten cycles. The last of a run of ``R`` leaves the writer about
+``R - 1 + 2 floor((R - 1) / 8) + 9`` cycles after the transfer that made
+the run retirable, and the records behind the run are those of about that
+many transfers. The 36 entries hold them for runs of up to 24 when every
+transfer gives a record (36 records wait behind a run of 24, 39 behind a
+run of 25), and for every run that the slots allow when every second
+transfer does and accepted beats fill the others (33 records behind a run
+of 47, the 48th slot taking the beats). An aborted stripe's grant reads the
+context port and waits while more than one write waits ("Slot context"),
+so where accepted opens fill every second cycle the run is granted one
+stripe every two cycles. A record in each of the other transfers then
+gives about ``R + 4`` records, which fill the 36 entries behind runs of
+about 33 and more. A stripe whose requests cannot enter a full re-verify
+queue keeps its place, so with eight such places taken the grants wait for
+``reverify_ready``, and in the final revision for localizations
 ("Localizations in drive order").
 
 Slot context
