@@ -110,7 +110,10 @@ stripe's last beat at edge 0, with no contention.
      -
      -
 
-The latency is 14 cycles against the bound of 20. The lane command, the
+The latency is 14 cycles against the bound of 20. The grant at edge 3 needs
+a free place of the retirement unit ("Record room"), which is why the
+interface specification's condition holds ``reverify_ready`` high: with it
+low the re-verify queue and the eight places fill. The lane command, the
 arrival request and the verdict are fixed-latency legs that keep the lanes
 and the tracker in step. A register added to one of them goes on all three,
 with the bank write and the bypass moved by the same amount.
@@ -750,7 +753,8 @@ before scan and placement buffers).
    * - ``lrc_tracker``
      - 18,500
      - 36,383 at 64 slots, 30,721 at 48 slots; 38,702 at 48 slots with
-       strict record order and the completion flags added since
+       strict record order and the completion flags added since; 36,272
+       (5,718.5 um2) with the record queue and the retirement places
      - 40,000
    * - ``lrc_scrub`` (own cells)
      - 10,200
@@ -760,7 +764,9 @@ before scan and placement buffers).
 The open-slot count moves only the tracker, whose size is set mostly by the
 arrival bits (``SLOTS`` x 62), the per-slot mask copy that tells a chunk
 outside the mask from a duplicate beat (``SLOTS`` x 31), the written bits
-(``SLOTS`` x 10) and the 48-entry held-record queue. ``SLOTS`` is set to
+(``SLOTS`` x 10), the 48-entry held-record queue (40 bits an entry: payload,
+register flag and boundary) and the eight retirement places (73 bits
+each). ``SLOTS`` is set to
 48, the end of the accepted range that comes nearest the tracker's planned
 size.
 Even so the tracker is about twice its estimate. The lanes and the top
@@ -1353,37 +1359,45 @@ checks").
    * - base, placed
      - 50.33% on the placed database of lane-route-2's build (placed in
        lane-place-2), 3,404.2 um2 of cells, taps and banks
-     - 49.61% on the placed database of tracker-route-3's build, 6,828.7
-       um2, of which 277.7 um2 macros and about 84 um2 taps
+     - 47.4% on the placed database of the tracker with its record queue
+       and retirement places, 6,522.7 um2: 6,245.0 um2 of cells and taps
+       (about 84 um2 taps) and 277.7 um2 macros
    * - limit
      - 56%, 3,787.7 um2
      - 55%, 7,570.6 um2
    * - budget for the additions
      - 383.5 um2 (5.67 points)
-     - 741.9 um2 (5.39 points)
+     - 1,047.9 um2 (7.6 points)
    * - mean placed cell area
      - 0.145 um2 (1,390 um2 over 9,559 cells, lane-place-2)
-     - 0.169 um2 (6,466 um2 over 38,241 cells, tracker-route-2)
+     - 0.173 um2 (6,161 um2 over 35,672 cells, same database)
    * - budget in cells
      - about 2,640
-     - about 4,390
+     - about 6,070
    * - estimate
      - about 330 um2, 2,300 cells
      -
    * - final, placed (estimate)
      - 55.2%
      -
+   * - final, placed
+     -
+     - 50.4% (9,952 flip-flops)
 
-The two-decimal figures fix each budget to within 0.7 um2. The placed cell
-count of tracker-route-3 is not recorded, so the tracker's mean cell area is
-that of tracker-route-2, whose RTL and settings the rebuilt tracker shares.
+The lane's two-decimal figures fix its budget to within 0.7 um2, and the
+tracker's one-decimal figure to within 7 um2. The tracker's base placed
+database holds 35,672 cells, 9,646 of them flip-flops, with 6.7% SLVT and a
+worst slack of +3.2 ps after placement repair. Its synthesis gives 36,272
+cells and 5,718.5 um2. The final tracker, placed on the same RTL with the
+final revision's additions, fills 50.4% with 9,952 flip-flops.
 The lane's estimate leaves about 53 um2 (16%) for the real synthesis to come
 out larger. The routed figure, which adds the clock tree and hold buffers,
 is reported beside the placed one. The base lane routed at 52.08%
-(lane-route-2) and the tracker at 57.25% (tracker-route-3), so the final
-lane can be expected near 57.0%.
+(lane-route-2) and the tracker, before its record queue, at 57.25%
+(tracker-route-3), so the final lane can be expected near 57.0%.
 
 The hold register and the candidate flip-flops lengthen the lane's two scan
 chains from 778 to about 922 flip-flops each. The tracker's chains gain
-about 135 flip-flops each, and the top's about 26 each. The floorplan
+153 flip-flops each (9,952 placed flip-flops against the base's 9,646), and
+the top's about 26 each. The floorplan
 check's chain limits follow for the final revision.
