@@ -38,10 +38,12 @@ Bench runs are named by their plusargs.
        granted on consecutive edges and both count the same four entries. A
        register read accepted before a grant takes the report entry that the
        grant counted on.
-     - A grant reserves one report entry (the final revision gives
-       localization records room of their own, F1) and
-       four re-verify entries. ``in_ready`` falls while the unreserved
-       report entries are fewer than the transfers in flight.
+     - Error and register records take entries of a record queue of their
+       own, and ``in_ready`` falls while its free entries are fewer than the
+       transfers in flight. Stripe results wait in the tracker's retirement
+       places, and a stripe's re-verify requests enter the queue as it has
+       room (the final revision gives localization records room of their
+       own, F1). This replaced reservations at the grant (Q1 to Q9).
      - ``test=backpressure``
    * - R3
      - high
@@ -553,3 +555,110 @@ run has not been made or does not pass, its row says so.
        tracker-route-3, and every abstract pin matches its map (chip
        integration, "Hand-off views"). ``make handoff-final`` has not run,
        since the final tracker has no routed database (tracker-final-1).
+
+Record queue review
+-------------------
+
+The tracker's record path was changed to remove stalls of the ingress that
+the throughput requirement does not allow: records of accepted transfers
+wait in a 48-entry record queue of their own, stripe results wait in eight
+retirement places, aborted stripes can be granted in consecutive cycles,
+and grants no longer reserve re-verify entries. The changed implementation
+plan and interface specification were then read by a reader who had only
+those two documents and the requirements. The findings Q1 to Q9 follow.
+The fixes in the Fix column are in the two documents, except where the row
+says that the finding is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - medium
+     - Final revision: a localization waiting in the list reads its
+       context only while at most one context write waits, like an aborted
+       stripe's grant. A stripe L1 tests candidates, L2 completes behind it
+       and is listed, an aborted stripe is granted after L2's drain steps,
+       and the host then opens a free slot in every cycle. Two context
+       writes wait until the opens stop, so L2's read waits up to the
+       number of free slots, and L2's localization record can come more
+       than 80 cycles after its stripe result.
+     - Open. Keeping each listed stripe's tag beside its mask copy would
+       take the read out of the list, or a waiting list read could take the
+       context port after one cycle.
+     - No bench run drives the case.
+   * - Q2
+     - medium
+     - Base revision: with ``reverify_ready`` low the re-verify queue and
+       all eight places fill, and a later stripe that meets the latency
+       bound's condition is never granted.
+     - The base condition of the 20-cycle bound includes ``reverify_ready``
+       held high. With it held high, stripes with four failing groups each
+       can keep the places busy writing requests, and a later grant slips
+       about four to six cycles against 14 measured and 6 in hand. The
+       specification states the condition as needed, not as sufficient.
+     - ``test=latency`` (14 cycles, ``reverify_ready`` high). No run drives
+       a burst of four-group failures ahead of the measured stripe.
+   * - Q3
+     - medium
+     - ``hold`` is registered in the tracker and ``in_ready`` at the
+       ingress, so ``in_ready`` falls two cycles after the record count
+       passed 36, when two records may have left. "Never while 36 or fewer
+       wait" then fails.
+     - "Backpressure" defines a waiting record at the ports and states the
+       rule with the two-cycle latency: apart from drain steps, ``in_ready``
+       is low only when more than 36 records waited two cycles earlier, so
+       never while 34 or fewer wait.
+     - The bench's counts of ``in_ready`` falls against waiting records
+       (verification plan).
+   * - Q4
+     - medium
+     - The plan's tracker size, utilization and final budget figures came
+       from the tracker before the change.
+     - Figures taken from the placed database of the changed tracker:
+       35,672 cells, 9,646 flip-flops, 47.4% placed (48.05% before), and
+       the final revision's budget derived again from it.
+     - tracker-route-12 (base, placed and globally routed) and
+       tracker-final-4 (final, placed)
+   * - Q5
+     - low
+     - The plan named no storage for a re-verify request's fields that
+       outlives a slot opened again before the request enters the queue.
+     - The plan lists each place's 73 bits (slot, tag, the whole mask, the
+       decision's failing groups and global syndromes, the groups still to
+       be written). The RTL keeps them there.
+     - specification only; no run reopens a slot while its requests wait
+   * - Q6
+     - low
+     - The width of the order position was not given. With 48 slots in use
+       and 8 results waiting, 56 positions are outstanding, which a ring of
+       48 would alias.
+     - The position has a lap bit beside its 6-bit index (96 values), and
+       the plan says why that suffices.
+     - specification only
+   * - Q7
+     - low
+     - "A run of aborted stripes leaves one a cycle" was false: a place
+       lives from its grant until the result leaves the writer.
+     - The plan gives eight results in ten cycles and the run lengths at
+       which waiting records pass 36, as measured.
+     - specification only
+   * - Q8
+     - low
+     - INFLIGHT = 10 was stated and not derived.
+     - The plan derives seven transfers in flight once ``hold`` rises and
+       keeps INFLIGHT at 10, three over it.
+     - specification only
+   * - Q9
+     - low
+     - Wording: the queue fills in the final revision while a localization
+       holds its head with ``reverify_ready`` high; places are taken at the
+       grant; a slot is freed once its stripe has been checked, not when its
+       last record is written.
+     - Corrected in both documents.
+     - specification only
