@@ -1245,6 +1245,19 @@ module lrc_scrub_tb;
     end
   endtask
 
+  // one to four wrong bytes in each beat of the chunk, as a bad drive gives them
+  function automatic void corrupt_both_beats(lrc_stripe stripe, int chunk);
+    int first;
+    int count;
+    for (int b = 0; b < 2; b++) begin
+      first = rng.below(32);
+      count = 1 + rng.below(4);
+      for (int n = 0; n < count; n++) begin
+        stripe.corrupt(chunk, b, (first + 11 * n) % 32, rng.nonzero_byte());
+      end
+    end
+  endfunction
+
   // Four batches of 24 stripes read in drive order, in slots 0 to 23 and 24 to 47 by
   // turns, each batch with one bad drive. After every spacing-th beat one more transfer
   // goes in: a STATUS read, a STRIPES_RETIRED read or a beat for a slot that does not exist.
@@ -1255,8 +1268,6 @@ module lrc_scrub_tb;
     int drive;
     int beats;
     int extras;
-    int first;
-    int count;
 
     beats = 0;
     extras = 0;
@@ -1272,13 +1283,7 @@ module lrc_scrub_tb;
         end
         stripe = source.make_stripe(slot, FULL_MASK, code);
         source.claim(slot);
-        for (int b = 0; b < 2; b++) begin
-          first = rng.below(32);
-          count = 1 + rng.below(4);
-          for (int n = 0; n < count; n++) begin
-            stripe.corrupt(drive, b, (first + 11 * n) % 32, rng.nonzero_byte());
-          end
-        end
+        corrupt_both_beats(stripe, drive);
         source.push_open(stripe.slot, stripe.tag, stripe.mask);
         batch.push_back(stripe);
       end
@@ -1321,6 +1326,209 @@ module lrc_scrub_tb;
       drive_batches(code, spacings[k]);
       settle();
     end
+  endtask
+
+  // A STATUS or STRIPES_RETIRED read, or a beat refused as not open, for the given slot or,
+  // when it is negative, for one at or above the open-slot count.
+  function automatic void push_record(int closed_slot);
+    int slot;
+    slot = closed_slot;
+    if (slot < 0 && SLOTS < 64) begin
+      slot = SLOTS + rng.below(64 - SLOTS);
+    end
+    case (rng.below(3))
+      0: source.push_read(REG_STATUS);
+      1: source.push_read(REG_STRIPES_RETIRED);
+      default: begin
+        if (slot >= 0) begin
+          source.push(slot, rng.below(CHUNKS), 1'(rng.below(2)), source.junk_beat());
+        end else begin
+          source.push_read(REG_STATUS);
+        end
+      end
+    endcase
+  endfunction
+
+  // an aborted slot among the first ones, or -1 when the tries find none
+  function automatic int aborted_slot(int last);
+    int s;
+    for (int tries = 0; tries < 8 && last > 0; tries++) begin
+      s = 1 + rng.below(last);
+      if (model.state[s] == SLOT_ABORTED) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Slots 1 to 47, 30, 12 or none are opened and aborted behind an open stripe in slot 0.
+  // From its last beat a transfer is offered in every cycle: opens of every slot that is
+  // free, with records between them. The records come one after each open, in runs of two
+  // to six, sixteen in a row behind the last beat and then one after each open, or zero to
+  // two after each open.
+  task automatic test_abort_chain_records();
+    lrc_code code;
+    lrc_stripe head;
+    int lengths [4];
+    string mixes [4];
+    int opened [$];
+    int records;
+    int slot;
+
+    code = lrc_code::cauchy();
+    source.push_code(code);
+    settle();
+
+    lengths = '{SLOTS - 1, 30, 12, 0};
+    mixes = '{"one record after each open", "runs of two to six records", "sixteen records first",
+              "zero to two records after each open"};
+    foreach (lengths[k]) begin
+      foreach (mixes[mix]) begin
+        head = source.make_stripe(0, FULL_MASK, code);
+        source.claim(0);
+        source.push_open(head.slot, head.tag, head.mask);
+        source.push_beats(head, 0, head.beats() - 1);
+        for (int s = 1; s <= lengths[k]; s++) begin
+          source.claim(s);
+          source.push_open(s, 24'(rng.next()), FULL_MASK);
+          source.push_abort(s);
+        end
+        settle();
+
+        open_span();
+        source.push_beat(head, head.beats() - 1);
+        opened.delete();
+        records = (mix == 2) ? 16 : 0;
+        for (int n = 0; n < 2 * SLOTS; n++) begin
+          wait_room();
+          slot = (records == 0) ? source.claim_slot() : -1;
+          if (slot >= 0) begin
+            source.push_open(slot, 24'(rng.next()), FULL_MASK);
+            opened.push_back(slot);
+            case (mix)
+              1: records = 2 + rng.below(5);
+              3: records = rng.below(3);
+              default: records = 1;
+            endcase
+          end else begin
+            push_record(rng.chance(50) ? aborted_slot(lengths[k]) : -1);
+            if (records > 0) begin
+              records--;
+            end
+          end
+        end
+        span_end_id = source.next_id;
+        wait_sent();
+        check_span($sformatf("abort chain records, %0d aborted slots, %0d opens, %s", lengths[k], opened.size(),
+                             mixes[mix]));
+
+        // the new stripes aborted, so that every slot is free again
+        foreach (opened[i]) begin
+          source.push_abort(opened[i]);
+        end
+        settle();
+      end
+    end
+  endtask
+
+  // Stripes read in drive order all complete in the last chunk's pass, one after another.
+  // Each fault gives the failing local groups of one stripe, in completion order: -1 for
+  // one bad data chunk of the round's drive, and 0 to 4 for that many groups with a wrong
+  // byte. After every spacing-th beat, and in a run of 32 transfers behind the last beat,
+  // one more transfer gives a record.
+  task automatic localize_backlog(lrc_code code, int faults [$], int spacing, string name);
+    lrc_stripe batch [$];
+    lrc_stripe stripe;
+    int closed [$];
+    int groups [$];
+    int drive;
+    int beats;
+
+    open_span();
+    drive = rng.below(24);
+    foreach (faults[k]) begin
+      wait_room();
+      stripe = source.make_stripe(source.take_slot(), FULL_MASK, code);
+      if (faults[k] < 0) begin
+        corrupt_both_beats(stripe, drive);
+      end else begin
+        groups = '{0, 1, 2, 3};
+        repeat (4 - faults[k]) begin
+          groups.delete(rng.below(groups.size()));
+        end
+        foreach (groups[n]) begin
+          source.corrupt_random(stripe, rng.chance(25) ? 24 + groups[n] : 6 * groups[n] + rng.below(6));
+        end
+      end
+      source.push_open(stripe.slot, stripe.tag, stripe.mask);
+      batch.push_back(stripe);
+    end
+
+    beats = 0;
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      foreach (batch[k]) begin
+        for (int b = 0; b < 2; b++) begin
+          wait_room();
+          source.push(batch[k].slot, chunk, 1'(b), batch[k].data[chunk][b]);
+          beats++;
+          if (beats % spacing == 0) begin
+            push_record((closed.size() > 0 && rng.chance(50)) ? closed[rng.below(closed.size())] : -1);
+          end
+        end
+        if (chunk == CHUNKS - 1) begin
+          closed.push_back(batch[k].slot);
+        end
+      end
+    end
+    repeat (32) begin
+      wait_room();
+      push_record(rng.chance(50) ? closed[rng.below(closed.size())] : -1);
+    end
+    span_end_id = source.next_id;
+    wait_sent();
+    if (model.drains - drains_mark != faults.size()) begin
+      model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
+    end
+    check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
+  endtask
+
+  // A stripe in every slot with the same bad drive; then four stripes with the bad drive,
+  // each followed by ten that fail two to four groups; then one followed by 40.
+  task automatic test_localize_backlog();
+    lrc_code code;
+    int faults [$];
+    int pattern [6];
+
+    code = batch_code();
+    source.push_code(code);
+    settle();
+
+    faults.delete();
+    repeat (SLOTS) begin
+      faults.push_back(-1);
+    end
+    localize_backlog(code, faults, 24, $sformatf("%0d stripes with a bad drive", SLOTS));
+    settle();
+
+    // Stripes complete every fourth cycle, two beats and two drain steps, so up to four
+    // re-verify requests a stripe can leave as fast as they are made.
+    pattern = '{4, 4, 3, 4, 4, 2};
+    faults.delete();
+    for (int n = 0; n < 4; n++) begin
+      faults.push_back(-1);
+      for (int k = 0; k < 10; k++) begin
+        faults.push_back(pattern[k % 6]);
+      end
+    end
+    localize_backlog(code, faults, 24, "four bad-drive stripes each ahead of ten");
+    settle();
+
+    faults.delete();
+    faults.push_back(-1);
+    for (int k = 0; k < 40; k++) begin
+      faults.push_back(pattern[k % 6]);
+    end
+    localize_backlog(code, faults, 6, "one bad-drive stripe ahead of 40");
   endtask
 
   task automatic test_coefficients();
@@ -2037,6 +2245,8 @@ module lrc_scrub_tb;
       "random": test_random();
       "abort_chain": test_abort_chain();
       "drive_batches": test_drive_batches();
+      "abort_chain_records": test_abort_chain_records();
+      "localize_backlog": test_localize_backlog();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
     settle();
