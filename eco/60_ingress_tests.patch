@@ -1,6 +1,6 @@
 diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
---- a/tb/lrc_scrub_tb.sv	2026-12-26 06:01:21.000000000 +0000
-+++ b/tb/lrc_scrub_tb.sv	2026-12-26 06:01:27.000000000 +0000
+--- a/tb/lrc_scrub_tb.sv	2026-12-26 12:19:13.250460505 +0000
++++ b/tb/lrc_scrub_tb.sv	2026-12-26 12:19:13.272820398 +0000
 @@ -124,6 +124,7 @@
    int span_run;
    int span_longest;
@@ -38,7 +38,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      span_first_id = -1;
      span_end_id = -1;
    endfunction
-@@ -1384,6 +1385,10 @@
+@@ -1379,6 +1380,10 @@
      if (model.drains - drains_mark != 96) begin
        model.fail($sformatf("bench: %0d of the 96 stripes drained", model.drains - drains_mark));
      end
@@ -49,7 +49,35 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
    endtask
  
-@@ -3165,6 +3170,7 @@
+@@ -1512,8 +1517,10 @@
+     int groups [$];
+     int drive;
+     int beats;
++    int bad_drives;
+ 
+     open_span();
++    model.localization_owed_max = 0;
+     drive = rng.below(24);
+     foreach (faults[k]) begin
+       wait_room();
+@@ -1558,6 +1565,16 @@
+     if (model.drains - drains_mark != faults.size()) begin
+       model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
+     end
++    bad_drives = 0;
++    foreach (faults[k]) begin
++      bad_drives += (faults[k] < 0) ? 1 : 0;
++    end
++    if (model.candidate_localizations - tests_mark != bad_drives) begin
++      model.fail($sformatf("bench: %0d of the %0d bad-drive stripes localized with candidate tests",
++                           model.candidate_localizations - tests_mark, bad_drives));
++    end
++    $display("bench: localize backlog, %s: at most %0d localization records owed at once", name,
++             model.localization_owed_max);
+     check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
+   endtask
+ 
+@@ -3365,6 +3382,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = 0;
@@ -57,3 +85,32 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      watch_active = 0;
      watch_slot = -1;
      watch_stalls = 0;
+diff -ruN a/tb/lrc_tb_pkg.sv b/tb/lrc_tb_pkg.sv
+--- a/tb/lrc_tb_pkg.sv	2026-12-26 12:19:13.241771692 +0000
++++ b/tb/lrc_tb_pkg.sv	2026-12-26 12:19:13.273452141 +0000
+@@ -481,6 +481,7 @@
+     int localization_wait_max;
+     int localization_wait_min;
+     int localization_backlog_max;
++    int localization_owed_max;
+ 
+     function new(int slots, int revision);
+       this.slots = slots;
+@@ -511,6 +512,7 @@
+       localization_wait_max = 0;
+       localization_wait_min = 1 << 30;
+       localization_backlog_max = 0;
++      localization_owed_max = 0;
+       report_ready_low = 0;
+       certain_writes = 0;
+       certain_opens = 0;
+@@ -741,6 +743,9 @@
+         entry.frees_slot = s;
+         reports[$].localization = entry;
+         localizations.push_back(entry);
++        if (localizations.size() > localization_owed_max) begin
++          localization_owed_max = localizations.size();
++        end
+         localization_of[tag[s]] = entry.choices[0];
+         if (!globals_zero && mask[s][6*group +: 6] != '0) begin
+           candidate_localizations++;
