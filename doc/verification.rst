@@ -40,16 +40,26 @@ Runs
    * - ``+test=abort +seed=4``
      - aborts in mid-stripe, before any beat, of a free slot and of the
        oldest slot
-   * - ``+test=backpressure +seed=5``
+   * - ``+test=backpressure,localize_backlog +seed=5,22``
      - both output streams held low in long and random stretches, failing
        stripes, reads held behind stripes waiting for room, cascades with
-       ``report_ready`` low
-   * - ``+test=opens,abort_chain +seed=6,19``
+       ``report_ready`` low; then stripes read in drive order under a
+       Cauchy code, so that they complete one after another in the last
+       chunk's pass: one with a bad data chunk in every slot, four such
+       stripes each ahead of ten that fail two to four groups, and one
+       ahead of 40, with a register read or refused beat after every 24th
+       or 6th beat and 32 in a row behind the last beat, counting the cycles
+       in which ``in_ready`` falls against the drain steps
+   * - ``+test=opens,abort_chain,abort_chain_records +seed=6,19,21``
      - a burst of opens against retirements, and the grant that reads a
        slot's context from the write buffer; then a chain of 8 and of 17
        aborted stripes retiring behind one full stripe while 39 and 30 opens
-       arrive back to back, counting the cycles in which ``in_ready`` falls
-       against the drain steps
+       arrive back to back; then chains of 47, 30, 12 and no aborted stripes
+       behind one full stripe, whose last beat is followed in every cycle by
+       opens of the free slots among ``STATUS`` and ``STRIPES_RETIRED``
+       reads and beats for slots that are not open, in four mixes; each
+       counting the cycles in which ``in_ready`` falls against the drain
+       steps
    * - ``+test=coefficients +seed=7``
      - coefficient writes with slots open and right after opens, new codes
        used by later stripes, read-back of every entry
@@ -66,9 +76,60 @@ Runs
    * - ``+test=random +seed=12``
      - a random mix of every transfer kind with changing output readiness
 
-All twelve runs pass on the RTL of this revision and take 1.3 s of
-simulation together. Seeds 1 to 25 of ten of the runs were also run and
-passed.
+Ten of the twelve runs pass on the RTL of this revision, and the twelve
+take 2.1 s of simulation together. The runs with ``localize_backlog`` and
+``abort_chain_records`` fail in the cases that "Known weaknesses" lists and
+stay in the selection as misses. Their counts are below, for the final
+revision as well, whose allowance adds two falls for each localization that
+tests candidates. Seeds 1 to 25 of ten of the runs, without these two
+tests, were also run and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Falls, base
+     - Falls, final
+     - Allowed, base and final
+   * - 47 aborted slots, each mix
+     - 383
+     - 383
+     - 2, 2
+   * - 30 aborted slots, the four mixes
+     - 235 to 247
+     - 235 to 247
+     - 2, 2
+   * - 12 aborted slots, the four mixes
+     - 91 to 103
+     - 91 to 103
+     - 2, 2
+   * - no aborted slot: a record after each open, runs of two to six,
+       sixteen first, zero to two after each open
+     - 2, 7, 10, 3
+     - 2, 7, 10, 3
+     - 2, 2
+   * - a bad data chunk in each of 48 stripes
+     - 102
+     - 840
+     - 96, 192
+   * - four bad-drive stripes each ahead of ten
+     - 94
+     - 231
+     - 88, 96
+   * - one bad-drive stripe ahead of 40
+     - 88
+     - 246
+     - 82, 84
+
+Behind 47 aborted slots ``in_ready`` stays low for 381 cycles in a row
+while the aborted stripe results leave eight cycles apart. In the base
+revision ``localize_backlog`` exceeds its allowance by the six falls that
+its 32 transfers behind the last beat cause, and passes without them (92,
+84 and 78 falls). In the final revision the most localization records owed
+at once are 45 of the 48. Seeds 21 to 30 of each test give the same counts
+in both revisions, but for 228 to 247 falls behind 30 aborted slots, and 4
+to 8 for runs of records and 2 or 3 for zero to two records after each
+open behind none.
 
 Tracker properties
 ------------------
@@ -105,10 +166,13 @@ The sign-off bench may not reach inside the design, so the module is not
 among its files and takes no part in the gate-level runs. Instead
 ``scripts/check_tracker_props.sh`` (``make check-tracker-props``, in CI)
 builds the same bench with it on the RTL and runs each of the twelve runs
-above twice, from zeros and from random initial values. All 24 pass. In the
-twelve runs, every one of the 1,198 drains had its second result exactly
-seven edges after the request, so the decision has no cycle in hand. Seeds
-1 to 25 of all twelve runs (300 runs, 29,907 drains) gave the same.
+above twice, from zeros and from random initial values. No property fails
+in any of the 24, and 20 pass, since the four runs with
+``abort_chain_records`` and ``localize_backlog`` fail the bench's own stall
+counts. In the twelve runs without these two tests, every one of the 1,198
+drains had its second result exactly seven edges after the request, so the
+decision has no cycle in hand. Seeds 1 to 25 of those runs (300 runs,
+29,907 drains) gave the same.
 
 The retirement had a queue for drain results that arrive ahead of their
 stripe's decision, whose lines were the uncovered ones. Another property of
@@ -176,6 +240,12 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
+- Sixteen register reads or refused transfers right behind a stripe's last
+  beat lower ``in_ready`` in eight cycles beyond the two drain steps,
+  although both output streams are ready, in both revisions. No aborted
+  slot or localization is needed for it. ``abort_chain_records`` reaches it
+  with no aborted slot, and ``localize_backlog`` with the transfers behind
+  its last beat.
 - Error and register records that arrive among back-to-back opens while a
   long chain of aborted stripes waits for room in the context write buffer
   can still use up the report room, and ``in_ready`` then falls although
@@ -339,8 +409,12 @@ specification and the reference model, not from the final RTL.
 
 The base runs that the final revision changes on purpose: localization
 records may pass later records (the final revision's order rules), so the
-scoreboard checks them apart from the ordered stream; the workload's stall
-allowance counts localizations; and ``IDENT`` reads revision 2, so the
+scoreboard checks them apart from the ordered stream; the stall
+allowances of the workload, ``drive_batches``, ``abort_chain_records`` and
+``localize_backlog`` count localizations; ``drive_batches`` and
+``localize_backlog`` require a localization with candidate tests for every
+stripe with a bad data chunk, and ``localize_backlog`` prints the most
+localization records owed at once; and ``IDENT`` reads revision 2, so the
 vector file's comparison leaves out localization records and the revision
 field, which the scoreboard still checks.
 
@@ -508,12 +582,14 @@ random values.
      - as in the base revision
      - ``u_context.count``
 
-All 24 runs pass on the final RTL. The twelve runs sent 1,910 drain
-requests, 1,098 re-drains and 6,568 candidate tests, and the closest test
-came three cycles after a re-drain or a test, the least that the rules
-allow. Not held by the module are the candidates' choice from the mask and
-the outcome, which the scoreboard checks, and the bound of two cycles on a
-waiting re-drain.
+No property fails in any of the 24 runs on the final RTL, and 20 pass,
+since the four runs with ``abort_chain_records`` and ``localize_backlog``
+fail the bench's own stall counts. The twelve runs without these two tests
+sent 1,910 drain requests, 1,098 re-drains and 6,568 candidate tests, and
+the closest test came three cycles after a re-drain or a test, the least
+that the rules allow. Not held by the module are the candidates' choice
+from the mask and the outcome, which the scoreboard checks, and the bound
+of two cycles on a waiting re-drain.
 
 Each change below was made to a copy of the final RTL and run through the
 same 24 runs. The last column gives the sign-off bench's own twelve runs on

@@ -106,10 +106,12 @@ rebuilt levels):
 - Interface specification, plan and design review, with every review finding
   covered by a named bench run or left to the final revision.
 - RTL of every level at full size, with 48 open slots; RTL freeze.
-- Testbench: all twelve runs pass, with `abort_chain` and `drive_batches`
-  counting the falls of `in_ready` against the drain and re-drain steps;
-  mutants 29 of 30 and 17 of 20 in control, line and branch coverage 100%;
-  coverage and mutants run in CI (`make test`).
+- Testbench: twelve runs, with `abort_chain`, `drive_batches`,
+  `abort_chain_records` and `localize_backlog` counting the falls of
+  `in_ready` against the drain and re-drain steps; the last two fail (see
+  "Open"), and the ten runs without them pass; mutants 29 of 30 and 17
+  of 20 in control, line and branch coverage 100%; coverage and mutants run
+  in CI (`make test`).
 - The lane to GDS and hand-off views with SIGNOFF PASS in both revisions,
   with the scan chains stitched after the clock tree (lane-signoff-6,
   lane-final-3, built again with the same figures in lane-signoff-7): 129 hold buffers instead of 455 in the base lane's tree,
@@ -231,7 +233,13 @@ Open:
   fill the report room, and in the final revision more than about 28 pending
   localizations that test candidates hold enough re-verify queue entries to
   delay grants, so that records wait and `in_ready` can fall with both sinks
-  ready. No bench run drives either case.
+  ready. A run of records right behind any stripe's last beat lowers
+  `in_ready` as well. The bench's `abort_chain_records` and
+  `localize_backlog` drive all three and fail in both revisions: 383 falls
+  against 2 allowed behind 47 aborted slots, 10 against 2 for sixteen records
+  behind one stripe, and in the final revision 840 against 192 for 48
+  localized stripes completing together (102 against 96 in the base). The
+  rows stand in signoff/pending.
 - IR drop at the top as the command judges it, before the mend: 2.67% VDD
   and 3.65% VSS against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6 and top-signoff-7), after the three design attempts of top-ir-a to top-ir-c
