@@ -1,6 +1,6 @@
 diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
---- a/tb/lrc_scrub_tb.sv	2026-12-26 12:19:13.250460505 +0000
-+++ b/tb/lrc_scrub_tb.sv	2026-12-26 12:19:13.272820398 +0000
+--- a/tb/lrc_scrub_tb.sv	2026-12-26 12:42:08.079522108 +0000
++++ b/tb/lrc_scrub_tb.sv	2026-12-26 12:42:07.951193023 +0000
 @@ -124,6 +124,7 @@
    int span_run;
    int span_longest;
@@ -49,10 +49,10 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
    endtask
  
-@@ -1512,8 +1517,10 @@
-     int groups [$];
+@@ -1513,8 +1518,10 @@
      int drive;
      int beats;
+     int waited;
 +    int bad_drives;
  
      open_span();
@@ -60,7 +60,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      drive = rng.below(24);
      foreach (faults[k]) begin
        wait_room();
-@@ -1558,6 +1565,16 @@
+@@ -1559,6 +1566,16 @@
      if (model.drains - drains_mark != faults.size()) begin
        model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
      end
@@ -75,9 +75,9 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 +    $display("bench: localize backlog, %s: at most %0d localization records owed at once", name,
 +             model.localization_owed_max);
      check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
-   endtask
  
-@@ -3365,6 +3382,7 @@
+     // localization records leave one at a time, each up to 80 cycles after the one before
+@@ -3373,6 +3390,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = 0;
@@ -86,8 +86,8 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      watch_slot = -1;
      watch_stalls = 0;
 diff -ruN a/tb/lrc_tb_pkg.sv b/tb/lrc_tb_pkg.sv
---- a/tb/lrc_tb_pkg.sv	2026-12-26 12:19:13.241771692 +0000
-+++ b/tb/lrc_tb_pkg.sv	2026-12-26 12:19:13.273452141 +0000
+--- a/tb/lrc_tb_pkg.sv	2026-12-26 12:42:08.063174148 +0000
++++ b/tb/lrc_tb_pkg.sv	2026-12-26 12:42:07.697631911 +0000
 @@ -481,6 +481,7 @@
      int localization_wait_max;
      int localization_wait_min;

@@ -1443,6 +1443,7 @@ module lrc_scrub_tb;
     int groups [$];
     int drive;
     int beats;
+    int waited;
 
     open_span();
     drive = rng.below(24);
@@ -1490,6 +1491,13 @@ module lrc_scrub_tb;
       model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
     end
     check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
+
+    // localization records leave one at a time, each up to 80 cycles after the one before
+    waited = 0;
+    while (model.owed() > 0 && waited < 100 * faults.size()) begin
+      tick();
+      waited++;
+    end
   endtask
 
   // A stripe in every slot with the same bad drive; then four stripes with the bad drive,
