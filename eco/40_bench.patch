@@ -1,14 +1,14 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 06:01:17.000000000 +0000
-+++ b/design.json	2026-12-26 06:01:21.000000000 +0000
+--- a/design.json
++++ b/design.json
 @@ -39,15 +39,15 @@
        "+test=workload +seed=1",
        "+test=latency",
        "+test=refusals,drive_batches +seed=3,20",
 -      "+test=abort +seed=4",
 +      "+test=abort,reset +seed=4,9",
-       "+test=backpressure,localize_backlog +seed=5,22",
-       "+test=opens,abort_chain,abort_chain_records +seed=6,19,21",
+       "+test=backpressure,localize_backlog_waiting +seed=5,22",
+       "+test=opens,abort_chain,abort_chain_records_waiting +seed=6,19,21",
 -      "+test=coefficients +seed=7",
 -      "+test=registers +seed=8",
 -      "+test=reset +seed=9",

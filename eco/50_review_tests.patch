@@ -1,5 +1,5 @@
---- a/design.json	2026-12-25 11:37:33.678103443 +0000
-+++ b/design.json	2026-12-25 11:44:55.232476017 +0000
+--- a/design.json
++++ b/design.json
 @@ -45,9 +45,9 @@
        "+test=coefficients,registers +seed=7,8",
        "+test=review +seed=10",
@@ -13,9 +13,9 @@
      ]
    },
    "spec": "doc/interface.rst",
---- a/tb/lrc_scrub_tb.sv	2026-12-25 11:37:33.673057066 +0000
-+++ b/tb/lrc_scrub_tb.sv	2026-12-25 12:11:20.622174387 +0000
-@@ -129,10 +129,12 @@
+--- a/tb/lrc_scrub_tb.sv
++++ b/tb/lrc_scrub_tb.sv
+@@ -140,10 +140,12 @@
    int watch_slot;
    int watch_stalls;
  
@@ -29,7 +29,7 @@
  
    // vector file run
    bit vectors_active;
-@@ -259,6 +261,10 @@
+@@ -288,6 +290,10 @@
            if (vectors_active) begin
              check_file_report(s_report_data);
            end
@@ -40,7 +40,7 @@
            if (s_report_data[63:60] == RECORD_LOCALIZATION) begin
              localization_taken[s_report_data[59:54]] = cycle;
              if (int'(s_report_data[59:54]) == watch_slot) begin
-@@ -2614,6 +2620,252 @@
+@@ -3047,6 +3053,252 @@
      check_table();
    endtask
  
@@ -293,25 +293,25 @@
    // run
  
    function automatic void split_list(string text, ref string items [$]);
-@@ -2644,6 +2896,9 @@
+@@ -3081,6 +3333,9 @@
        "localize": test_localize();
        "bad_drive": test_bad_drive();
        "interactions": test_interactions();
 +      "localize_burst": test_localize_burst();
 +      "abort_redrain": test_abort_redrain();
 +      "localize_order": test_localize_order();
-       default: model.fail($sformatf("unknown test %s", name));
-     endcase
-     settle();
-@@ -2730,6 +2985,8 @@
+       "abort_chain_records_waiting": begin
+         span_records_rule = 1;
+         test_abort_chain_records();
+@@ -3180,6 +3435,8 @@
      track_accepts = 0;
      for (int s = 0; s < 64; s++) begin
        localization_taken[s] = -1;
 +      result_taken[s] = -1;
 +      result_seen[s] = '0;
      end
-     vectors_active = 0;
-     s_rst_n = 1'b0;
+     span_stalls_few_waiting = 0;
+     span_records_rule = 0;
 --- a/tb/lrc_tracker_props.sv
 +++ b/tb/lrc_tracker_props.sv
 @@ -18,6 +18,9 @@

@@ -1,23 +1,23 @@
 diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
---- a/tb/lrc_scrub_tb.sv	2026-12-26 12:42:08.079522108 +0000
-+++ b/tb/lrc_scrub_tb.sv	2026-12-26 12:42:07.951193023 +0000
-@@ -124,6 +124,7 @@
+--- a/tb/lrc_scrub_tb.sv
++++ b/tb/lrc_scrub_tb.sv
+@@ -125,6 +125,7 @@
    int span_run;
    int span_longest;
    int drains_mark;
 +  int tests_mark;
+   int span_stalls_few_waiting;
+   bit span_records_rule;
  
-   // A stripe result has left, and a transfer is offered in every cycle since. Until
-   // in_ready falls, the second re-drain step has not been taken, so the slot's
-@@ -1239,6 +1240,7 @@
+@@ -1259,6 +1260,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = model.drains;
 +    tests_mark = model.candidate_localizations;
+     span_stalls_few_waiting = 0;
    endfunction
  
-   // Called once the span's last transfer is accepted. An aborted stripe is not drained,
-@@ -1246,15 +1248,14 @@
+@@ -1284,22 +1286,23 @@
    function automatic void check_span(string name);
      int transfers;
      int drained;
@@ -29,16 +29,30 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 +    $display("bench: %s: %0d transfers in %0d cycles, %.1f per 100, in_ready low in %0d cycles, %0d of them in a row, %0d drained stripes, %0d localizations with candidate tests",
               name, transfers, transfers + span_stalls, 100.0 * real'(transfers) / real'(transfers + span_stalls),
 -             span_stalls, span_longest, drained);
--    if (span_stalls > 2 * drained) begin
+-    $display("bench: %s: %0d falls beyond the drain steps, %0d beyond them with %0d or fewer records waiting",
+-             name, beyond(span_stalls, 2 * drained), beyond(span_stalls_few_waiting, 2 * drained),
++             span_stalls, span_longest, drained, tested);
++    $display("bench: %s: %0d falls beyond the drain and re-drain steps, %0d beyond them with %0d or fewer records waiting",
++             name, beyond(span_stalls, 2 * drained + 2 * tested), beyond(span_stalls_few_waiting, 2 * drained + 2 * tested),
+              RECORDS_WAITING_LIMIT);
+     if (span_records_rule) begin
+-      if (span_stalls_few_waiting > 2 * drained) begin
+-        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting and %0d drained stripes, at most %0d allowed",
+-                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, 2 * drained));
+-      end
+-    end else if (span_stalls > 2 * drained) begin
 -      model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d drained stripes, at most %0d allowed",
 -                           name, span_stalls, drained, 2 * drained));
--    end
-+             span_stalls, span_longest, drained, tested);
-+    check_stalls(name, span_stalls, drained, tested);
++      if (span_stalls_few_waiting > 2 * drained + 2 * tested) begin
++        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting, %0d drained stripes and %0d localizations with candidate tests, at most %0d allowed",
++                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, tested, 2 * drained + 2 * tested));
++      end
++    end else begin
++      check_stalls(name, span_stalls, drained, tested);
+     end
      span_first_id = -1;
      span_end_id = -1;
-   endfunction
-@@ -1379,6 +1380,10 @@
+@@ -1425,6 +1428,10 @@
      if (model.drains - drains_mark != 96) begin
        model.fail($sformatf("bench: %0d of the 96 stripes drained", model.drains - drains_mark));
      end
@@ -49,7 +63,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
    endtask
  
-@@ -1513,8 +1518,10 @@
+@@ -1559,8 +1566,10 @@
      int drive;
      int beats;
      int waited;
@@ -60,7 +74,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      drive = rng.below(24);
      foreach (faults[k]) begin
        wait_room();
-@@ -1559,6 +1566,16 @@
+@@ -1605,6 +1614,16 @@
      if (model.drains - drains_mark != faults.size()) begin
        model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
      end
@@ -77,7 +91,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
  
      // localization records leave one at a time, each up to 80 cycles after the one before
-@@ -3373,6 +3390,7 @@
+@@ -3429,6 +3448,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = 0;

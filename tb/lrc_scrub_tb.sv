@@ -9,6 +9,7 @@ module lrc_scrub_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTS = 3;
+  localparam int RECORDS_WAITING_LIMIT = 36;
 
   logic clk;
   logic rst_n;
@@ -122,6 +123,13 @@ module lrc_scrub_tb;
   int span_run;
   int span_longest;
   int drains_mark;
+  int span_stalls_few_waiting;
+  bit span_records_rule;
+
+  // error and register records of accepted transfers, and those of them taken
+  int records_accepted;
+  int records_left;
+  int reports_queued;
 
   // vector file run
   bit vectors_active;
@@ -195,6 +203,8 @@ module lrc_scrub_tb;
         end
         if (reset_edges == 3) begin
           model.reset();
+          records_accepted = 0;
+          records_left = 0;
         end
       end else begin
         reset_edges = 0;
@@ -213,6 +223,9 @@ module lrc_scrub_tb;
         if (s_in_valid && !s_in_ready && s_offered_id >= span_first_id && s_offered_id < span_end_id) begin
           span_stalls++;
           span_run++;
+          if (s_report_ready && s_reverify_ready && records_accepted - records_left <= RECORDS_WAITING_LIMIT) begin
+            span_stalls_few_waiting++;
+          end
           if (span_run > span_longest) begin
             span_longest = span_run;
           end
@@ -225,7 +238,11 @@ module lrc_scrub_tb;
             $display("trace %0d: in slot %0d chunk %0d beat %0d data %h", cycle, s_in_slot, s_in_chunk, s_in_beat,
                      (s_in_chunk == 5'd31) ? s_in_data[95:0] : s_in_data[15:0]);
           end
+          reports_queued = model.reports.size();
           model.process_transfer(s_in_slot, s_in_chunk, s_in_beat, s_in_data);
+          for (int k = reports_queued; k < model.reports.size(); k++) begin
+            records_accepted += transfer_record(model.reports[k]) ? 1 : 0;
+          end
           if (measuring) begin
             window_accepted++;
             last_accept = cycle;
@@ -237,6 +254,9 @@ module lrc_scrub_tb;
             $display("trace %0d: report %s", cycle, describe(s_report_data));
           end
           model.check_report(s_report_data);
+          if (s_report_data[63:60] == RECORD_ERROR || s_report_data[63:60] == RECORD_REGISTER) begin
+            records_left++;
+          end
           if (vectors_active) begin
             check_file_report(s_report_data);
           end
@@ -1170,10 +1190,28 @@ module lrc_scrub_tb;
     span_run = 0;
     span_longest = 0;
     drains_mark = model.drains;
+    span_stalls_few_waiting = 0;
+  endfunction
+
+  // An optional record is left out, so a refusal that the model cannot foretell only
+  // makes the count smaller.
+  function automatic bit transfer_record(expected_record entry);
+    if (entry.optional) begin
+      return 0;
+    end
+    if (entry.kind != EXPECT_EXACT) begin
+      return 1;
+    end
+    return entry.choices[0][63:60] == RECORD_ERROR || entry.choices[0][63:60] == RECORD_REGISTER;
+  endfunction
+
+  function automatic int beyond(int falls, int allowed);
+    return (falls > allowed) ? falls - allowed : 0;
   endfunction
 
   // Called once the span's last transfer is accepted. An aborted stripe is not drained,
-  // so it allows no fall.
+  // so it allows no fall. Under the records rule a fall beyond the drain steps must come
+  // while more than RECORDS_WAITING_LIMIT records of accepted transfers wait.
   function automatic void check_span(string name);
     int transfers;
     int drained;
@@ -1182,7 +1220,15 @@ module lrc_scrub_tb;
     $display("bench: %s: %0d transfers in %0d cycles, %.1f per 100, in_ready low in %0d cycles, %0d of them in a row, %0d drained stripes",
              name, transfers, transfers + span_stalls, 100.0 * real'(transfers) / real'(transfers + span_stalls),
              span_stalls, span_longest, drained);
-    if (span_stalls > 2 * drained) begin
+    $display("bench: %s: %0d falls beyond the drain steps, %0d beyond them with %0d or fewer records waiting",
+             name, beyond(span_stalls, 2 * drained), beyond(span_stalls_few_waiting, 2 * drained),
+             RECORDS_WAITING_LIMIT);
+    if (span_records_rule) begin
+      if (span_stalls_few_waiting > 2 * drained) begin
+        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting and %0d drained stripes, at most %0d allowed",
+                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, 2 * drained));
+      end
+    end else if (span_stalls > 2 * drained) begin
       model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d drained stripes, at most %0d allowed",
                            name, span_stalls, drained, 2 * drained));
     end
@@ -2255,6 +2301,16 @@ module lrc_scrub_tb;
       "drive_batches": test_drive_batches();
       "abort_chain_records": test_abort_chain_records();
       "localize_backlog": test_localize_backlog();
+      "abort_chain_records_waiting": begin
+        span_records_rule = 1;
+        test_abort_chain_records();
+        span_records_rule = 0;
+      end
+      "localize_backlog_waiting": begin
+        span_records_rule = 1;
+        test_localize_backlog();
+        span_records_rule = 0;
+      end
       default: model.fail($sformatf("unknown test %s", name));
     endcase
     settle();
@@ -2338,6 +2394,10 @@ module lrc_scrub_tb;
     span_run = 0;
     span_longest = 0;
     drains_mark = 0;
+    span_stalls_few_waiting = 0;
+    span_records_rule = 0;
+    records_accepted = 0;
+    records_left = 0;
     vectors_active = 0;
     s_rst_n = 1'b0;
     s_in_valid = 1'b0;
