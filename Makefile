@@ -256,6 +256,16 @@ check-tracker-props-final-test: final-src
 	bash scripts/check_tracker_props.sh -s $(FINAL_SRC) tests/cases/lrc_tracker_match_late.patch; test $$? -eq 1
 	grep -q 'FAIL .*candidate results' $(CHECK_WORK)/tracker_props_final/results.txt
 
+# Outside CI: abort_chain_records and localize_backlog with every fall of in_ready
+# counted against the drain and re-drain steps alone, in both revisions. They fail
+# while records of accepted transfers fill the tracker's room.
+.PHONY: test-ingress-strict
+
+test-ingress-strict: final-src
+	bash scripts/run_ingress_strict.sh; base=$$?; \
+	  bash scripts/run_ingress_strict.sh -s $(FINAL_SRC); final=$$?; \
+	  test $$base -eq 0 && test $$final -eq 0
+
 $(addprefix check-scan-,$(LEVELS)): check-scan-%:
 	REVISION=$(REVISION) bash scripts/check_scan.sh $*
 
