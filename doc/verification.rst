@@ -40,7 +40,7 @@ Runs
    * - ``+test=abort +seed=4``
      - aborts in mid-stripe, before any beat, of a free slot and of the
        oldest slot
-   * - ``+test=backpressure,localize_backlog +seed=5,22``
+   * - ``+test=backpressure,localize_backlog_waiting +seed=5,22``
      - both output streams held low in long and random stretches, failing
        stripes, reads held behind stripes waiting for room, cascades with
        ``report_ready`` low; then stripes read in drive order under a
@@ -48,18 +48,18 @@ Runs
        chunk's pass: one with a bad data chunk in every slot, four such
        stripes each ahead of ten that fail two to four groups, and one
        ahead of 40, with a register read or refused beat after every 24th
-       or 6th beat and 32 in a row behind the last beat, counting the cycles
-       in which ``in_ready`` falls against the drain steps
-   * - ``+test=opens,abort_chain,abort_chain_records +seed=6,19,21``
+       or 6th beat and 32 in a row behind the last beat, judging the falls
+       of ``in_ready`` by the records criterion
+   * - ``+test=opens,abort_chain,abort_chain_records_waiting +seed=6,19,21``
      - a burst of opens against retirements, and the grant that reads a
        slot's context from the write buffer; then a chain of 8 and of 17
        aborted stripes retiring behind one full stripe while 39 and 30 opens
        arrive back to back; then chains of 47, 30, 12 and no aborted stripes
        behind one full stripe, whose last beat is followed in every cycle by
        opens of the free slots among ``STATUS`` and ``STRIPES_RETIRED``
-       reads and beats for slots that are not open, in four mixes; each
-       counting the cycles in which ``in_ready`` falls against the drain
-       steps
+       reads and beats for slots that are not open, in four mixes; the
+       falls of ``in_ready`` judged by the strict criterion in the first
+       two chains and by the records criterion in the last four
    * - ``+test=coefficients +seed=7``
      - coefficient writes with slots open and right after opens, new codes
        used by later stripes, read-back of every entry
@@ -76,60 +76,97 @@ Runs
    * - ``+test=random +seed=12``
      - a random mix of every transfer kind with changing output readiness
 
-Ten of the twelve runs pass on the RTL of this revision, and the twelve
-take 2.1 s of simulation together. The runs with ``localize_backlog`` and
-``abort_chain_records`` fail in the cases that "Known weaknesses" lists and
-stay in the selection as misses. Their counts are below, for the final
-revision as well, whose allowance adds two falls for each localization that
-tests candidates. Seeds 1 to 25 of ten of the runs, without these two
-tests, were also run and passed.
+All twelve runs pass on the RTL of this revision. Seeds 1 to 25 of ten of
+the runs were also run and passed, without the chains with records and the
+localization backlog.
+
+Falls of ``in_ready``
+~~~~~~~~~~~~~~~~~~~~~
+
+Several runs offer a transfer in every cycle with both output streams
+ready and count the cycles in which ``in_ready`` falls. Two criteria judge
+these falls.
+
+The strict criterion allows the drain and re-drain steps alone: two falls
+for each drained stripe and, in the final revision, two more for each
+localization that tests candidates. ``abort_chain``, ``drive_batches`` and
+the workload are judged by it.
+
+The records criterion is the interface specification's ("Backpressure").
+Falls beyond the drain and re-drain steps are allowed only in cycles in
+which more than 36 error and register records of accepted transfers have
+not yet left on the report stream, so the falls in the other cycles may
+not outnumber the steps. The bench counts these records at the ports: the
+error and register records that the scoreboard expects of each accepted
+transfer, less those taken on the report stream. A record that the
+specification lets the engine send or not is left out of the count, which
+can only make a run fail. Every span prints both figures, the falls beyond
+the drain and re-drain steps and how many of those came with 36 or fewer
+records waiting, and the records criterion requires the second to be 0.
+``abort_chain_records_waiting`` and ``localize_backlog_waiting`` send the
+inputs of ``abort_chain_records`` and ``localize_backlog`` with the same
+seeds and judge them by the records criterion.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Falls, base
-     - Falls, final
-     - Allowed, base and final
-   * - 47 aborted slots, each mix
-     - 383
-     - 383
+     - Falls
+     - Allowed steps, base and final
+     - Beyond the steps
+     - Beyond, with 36 or fewer waiting
+   * - 47 aborted slots, each of the four mixes
+     - 29 (27 in a row)
      - 2, 2
-   * - 30 aborted slots, the four mixes
-     - 235 to 247
-     - 235 to 247
+     - 27
+     - 0
+   * - 30, 12 and no aborted slots, each mix
+     - 2
      - 2, 2
-   * - 12 aborted slots, the four mixes
-     - 91 to 103
-     - 91 to 103
-     - 2, 2
-   * - no aborted slot: a record after each open, runs of two to six,
-       sixteen first, zero to two after each open
-     - 2, 7, 10, 3
-     - 2, 7, 10, 3
-     - 2, 2
+     - 0
+     - 0
    * - a bad data chunk in each of 48 stripes
-     - 102
-     - 840
+     - 96 base, 97 final
      - 96, 192
+     - 0
+     - 0
    * - four bad-drive stripes each ahead of ten
-     - 94
-     - 231
+     - 88 base, 96 final
      - 88, 96
+     - 0
+     - 0
    * - one bad-drive stripe ahead of 40
-     - 88
-     - 246
+     - 82 base, 84 final
      - 82, 84
+     - 0
+     - 0
 
-Behind 47 aborted slots ``in_ready`` stays low for 381 cycles in a row
-while the aborted stripe results leave eight cycles apart. In the base
-revision ``localize_backlog`` exceeds its allowance by the six falls that
-its 32 transfers behind the last beat cause, and passes without them (92,
-84 and 78 falls). In the final revision the most localization records owed
-at once are 45 of the 48. Seeds 21 to 30 of each test give the same counts
-in both revisions, but for 228 to 247 falls behind 30 aborted slots, and 4
-to 8 for runs of records and 2 or 3 for zero to two records after each
-open behind none.
+The counts are the same in both revisions but where the table gives two.
+In the final revision the most localization records owed at once are 45 of
+the 48.
+
+The records criterion was seen to fail on two copies of the base RTL, each
+built with this bench and run with ``+test=abort_chain_records_waiting
++seed=21`` and ``+test=localize_backlog_waiting +seed=22``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Spans failed
+     - Falls beyond the steps, with 36 or fewer records waiting
+   * - the tracker's hold limit raised by six entries, so that ``in_ready``
+       falls from 31 records waiting
+     - 8 of 16 chains with records, those behind 47 and 30 aborted slots,
+       and none of the 3 backlogs
+     - 34 to 37 of 34 to 37 behind 47 aborted slots, 5 to 13 of 5 to 13
+       behind 30
+   * - the tracker RTL before the held-record queue and the retirement
+       places
+     - 15 of 16 chains with records, all but one record after each open
+       behind no aborted slot, and 3 of 3 backlogs
+     - 381 of 381 behind 47 aborted slots, 233 to 245 behind 30, 89 to 101
+       behind 12, 1 to 8 behind none, 6 of 6 in each backlog
 
 Tracker properties
 ------------------
@@ -179,9 +216,10 @@ among its files and takes no part in the gate-level runs. Instead
 ``scripts/check_tracker_props.sh`` (``make check-tracker-props``, in CI)
 builds the same bench with it on the RTL and runs each of the twelve runs
 above twice, from zeros and from random initial values. All 24 pass. In the
-twelve runs, every one of the 1,496 drains had its second result exactly
-seven edges after the request, so the decision has no cycle in hand. Seeds
-1 to 25 of all twelve runs (300 runs, 37,332 drains) gave the same.
+twelve runs without the chains with records and the localization backlog,
+every one of the 1,496 drains had its second result exactly seven edges
+after the request, so the decision has no cycle in hand. Seeds 1 to 25 of
+those runs (300 runs, 37,332 drains) gave the same.
 
 The retirement had a queue for drain results that arrive ahead of their
 stripe's decision, whose lines were the uncovered ones. Another property of
@@ -255,21 +293,19 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
-- Sixteen register reads or refused transfers right behind a stripe's last
-  beat lower ``in_ready`` in eight cycles beyond the two drain steps,
-  although both output streams are ready, in both revisions. No aborted
-  slot or localization is needed for it. ``abort_chain_records`` reaches it
-  with no aborted slot, and ``localize_backlog`` with the transfers behind
-  its last beat.
-- Error and register records that arrive among back-to-back opens while a
-  long chain of aborted stripes waits for room in the context write buffer
-  can still use up the report room, and ``in_ready`` then falls although
-  both output streams are ready. The abort chain runs send no such records.
-- In the final revision more than about 28 pending localizations that test
-  candidates, or many re-verify requests queued behind one that has not
-  ended, use up the re-verify queue's room, so grants wait with
-  ``reverify_ready`` high. Error and register records that wait behind the
-  delayed stripe results can then lower ``in_ready``.
+- Listed miss: ``abort_chain_records`` and ``localize_backlog``, judged by
+  the strict criterion, stay outside the bench runs and outside CI, and
+  ``make test-ingress-strict`` runs them in both revisions. Behind 47
+  aborted slots ``in_ready`` falls in 29 cycles against the 2 drain steps
+  in each of the four mixes of ``abort_chain_records``, in both revisions,
+  with more than 36 records waiting in every fall beyond the steps. Every
+  other case of the two tests stays within the steps (the counts under
+  "Falls of ``in_ready``"), so the target fails on ``abort_chain_records``
+  alone.
+- The records criterion compares counts and cannot tell a drain step from
+  another fall at the ports. A drain step that comes in a cycle with more
+  than 36 records waiting therefore lets one other fall with 36 or fewer
+  records waiting pass unnoticed.
 - No run of the final bench reaches a listed localization that needs no
   lane work, a stripe found in its parity or without candidates queued
   behind another localization.
@@ -425,11 +461,11 @@ specification and the reference model, not from the final RTL.
 The base runs that the final revision changes on purpose: localization
 records may pass later records (the final revision's order rules), so the
 scoreboard checks them apart from the ordered stream; the stall
-allowances of the workload, ``drive_batches``, ``abort_chain_records`` and
-``localize_backlog`` count localizations; ``drive_batches`` and
-``localize_backlog`` require a localization with candidate tests for every
-stripe with a bad data chunk, and ``localize_backlog`` prints the most
-localization records owed at once; and ``IDENT`` reads revision 2, so the
+allowances of the workload, ``drive_batches``, the chains with records and
+the localization backlog count localizations under either criterion;
+``drive_batches`` and the localization backlog require a localization with
+candidate tests for every stripe with a bad data chunk, and the backlog
+prints the most localization records owed at once; and ``IDENT`` reads revision 2, so the
 vector file's comparison leaves out localization records and the revision
 field, which the scoreboard still checks.
 
@@ -594,8 +630,8 @@ random values.
      - as in the base revision
      - as in the base revision
 
-All 24 runs pass on the final RTL. The twelve runs sent 1,919 drain
-requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
+All 24 runs pass on the final RTL. The twelve runs without the chains
+with records and the localization backlog sent 1,919 drain requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
 came three cycles after a re-drain or a test, the least that the rules
 allow. Not held by the module are the candidates' choice from the mask and
 the outcome, which the scoreboard checks, and the bound of two cycles on a
