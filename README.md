@@ -231,7 +231,7 @@ Open:
   hand (tracker-slew-35, and 179 buffers on 100 nets in tracker-route-10);
   the routed result is not measured yet. The row stays in signoff/pending.
 - Strict ingress-stall tests, a listed miss outside CI (`make
-  test-ingress-strict`, doc/verification.rst, "Known weaknesses"):
+  test-ingress-strict`, Verification, "Known weaknesses"):
   `abort_chain_records` and `localize_backlog` with every fall of `in_ready`
   counted against the drain and re-drain steps alone. Behind 47 aborted
   slots `in_ready` falls in 29 cycles against 2 in both revisions, with
