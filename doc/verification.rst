@@ -229,10 +229,9 @@ the twelve runs from zeros, from random values and from all ones, and seeds
 with it.
 
 Each property but the ingress bound fails on a copy of the RTL with one
-change, and ``make check-tracker-props-test`` applies each. The bench's
-records never come near filling the held-record queue, so the room's change
-also cuts the queue to 24 entries, and the places' change cuts them to
-four.
+change, and ``make check-tracker-props-test`` applies each. The room's
+change also cuts the held-record queue to 24 entries, and the places'
+change cuts the places to four.
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +247,11 @@ four.
      - 2 of 24, the opens run from zeros and from random values
    * - a hold limit that leaves out the transfers in flight, and 24 entries
      - record room (25 held)
-     - 6 of 24, the backpressure, random and reset runs
+     - 8 of 24, the backpressure, opens, random and reset runs
    * - places freed once the requests are written, whether or not the
        result has left, and four places
      - retirement places
-     - 4 of 24, the backpressure and random runs
+     - 6 of 24, the backpressure, opens and random runs
 
 Mutants and coverage
 --------------------
