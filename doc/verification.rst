@@ -40,16 +40,26 @@ Runs
    * - ``+test=abort +seed=4``
      - aborts in mid-stripe, before any beat, of a free slot and of the
        oldest slot
-   * - ``+test=backpressure +seed=5``
+   * - ``+test=backpressure,localize_backlog_waiting +seed=5,22``
      - both output streams held low in long and random stretches, failing
        stripes, reads held behind stripes waiting for room, cascades with
-       ``report_ready`` low
-   * - ``+test=opens,abort_chain +seed=6,19``
+       ``report_ready`` low; then stripes read in drive order under a
+       Cauchy code, so that they complete one after another in the last
+       chunk's pass: one with a bad data chunk in every slot, four such
+       stripes each ahead of ten that fail two to four groups, and one
+       ahead of 40, with a register read or refused beat after every 24th
+       or 6th beat and 32 in a row behind the last beat, judging the falls
+       of ``in_ready`` by the records criterion
+   * - ``+test=opens,abort_chain,abort_chain_records_waiting +seed=6,19,21``
      - a burst of opens against retirements, and the grant that reads a
        slot's context from the write buffer; then a chain of 8 and of 17
        aborted stripes retiring behind one full stripe while 39 and 30 opens
-       arrive back to back, counting the cycles in which ``in_ready`` falls
-       against the drain steps
+       arrive back to back; then chains of 47, 30, 12 and no aborted stripes
+       behind one full stripe, whose last beat is followed in every cycle by
+       opens of the free slots among ``STATUS`` and ``STRIPES_RETIRED``
+       reads and beats for slots that are not open, in four mixes; the
+       falls of ``in_ready`` judged by the strict criterion in the first
+       two chains and by the records criterion in the last four
    * - ``+test=coefficients +seed=7``
      - coefficient writes with slots open and right after opens, new codes
        used by later stripes, read-back of every entry
@@ -66,9 +76,97 @@ Runs
    * - ``+test=random +seed=12``
      - a random mix of every transfer kind with changing output readiness
 
-All twelve runs pass on the RTL of this revision and take 1.3 s of
-simulation together. Seeds 1 to 25 of ten of the runs were also run and
-passed.
+All twelve runs pass on the RTL of this revision. Seeds 1 to 25 of ten of
+the runs were also run and passed, without the chains with records and the
+localization backlog.
+
+Falls of ``in_ready``
+~~~~~~~~~~~~~~~~~~~~~
+
+Several runs offer a transfer in every cycle with both output streams
+ready and count the cycles in which ``in_ready`` falls. Two criteria judge
+these falls.
+
+The strict criterion allows the drain and re-drain steps alone: two falls
+for each drained stripe and, in the final revision, two more for each
+localization that tests candidates. ``abort_chain``, ``drive_batches`` and
+the workload are judged by it.
+
+The records criterion is the interface specification's ("Backpressure").
+Falls beyond the drain and re-drain steps are allowed only in cycles in
+which more than 36 error and register records of accepted transfers have
+not yet left on the report stream, so the falls in the other cycles may
+not outnumber the steps. The bench counts these records at the ports: the
+error and register records that the scoreboard expects of each accepted
+transfer, less those taken on the report stream. A record that the
+specification lets the engine send or not is left out of the count, which
+can only make a run fail. Every span prints both figures, the falls beyond
+the drain and re-drain steps and how many of those came with 36 or fewer
+records waiting, and the records criterion requires the second to be 0.
+``abort_chain_records_waiting`` and ``localize_backlog_waiting`` send the
+inputs of ``abort_chain_records`` and ``localize_backlog`` with the same
+seeds and judge them by the records criterion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Falls
+     - Allowed steps, base and final
+     - Beyond the steps
+     - Beyond, with 36 or fewer waiting
+   * - 47 aborted slots, each of the four mixes
+     - 29 (27 in a row)
+     - 2, 2
+     - 27
+     - 0
+   * - 30, 12 and no aborted slots, each mix
+     - 2
+     - 2, 2
+     - 0
+     - 0
+   * - a bad data chunk in each of 48 stripes
+     - 96 base, 97 final
+     - 96, 192
+     - 0
+     - 0
+   * - four bad-drive stripes each ahead of ten
+     - 88 base, 96 final
+     - 88, 96
+     - 0
+     - 0
+   * - one bad-drive stripe ahead of 40
+     - 82 base, 84 final
+     - 82, 84
+     - 0
+     - 0
+
+The counts are the same in both revisions but where the table gives two.
+In the final revision the most localization records owed at once are 45 of
+the 48.
+
+The records criterion was seen to fail on two copies of the base RTL, each
+built with this bench and run with ``+test=abort_chain_records_waiting
++seed=21`` and ``+test=localize_backlog_waiting +seed=22``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Spans failed
+     - Falls beyond the steps, with 36 or fewer records waiting
+   * - the tracker's hold limit raised by six entries, so that ``in_ready``
+       falls from 31 records waiting
+     - 8 of 16 chains with records, those behind 47 and 30 aborted slots,
+       and none of the 3 backlogs
+     - 34 to 37 of 34 to 37 behind 47 aborted slots, 5 to 13 of 5 to 13
+       behind 30
+   * - the tracker RTL before the held-record queue and the retirement
+       places
+     - 15 of 16 chains with records, all but one record after each open
+       behind no aborted slot, and 3 of 3 backlogs
+     - 381 of 381 behind 47 aborted slots, 233 to 245 behind 30, 89 to 101
+       behind 12, 1 to 8 behind none, 6 of 6 in each backlog
 
 Tracker properties
 ------------------
@@ -118,9 +216,10 @@ among its files and takes no part in the gate-level runs. Instead
 ``scripts/check_tracker_props.sh`` (``make check-tracker-props``, in CI)
 builds the same bench with it on the RTL and runs each of the twelve runs
 above twice, from zeros and from random initial values. All 24 pass. In the
-twelve runs, every one of the 1,496 drains had its second result exactly
-seven edges after the request, so the decision has no cycle in hand. Seeds
-1 to 25 of all twelve runs (300 runs, 37,332 drains) gave the same.
+twelve runs without the chains with records and the localization backlog,
+every one of the 1,496 drains had its second result exactly seven edges
+after the request, so the decision has no cycle in hand. Seeds 1 to 25 of
+those runs (300 runs, 37,332 drains) gave the same.
 
 The retirement had a queue for drain results that arrive ahead of their
 stripe's decision, whose lines were the uncovered ones. Another property of
@@ -130,10 +229,9 @@ the twelve runs from zeros, from random values and from all ones, and seeds
 with it.
 
 Each property but the ingress bound fails on a copy of the RTL with one
-change, and ``make check-tracker-props-test`` applies each. The bench's
-records never come near filling the held-record queue, so the room's change
-also cuts the queue to 24 entries, and the places' change cuts them to
-four.
+change, and ``make check-tracker-props-test`` applies each. The room's
+change also cuts the held-record queue to 24 entries, and the places'
+change cuts the places to four.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +247,11 @@ four.
      - 2 of 24, the opens run from zeros and from random values
    * - a hold limit that leaves out the transfers in flight, and 24 entries
      - record room (25 held)
-     - 6 of 24, the backpressure, random and reset runs
+     - 8 of 24, the backpressure, opens, random and reset runs
    * - places freed once the requests are written, whether or not the
        result has left, and four places
      - retirement places
-     - 4 of 24, the backpressure and random runs
+     - 6 of 24, the backpressure, opens and random runs
 
 Mutants and coverage
 --------------------
@@ -194,15 +292,19 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
-- Error and register records that arrive among back-to-back opens while a
-  long chain of aborted stripes waits for room in the context write buffer
-  can still use up the report room, and ``in_ready`` then falls although
-  both output streams are ready. The abort chain runs send no such records.
-- In the final revision more than about 28 pending localizations that test
-  candidates, or many re-verify requests queued behind one that has not
-  ended, use up the re-verify queue's room, so grants wait with
-  ``reverify_ready`` high. Error and register records that wait behind the
-  delayed stripe results can then lower ``in_ready``.
+- Listed miss: ``abort_chain_records`` and ``localize_backlog``, judged by
+  the strict criterion, stay outside the bench runs and outside CI, and
+  ``make test-ingress-strict`` runs them in both revisions. Behind 47
+  aborted slots ``in_ready`` falls in 29 cycles against the 2 drain steps
+  in each of the four mixes of ``abort_chain_records``, in both revisions,
+  with more than 36 records waiting in every fall beyond the steps. Every
+  other case of the two tests stays within the steps (the counts under
+  "Falls of ``in_ready``"), so the target fails on ``abort_chain_records``
+  alone.
+- The records criterion compares counts and cannot tell a drain step from
+  another fall at the ports. A drain step that comes in a cycle with more
+  than 36 records waiting therefore lets one other fall with 36 or fewer
+  records waiting pass unnoticed.
 - No run of the final bench reaches a listed localization that needs no
   lane work, a stripe found in its parity or without candidates queued
   behind another localization.
@@ -357,8 +459,12 @@ specification and the reference model, not from the final RTL.
 
 The base runs that the final revision changes on purpose: localization
 records may pass later records (the final revision's order rules), so the
-scoreboard checks them apart from the ordered stream; the workload's stall
-allowance counts localizations; and ``IDENT`` reads revision 2, so the
+scoreboard checks them apart from the ordered stream; the stall
+allowances of the workload, ``drive_batches``, the chains with records and
+the localization backlog count localizations under either criterion;
+``drive_batches`` and the localization backlog require a localization with
+candidate tests for every stripe with a bad data chunk, and the backlog
+prints the most localization records owed at once; and ``IDENT`` reads revision 2, so the
 vector file's comparison leaves out localization records and the revision
 field, which the scoreboard still checks.
 
@@ -523,8 +629,8 @@ random values.
      - as in the base revision
      - as in the base revision
 
-All 24 runs pass on the final RTL. The twelve runs sent 1,919 drain
-requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
+All 24 runs pass on the final RTL. The twelve runs without the chains
+with records and the localization backlog sent 1,919 drain requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
 came three cycles after a re-drain or a test, the least that the rules
 allow. Not held by the module are the candidates' choice from the mask and
 the outcome, which the scoreboard checks, and the bound of two cycles on a
