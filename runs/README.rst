@@ -978,3 +978,57 @@ parasitics once routed.
      - 0
      - not run to the end
      - 7,022.6 (global route)
+   * - `tracker-route-11 <tracker-route-11.rst>`_
+     - ``lrc_tracker``
+     - detailed route with 60 um copies on the RTL before the record queue, 16 violations after 13 passes (4 h 35 min), stopped when the RTL changed
+     - +8.6 (before detailed routing)
+     - 0
+     - +1.1 (before detailed routing)
+     - 0
+     - 16 router markers
+     - 7,022.6 (global route)
+   * - `top-route-10 <top-route-10.rst>`_
+     - ``lrc_scrub``
+     - global and detailed route on tracker-route-11's global-route views, 3 router markers after seven passes (1 h 49 min on two threads)
+     - +9.3 (global route)
+     - 0
+     - +9.5 (global route)
+     - 0
+     - 3 router markers
+     - 2,093.6 (global route)
+   * - `tracker-final-3 <tracker-final-3.rst>`_
+     - ``lrc_tracker`` (final)
+     - global route with 60 um copies, on the RTL before the record queue
+     - +8.7
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 7,366.3 (global route)
+   * - `tracker-route-12 <tracker-route-12.rst>`_
+     - ``lrc_tracker``
+     - global route with the record queue; placed at 47.4%
+     - -18.0 (input ports)
+     - -243.3
+     - +10.0
+     - 0
+     - not run
+     - 6,245.0 (placed)
+   * - `tracker-final-4 <tracker-final-4.rst>`_
+     - ``lrc_tracker`` (final)
+     - global route with the record queue; placed at 50.4%
+     - +9.3
+     - 0
+     - +5.3
+     - 0
+     - not run
+     - 6,659.5 (placed)
+   * - `top-route-11 <top-route-11.rst>`_
+     - ``lrc_scrub``
+     - global route on tracker-route-12's views
+     - +7.1
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 2,102.5 (global route)

@@ -16,80 +16,74 @@ with 31 SRAM macros.
 ![Routed top level of the final revision, tracker RTL before the mend (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
 The engine is **not signed off**, in either revision. The tracker's RTL
-changed in both revisions after its last layouts: an aborted stripe is now
-granted only while at most one context write waits, and the context write
-buffer no longer holds the ingress (9619264, both revisions); in the final
-revision a stripe result no longer waits for localization, and waiting
-localizations are listed in their retiring slots' rows (027ecc3). So the
-tracker and the top of both revisions are being built again, and every
-tracker and top figure from tracker-route-9, tracker-signoff-5, top-eco-5,
-top-signoff-7, flat-timing-7, flat-ir-5, top-scan-3 and the final
-revision's tracker-final-1 and top-final-3 is of the RTL before the mend.
+changed again after its last layouts: records of accepted transfers now
+wait in a 48-entry record queue of their own and stripe results in eight
+retirement places, aborted stripes can be granted in consecutive cycles,
+and grants no longer reserve re-verify entries (48513ca and 6f96f46, both
+revisions, merged in ef8619b). With both output streams ready, `in_ready`
+now falls, besides drain and re-drain steps, only when more than 36 error
+and register records wait (interface specification, "Backpressure"). So
+the tracker and the top of both revisions are being built again, and every
+detailed-route, sign-off, flat and scan figure of the tracker and the top
+in this README is of an earlier RTL and says so.
 
-The lane's RTL did not change. Both revisions of the lane were built again
-from an empty folder and pass (SIGNOFF PASS, lane-signoff-7), with every
-figure as in lane-signoff-6 and lane-final-3.
+The lane's RTL did not change. Both revisions of the lane pass (SIGNOFF
+PASS, lane-signoff-7).
 
-The base tracker on the mended RTL places at 48.05% and is globally
-routed with no overflow, setup +4.8 ps and hold -5.3 ps at FF on one
-endpoint. Its detailed route, stopped after the sixth pass (a setting
-that the flow has dropped again), left 426 markers in two 10 x 10 um spots where the copies of the slot
-rows' arrival clock gates and their tree buffers pile up (75% and 82% cell
-area against 48% over the block). The routed ECO's route of those nets went
-through the whole block like a first pass and could not end within the
-session, so it was stopped (tracker-route-10). The flow now copies the
-gates for groups of 60 um, which halves the copies, and on a trial the
-first pass of detailed routing left 22,127 violations against 23,717
-(tracker-clone-60); the tracker's next route is on it.
+The base tracker with the record queue places at 47.4% (48.05% before) and
+is globally routed with no overflow, hold +10.0 ps at FF and setup
+-18.0 ps at SS on input-port paths, where the hold repair put 186 ps of
+delay cells in front of registers clocked 13 ps before the mean
+(tracker-route-12). The final revision's tracker places at 50.4% against
+55% and is globally routed with setup +9.3 ps and hold +5.3 ps
+(tracker-final-4). The base top on the new tracker's views is globally
+routed with setup +7.1 ps and hold +7.0 ps, no overflow (top-route-11).
 
-The final revision's tracker on the mended RTL places at 50.50% against
-55% (52.78% before the mend) and is globally routed with no overflow, setup
--6.8 ps at one endpoint and hold +7.1 ps (tracker-final-2). The base top
-and the final top are globally routed on the partitions' new views with no
-overflow: base setup +7.5 ps and hold +5.4 ps (top-route-9), final setup
--8.9 ps and hold +10.0 ps (top-final-4). The base top is also routed in
-detail with no violation in 44 minutes (top-route-9). Their routed ECOs and
-sign-off wait for the tracker's routed views.
+The detailed route of the tracker is the long step. On the RTL before the
+record queue, with the clock gates copied for register groups of 60 um, it
+went from 22,127 violations after the first pass to 16 after the
+thirteenth in 4 h 35 min on thirteen threads, and stood at 16 for three
+passes when it was stopped (tracker-route-11). Its last markers lie in one
+10 x 10 um spot at the west edge where the slot rows' arrival clock gates,
+their copies and their tree buffers fill about a quarter of the cell area.
 
 The top's IR drop as the command judges it was a design miss on the
-routed top before the mend (2.67% VDD, 3.65% VSS against 2%, top-signoff-7),
-while the flat analysis with every cell's current where it is drawn passed
-(flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and 1.61%). The grid is
-unchanged, so the miss is expected again.
+routed top of an earlier RTL (2.67% VDD, 3.65% VSS against 2%,
+top-signoff-7), while the flat analysis with every cell's current where it
+is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
+1.61%). The grid is unchanged, so the miss is expected again.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7 come from builds on the RTL and flow of this
-README's commit; those of tracker-route-10, tracker-final-2, top-route-9
-and top-final-4 on its RTL and the flow of dd9d5b9, whose tracker copied its
-clock gates for register groups of 40 um, where the flow now takes 60 um
-(tracker-clone-60, a trial on this commit's flow). The bench's figures come
-from `make test` on 4098437, whose RTL and bench are this commit's. Figures marked "before the mend" come from layouts
-of the tracker RTL before 9619264 (tracker-route-9, tracker-signoff-5,
-top-eco-5, top-signoff-7, flat-timing-7, flat-ir-5, top-scan-3 and earlier,
-built up to commit 2e0f0cb as their records give); they are not of this
+runs/. Those of lane-signoff-7, tracker-route-12, tracker-final-4 and
+top-route-11 come from builds on the RTL and flow of this README's commit.
+The bench's figures come from `make test` on ac4c85b, whose RTL and bench
+are this commit's. Figures marked "earlier RTL" come from layouts of the
+tracker before the record queue (tracker-route-9 to tracker-route-11,
+tracker-signoff-5, top-eco-5, top-signoff-7, flat-timing-7, flat-ir-5,
+top-scan-3 and earlier, as their records give); they are not of this
 commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +4.8, -5.3 ps (FF, one endpoint), routed with the ECO's swaps +7.0, -6.0 ps, not finished; top: global route +7.5, +5.4 ps; before the mend: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-10, top-route-9; tracker-signoff-5, top-eco-5, flat-timing-7 |
-| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on 4098437 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route -18.0 ps (input ports), +10.0 ps (FF), final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | before the mend 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
-| skew over all flip-flops | at most 100 ps | lane 26.7 ps; before the mend 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; before the mend: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); placed tracker 8.1% (final 9.4%); before the mend, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-10, tracker-final-2; tracker-signoff-4, top-signoff-5 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 48.05%; final revision lane 55.29%, tracker 50.50%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-10, tracker-final-2 |
+| clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
+| skew over all flip-flops | at most 100 ps | lane 26.7 ps; earlier RTL: 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; earlier RTL: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.6% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11; tracker-signoff-4, top-signoff-5 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.4%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-4 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 42,360 and top 11,567 after global routing: 94,279 | lane-signoff-7, tracker-route-10, top-route-9 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of the mended RTL: not yet signed off; before the mend: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,629 and top 11,539 after global routing: 91,520 | lane-signoff-7, tracker-route-12, top-route-11 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of this RTL: not yet routed in detail; earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
 Closed (items that name tracker or top runs up to top-scan-3 hold for the
-layouts of the tracker RTL before the mend, and are to be run again on the
-rebuilt levels):
+layouts of an earlier tracker RTL, and are to be run again on the rebuilt
+levels):
 
 - `in_ready` falls, with both sinks ready, only for drain and re-drain
   steps in the cases that the bench's `abort_chain` and `drive_batches`
@@ -211,21 +205,29 @@ rebuilt levels):
 
 Open:
 
-- The tracker and the top of both revisions on the mended RTL: the base
-  tracker's detailed route converges slowly in two spots crowded with the
-  slot rows' clock-gate copies and their tree buffers (tracker-route-10);
-  the same crowding held the last passes of earlier routes (tracker-cts-5,
-  where padding moved the tree's buffers out but not the copies). The base
-  top is routed with no router violation (top-route-9, 44 minutes on
-  thirteen threads) on the tracker's global-route views, and waits for the
-  tracker's routed views for its routed ECO and finish; the final tracker (tracker-final-2) and the
-  final top (top-final-4) are globally routed. Then come the routed ECOs,
-  the views, each level's sign-off, flat timing, flat IR and scan on the
-  rebuilt levels, and the hand-off folders. The clock stages that the base
+- The tracker and the top of both revisions on this RTL. The base
+  tracker (tracker-route-12) and the final tracker (tracker-final-4) are
+  globally routed; the base tracker's input-port setup misses (-18.0 ps)
+  are to be closed at global route before its detailed route. The detailed
+  route takes over four and a half hours on thirteen threads and stalls in
+  the spot of the slot rows' arrival clock gates and tree buffers at the
+  west edge (tracker-route-11, earlier RTL). The base top is globally routed
+  on the new tracker's views (top-route-11); on the earlier tracker's views
+  it routed in detail to 3 markers after seven passes (top-route-10). Then
+  come the routed ECOs, the views, each level's sign-off, flat timing, flat
+  IR and scan, and the hand-off folders. The clock stages that the base
   top's ECO puts in front of lanes 1 and 3 and the tracker
   (`ECO_CLOCK_STAGES`) were read from top-eco-5's route (2e0f0cb) and are
   to be read again from the new route.
-- The tracker's slew before the mend (tracker-signoff-5): 6 clock-gate
+- Design review of the record queue (design review, "Record queue
+  review"): finding Q1 is open. In the final revision a localization
+  waiting in the list reads its context only while at most one context
+  write waits, so opens in every cycle can delay it and its localization
+  record can come more than 80 cycles after its stripe result. No bench run
+  drives the case. The base revision's 20-cycle latency condition now
+  includes `reverify_ready` held high, which is needed but not shown to be
+  sufficient behind a burst of four-group failures (Q2).
+- The tracker's slew on the earlier RTL (tracker-signoff-5): 6 clock-gate
   enable pins at SS and 22 pins of a 53-load net at FF up to 332 ps against
   320 ps. The flow now repairs slew before detailed routing with 35% in
   hand (tracker-slew-35, and 179 buffers on 100 nets in tracker-route-10);
@@ -259,9 +261,8 @@ Open:
   specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
   pass.
 - The final revision: the lane passes sign-off and scan shift
-  (lane-signoff-7); the tracker on the mended RTL places at 50.50% and is
-  globally routed (tracker-final-2), and the top is globally routed on its
-  views at density 0.45 (top-final-4); neither has a detailed route yet.
+  (lane-signoff-7); the tracker with the record queue places at 50.4% and
+  is globally routed (tracker-final-4); the top is to be built on its views.
   `make check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
@@ -283,14 +284,19 @@ frozen with it and derived in doc/plan.rst (Floorplan): lane core
 107.514 x 62.910 um (die 7,136.5 um2), tracker core 90.072 x 152.820 um (die
 14,294.1 um2), top die 366.228 x 167.400 um (61,306.6 um2). From here an RTL
 change needs a reason from a report, a review finding or a failing test,
-written in its commit. Three such changes followed: 458e3d5 removed the
+written in its commit. Four such changes followed: 458e3d5 removed the
 tracker retirement's early-result queue, which no run of the bench had ever
 written (design review finding on its uncovered lines); 9619264 grants an
 aborted stripe only while at most one context write waits and takes the
 context write buffer out of the ingress hold, and 027ecc3 (final revision)
 writes a stripe result without waiting for localization, both for bench
 runs (`abort_chain`, `drive_batches`) that counted falls of `in_ready`
-beyond the drain and re-drain steps that the specification allows.
+beyond the drain and re-drain steps that the specification allows; and
+48513ca and 6f96f46 gave records of accepted transfers a 48-entry queue of
+their own and stripe results eight retirement places, for the bench runs
+with records behind retiring stripes (`abort_chain_records`,
+`localize_backlog`), which found 383 falls against 2 behind 47 aborted
+stripes and 840 against 192 for 48 localized stripes in the final revision.
 
 ## Documents
 
@@ -342,6 +348,7 @@ checks in 27 minutes, with nothing else running on the machine. Other targets:
 | `make check-floorplan-LEVEL`, `check-top-floorplan` | floorplan and scan targets of a placed level |
 | `make check-reset-x`, `check-scan-LEVEL`, `check-utilization-LEVEL` | four-state reset simulation, scan shift through every chain, utilization and SLVT share |
 | `make check-pins-LEVEL`, `check-pins-test` | a built level's die, pins and partition places against its pin map in flow/pins |
+| `make test-ingress-strict` | the strict ingress-stall runs of both revisions, every fall of `in_ready` counted against the drain and re-drain steps alone; a listed miss outside CI, failing behind 47 aborted stripes |
 | `make check-tracker-props`, `check-tracker-props-test` | the tracker's drain-latency and quiet-ingress properties on RTL, and their bad case |
 | `make check-tracker-props-final`, `check-tracker-props-final-test` | the same with the request kinds, on the final revision's sources, and their bad case |
 | `make final-src` | the final revision's sources: a copy with the patches of eco/ applied |
