@@ -1032,3 +1032,12 @@ parasitics once routed.
      - 0
      - not run
      - 2,102.5 (global route)
+   * - `top-final-5 <top-final-5.rst>`_
+     - ``lrc_scrub`` (final)
+     - global route with the flow's repair, on tracker-final-4's views
+     - +5.2
+     - 0
+     - -1.4
+     - 0
+     - not run
+     - 2,262.9 (global route)

@@ -56,8 +56,9 @@ is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-12, tracker-final-4 and
-top-route-11 come from builds on the RTL and flow of this README's commit.
+runs/. Those of lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11
+and top-final-5 come from builds on the RTL and flow of this README's
+commit.
 The bench's figures come from `make test` on ac4c85b, whose RTL and bench
 are this commit's. Figures marked "earlier RTL" come from layouts of the
 tracker before the record queue (tracker-route-9 to tracker-route-11,
@@ -67,7 +68,7 @@ commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route -18.0 ps (input ports), +10.0 ps (FF), final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route -18.0 ps (input ports), +10.0 ps (FF), final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
@@ -262,7 +263,9 @@ Open:
   pass.
 - The final revision: the lane passes sign-off and scan shift
   (lane-signoff-7); the tracker with the record queue places at 50.4% and
-  is globally routed (tracker-final-4); the top is to be built on its views.
+  is globally routed (tracker-final-4), and the top on its views is
+  globally routed with setup +5.2 ps and hold -1.4 ps at FF, left to the
+  routed ECO (top-final-5); neither has a detailed route yet.
   `make check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
