@@ -1041,3 +1041,12 @@ parasitics once routed.
      - 0
      - not run
      - 2,262.9 (global route)
+   * - `tracker-route-13 <tracker-route-13.rst>`_
+     - ``lrc_tracker``
+     - global route with the input ports' clock gates on SLVT; the port-path setup misses of tracker-route-12 gone
+     - +10.6
+     - 0
+     - +6.5
+     - 0
+     - not run
+     - 6,948.2 (global route)

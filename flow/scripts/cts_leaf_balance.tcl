@@ -66,8 +66,54 @@ proc add_stages {inst count} {
 # The memories' clock gates are LVT cells of the smallest drive, behind which
 # the memories came 19 ps before every flip-flop at FF and among them at SS.
 # The SLVT gate of CTS_MACRO_GATE scales with the corners as the tree's
-# buffers do, and its group then gets stages like any other.
+# buffers do, and its group then gets stages like any other. The gate of the
+# input ports' registers gets it too: behind the LVT gate they came 21 ps
+# before the mean at SS and 44 ps after it at FF, and hold cells on the
+# ports for FF then cost setup at SS (tracker-route-12).
+proc port_fed {iterm} {
+  set data [[$iterm getInst] findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  return [expr {$input ne "NULL" && [llength [$input getBTerms]]}]
+}
+
+# clock pins of registers and macros below a gate, through the tree's buffers
+proc gated_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
 set macro_gate [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+set port_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -76,13 +122,20 @@ foreach inst [$block getInsts] {
   if {$gated eq "NULL"} {
     continue
   }
-  foreach iterm [$gated getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+  foreach iterm [gated_sinks $gated] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
       $inst swapMaster $macro_gate
+      break
+    }
+    if {[$master isSequential] && [port_fed $iterm]} {
+      $inst swapMaster $macro_gate
+      incr port_gates
       break
     }
   }
 }
+utl::info FLW 959 "$port_gates clock gates of input-port registers on $::env(CTS_MACRO_GATE)"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
