@@ -31,10 +31,11 @@ The lane's RTL did not change. Both revisions of the lane pass (SIGNOFF
 PASS, lane-signoff-7).
 
 The base tracker with the record queue places at 47.4% (48.05% before) and
-is globally routed with no overflow, hold +10.0 ps at FF and setup
--18.0 ps at SS on input-port paths, where the hold repair put 186 ps of
-delay cells in front of registers clocked 13 ps before the mean
-(tracker-route-12). The final revision's tracker places at 50.4% against
+is globally routed with no overflow, setup +10.6 ps and hold +6.5 ps
+(tracker-route-13), once the clock gate of its input ports' registers went
+on an SLVT cell: behind the LVT gate they came 21 ps early at SS and 44 ps
+late at FF, and their hold cells missed setup by 18 ps (tracker-route-12).
+The final revision's tracker places at 50.4% against
 55% and is globally routed with setup +9.3 ps and hold +5.3 ps
 (tracker-final-4). The base top on the new tracker's views is globally
 routed with setup +7.1 ps and hold +7.0 ps, no overflow (top-route-11).
@@ -56,9 +57,10 @@ is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11
-and top-final-5 come from builds on the RTL and flow of this README's
-commit.
+runs/. Those of lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11
+and top-final-5 come from builds on the RTL of this README's commit, and
+on its flow but for the tracker's input-port clock gates, which only
+tracker-route-13 has.
 The bench's figures come from `make test` on ac4c85b, whose RTL and bench
 are this commit's. Figures marked "earlier RTL" come from layouts of the
 tracker before the record queue (tracker-route-9 to tracker-route-11,
@@ -68,16 +70,16 @@ commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route -18.0 ps (input ports), +10.0 ps (FF), final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
 | skew over all flip-flops | at most 100 ps | lane 26.7 ps; earlier RTL: 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
 | static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; earlier RTL: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.6% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-12, tracker-final-4, top-route-11; tracker-signoff-4, top-signoff-5 |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11; tracker-signoff-4, top-signoff-5 |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.4%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-4 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,629 and top 11,539 after global routing: 91,520 | lane-signoff-7, tracker-route-12, top-route-11 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,539 after global routing: 91,387 | lane-signoff-7, tracker-route-13, top-route-11 |
 | sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of this RTL: not yet routed in detail; earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
@@ -207,9 +209,8 @@ levels):
 Open:
 
 - The tracker and the top of both revisions on this RTL. The base
-  tracker (tracker-route-12) and the final tracker (tracker-final-4) are
-  globally routed; the base tracker's input-port setup misses (-18.0 ps)
-  are to be closed at global route before its detailed route. The detailed
+  tracker and the final tracker (tracker-final-4) are
+  globally routed with setup and hold met (tracker-route-13). The detailed
   route takes over four and a half hours on thirteen threads and stalls in
   the spot of the slot rows' arrival clock gates and tree buffers at the
   west edge (tracker-route-11, earlier RTL). The base top is globally routed
