@@ -333,8 +333,10 @@ the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
-of b9c6814 on a clean clone with an empty home folder passed 20 of 20
-checks in 27 minutes, with nothing else running on the machine. Other targets:
+of 1bb71da on a clean clone with an empty home folder passed 20 of 20
+checks in 27 minutes, beside layout runs on eight to twelve threads (b9c6814
+took 27 minutes alone). Later commits change documents, run records and the
+tracker's clock-tree script, which CI does not run. Other targets:
 
 | target | does |
 |---|---|
