@@ -1050,3 +1050,21 @@ parasitics once routed.
      - 0
      - not run
      - 6,948.2 (global route)
+   * - `tracker-final-5 <tracker-final-5.rst>`_
+     - ``lrc_tracker`` (final)
+     - global route with the input ports' clock gates on SLVT
+     - +9.6
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - 7,362.7 (global route)
+   * - `top-route-12 <top-route-12.rst>`_
+     - ``lrc_scrub``
+     - global route on tracker-route-13's views; instance means 20 ps apart at placement
+     - +7.0
+     - 0
+     - -5.3
+     - 0
+     - not run
+     - 2,101.2 (global route)

@@ -36,9 +36,11 @@ is globally routed with no overflow, setup +10.6 ps and hold +6.5 ps
 on an SLVT cell: behind the LVT gate they came 21 ps early at SS and 44 ps
 late at FF, and their hold cells missed setup by 18 ps (tracker-route-12).
 The final revision's tracker places at 50.4% against
-55% and is globally routed with setup +9.3 ps and hold +5.3 ps
-(tracker-final-4). The base top on the new tracker's views is globally
-routed with setup +7.1 ps and hold +7.0 ps, no overflow (top-route-11).
+55% and is globally routed with setup +9.6 ps and hold +5.4 ps
+(tracker-final-5). The base top on the new tracker's views is globally
+routed with setup +7.0 ps and hold -5.3 ps at FF, no overflow, with its
+partitions' clock means 20 ps apart, for the routed ECO's clock stages and
+hold repair (top-route-12).
 
 The detailed route of the tracker is the long step. On the RTL before the
 record queue, with the clock gates copied for register groups of 60 um, it
@@ -57,10 +59,11 @@ is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11
-and top-final-5 come from builds on the RTL of this README's commit, and
-on its flow but for the tracker's input-port clock gates, which only
-tracker-route-13 has.
+runs/. Those of lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12
+and top-final-5 come from builds on the RTL and flow of this README's
+commit; top-final-5 was built on the final tracker's views of
+tracker-final-4, before the tracker's input-port clock gates went on
+SLVT.
 The bench's figures come from `make test` on ac4c85b, whose RTL and bench
 are this commit's. Figures marked "earlier RTL" come from layouts of the
 tracker before the record queue (tracker-route-9 to tracker-route-11,
@@ -70,16 +73,16 @@ commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision +9.3, +5.3 ps; top: global route +7.1, +7.0 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision +9.6, +5.4 ps; top: global route +7.0, -5.3 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
 | skew over all flip-flops | at most 100 ps | lane 26.7 ps; earlier RTL: 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
 | static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; earlier RTL: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-4, top-route-11; tracker-signoff-4, top-signoff-5 |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12; tracker-signoff-4, top-signoff-5 |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.4%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-4 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,539 after global routing: 91,387 | lane-signoff-7, tracker-route-13, top-route-11 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,535 after global routing: 91,383 | lane-signoff-7, tracker-route-13, top-route-12 |
 | sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of this RTL: not yet routed in detail; earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
@@ -209,12 +212,12 @@ levels):
 Open:
 
 - The tracker and the top of both revisions on this RTL. The base
-  tracker and the final tracker (tracker-final-4) are
+  tracker and the final tracker (tracker-final-5) are
   globally routed with setup and hold met (tracker-route-13). The detailed
   route takes over four and a half hours on thirteen threads and stalls in
   the spot of the slot rows' arrival clock gates and tree buffers at the
   west edge (tracker-route-11, earlier RTL). The base top is globally routed
-  on the new tracker's views (top-route-11); on the earlier tracker's views
+  on the new tracker's views (top-route-12); on the earlier tracker's views
   it routed in detail to 3 markers after seven passes (top-route-10). Then
   come the routed ECOs, the views, each level's sign-off, flat timing, flat
   IR and scan, and the hand-off folders. The clock stages that the base
