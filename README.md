@@ -212,8 +212,8 @@ levels):
 Open:
 
 - The tracker and the top of both revisions on this RTL. The base
-  tracker and the final tracker (tracker-final-5) are
-  globally routed with setup and hold met (tracker-route-13). The detailed
+  tracker (tracker-route-13) and the final tracker (tracker-final-5) are
+  globally routed with setup and hold met. The detailed
   route takes over four and a half hours on thirteen threads and stalls in
   the spot of the slot rows' arrival clock gates and tree buffers at the
   west edge (tracker-route-11, earlier RTL). The base top is globally routed
@@ -267,9 +267,10 @@ Open:
   pass.
 - The final revision: the lane passes sign-off and scan shift
   (lane-signoff-7); the tracker with the record queue places at 50.4% and
-  is globally routed (tracker-final-4), and the top on its views is
-  globally routed with setup +5.2 ps and hold -1.4 ps at FF, left to the
-  routed ECO (top-final-5); neither has a detailed route yet.
+  is globally routed (tracker-final-5), and the top on the views of its
+  previous build (tracker-final-4) is globally routed with setup +5.2 ps
+  and hold -1.4 ps at FF, left to the routed ECO (top-final-5); neither has
+  a detailed route yet.
   `make check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
