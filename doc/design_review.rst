@@ -566,8 +566,8 @@ retirement places, aborted stripes can be granted in consecutive cycles,
 and grants no longer reserve re-verify entries. The changed implementation
 plan and interface specification were then read by a reader who had only
 those two documents and the requirements. The findings Q1 to Q9 follow.
-The fixes in the Fix column are in the two documents, except where the row
-says that the finding is open.
+The fixes in the Fix column are in the two documents, and that of Q1 also in
+the final RTL.
 
 .. list-table::
    :header-rows: 1
@@ -588,10 +588,20 @@ says that the finding is open.
        writes wait until the opens stop, so L2's read waits up to the
        number of free slots, and L2's localization record can come more
        than 80 cycles after its stripe result.
-     - Open. Keeping each listed stripe's tag beside its mask copy would
-       take the read out of the list, or a waiting list read could take the
-       context port after one cycle.
-     - No bench run drives the case.
+     - A listed stripe keeps its candidates in its slot row with its group
+       and parity flag, and starts its lane work at the edge at which the
+       record before it is written. Only its tag is read from the context
+       macros, beside the lane work and under the aborted grant's room rule,
+       so at most three writes still wait. Once the read has waited a cycle,
+       grants are held back while the room is there. The read takes the
+       port at most 67 cycles after the start, and the record leaves at most
+       70 cycles after the stripe result, 58 in the case above with up to 39
+       opens. A tag row beside every slot's mask row needs no read but costs
+       1,151 flip-flops and 549.6 um2 in synthesis, about the whole room
+       under the 55% limit. A stripe result's latency can grow by two more
+       cycles for grants held back, 20 against the bound of 20.
+     - ``test=localize_listed_opens`` (final bench), and the tracker
+       properties' bound of three waiting context writes
    * - Q2
      - medium
      - Base revision: with ``reverify_ready`` low the re-verify queue and

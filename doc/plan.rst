@@ -804,12 +804,19 @@ candidates. For the candidates the decision registers keep the mask's 24
 data bits. A stripe marked while another is localized joins a list kept in
 the rows of the retiring slots, which no beat updates before the slot's next
 open. A listed slot holds its successor in its missing-bit field and its
-group and parity flag in its three lowest written bits, and the localization
-unit holds the list's head and tail. When the record before it is written,
-the head's tag and mask are read again from the context macros. That read
-takes the port as an aborted stripe's grant does, so it waits for the same
-room in the write buffer ("Slot context") and for a cycle with neither a
-grant nor a grant's read, and at most three writes still wait.
+group, parity flag and six candidate bits in its nine lowest written bits,
+and the localization unit holds the list's head and tail. The head starts
+from these bits at the edge at which the record before it is written, and
+its lane work begins at once. Only its tag is read again from the context
+macros, while the lane work runs, and its record waits for the tag.
+
+The tag read takes the port as an aborted stripe's grant does. It waits for
+the same room in the write buffer ("Slot context"), so at most three writes
+still wait and the buffer never holds the ingress, and for a cycle with
+neither a grant nor a grant's read. Once the read has waited a cycle, no
+grant is made in a cycle that has the room, and the read goes in that cycle
+or the next. Without this hold, drained stripes granted every second cycle
+would leave it no cycle.
 
 A localization that needs no lane work is settled when it starts. With no
 failing global syndrome the record names the local parity ``24 + g``, and a
@@ -1037,19 +1044,38 @@ With ``report_ready`` held high the record leaves three edges after the
 later of its writing and its stripe result's departure, and the stripe
 result left three edges after ``W`` at the earliest. That is at most 58
 cycles between the two, inside the interface specification's bound of 80
-cycles. A localization taken from the list follows the table with ``W``
-three edges after the record before it, or later when its context read
-waits.
+cycles.
 
-A stripe result's own latency grows by at most four cycles while a
-localization runs, two for a grant held back by a waiting re-drain, one for
-a decision that the writing of a localization record puts off and one for a
-localization record that the writer sends first. That gives 18 cycles
-against the bound of 20, as long as the stripe's grant finds a free place in
-the retirement unit. Under the base revision's condition the result of
-every earlier stripe has left before the stripe's last beat, so the places
-still taken are those of earlier stripes whose re-verify requests are not
-all in the queue. The stripes between the oldest one whose localization
+A localization taken from the list follows the table with ``W`` at the edge
+at which the record before it is written, and its stripe result left after
+that record, so again no earlier than ``W + 3``. Its tag read waits while
+the write buffer lacks the room, which under an accepted open in every
+cycle lasts until the opens stop. In that time a cycle with an accepted open
+and no read leaves the waiting writes as they are, and a cycle with neither
+lowers them by one. Only drained stripes are granted, and each grant's read
+is followed by two drain steps without an open. Working through the cases
+from at most three waiting writes, the room returns after at most six
+cycles without an accepted open, four drained grants among them at most.
+The opens accepted in the wait need free slots: at most 47, since the
+stripe's own slot is in use, and one for each slot freed in the wait, which
+comes from at most eight stripes granted before the wait and five during
+it. The read therefore takes the port by ``W + 67`` and its tag is in place
+two edges later. The record is written by ``W + 70`` and leaves by
+``W + 73``, at most 70 cycles after the stripe result. In the review's case
+(design review, "Record queue review"), two writes wait and the room
+returns two cycles after the opens stop. Up to 39 opens after the record
+before it, the tag is in place before the lane work of six candidates ends
+and the record comes at most 58 cycles after the stripe result.
+
+A stripe result's own latency grows by at most six cycles while a
+localization runs, two for a grant held back by a waiting re-drain, two for
+grants held back by the tag read of a listed stripe, one for a decision that
+the writing of a localization record puts off and one for a localization
+record that the writer sends first. That gives 20 cycles, the bound itself,
+as long as the stripe's grant finds a free place in the retirement unit.
+Under the base revision's condition the result of every earlier stripe has
+left before the stripe's last beat, so the places still taken are those of
+earlier stripes whose re-verify requests are not all in the queue. The stripes between the oldest one whose localization
 record has not left the engine (that stripe included) and the stripe itself
 call for at most 28 requests by the interface specification's condition.
 Every localization before them wrote its record at least three edges before
@@ -1100,10 +1126,11 @@ Localizations in drive order
 Localizations cost no stream cycles beyond their re-drains, but they are
 served one at a time. With one bad data drive every full stripe is marked
 with six candidates. A localization started at its decision writes its
-record 45 cycles later, and one taken from the list writes it 48 cycles
-after the record before it, against 67 cycles for each stripe read. The
-localizations therefore keep pace with the stream on average, and they queue
-only where stripe results come in bursts.
+record 45 cycles later, and one taken from the list writes it 45 cycles
+after the record before it when its tag read finds room in that time,
+against 67 cycles for each stripe read. The localizations therefore keep
+pace with the stream on average, and they queue only where stripe results
+come in bursts.
 
 When stripes are read in drive order, ``S`` stripes are open together and
 each drive's chunk is read for all of them in turn, so the last drive
@@ -1292,16 +1319,17 @@ runs are made.
      -
    * -
      - waiting list and outcomes
-     - successor, group and parity flag written into the slot rows and
-       selected from the head's row, 64 outcome bits with their pointers and
-       count, a tested and a marked flag in each granted-stripe entry, the
-       hold and drop of the re-verify queue's head
+     - successor, group, parity flag and candidates written into the slot
+       rows and selected from the head's row, 64 outcome bits with their
+       pointers and count, a tested and a marked flag in each granted-stripe
+       entry, the hold and drop of the re-verify queue's head
      -
      -
    * -
      - other control
      - slot free select, localization room bit, re-verify request,
-       ``STATUS[8]``, request select, the context read of a listed stripe
+       ``STATUS[8]``, request select, the tag read of a listed stripe and
+       its hold on grants
      -
      -
    * -
@@ -1389,7 +1417,9 @@ tracker's one-decimal figure to within 7 um2. The tracker's base placed
 database holds 35,672 cells, 9,646 of them flip-flops, with 6.7% SLVT and a
 worst slack of +3.2 ps after placement repair. Its synthesis gives 36,272
 cells and 5,718.5 um2. The final tracker, placed on the same RTL with the
-final revision's additions, fills 50.4% with 9,952 flip-flops.
+final revision's additions, fills 50.4% with 9,952 flip-flops. The current
+final RTL synthesizes to 39,810 cells and 6,161.8 um2 with 9,955
+flip-flops.
 The lane's estimate leaves about 53 um2 (16%) for the real synthesis to come
 out larger. The routed figure, which adds the clock tree and hold buffers,
 is reported beside the placed one. The base lane routed at 52.08%

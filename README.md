@@ -225,11 +225,11 @@ Open:
   (`ECO_CLOCK_STAGES`) were read from top-eco-5's route (2e0f0cb) and are
   to be read again from the new route.
 - Design review of the record queue (design review, "Record queue
-  review"): finding Q1 is open. In the final revision a localization
-  waiting in the list reads its context only while at most one context
-  write waits, so opens in every cycle can delay it and its localization
-  record can come more than 80 cycles after its stripe result. No bench run
-  drives the case. The base revision's 20-cycle latency condition now
+  review"): finding Q1 is fixed in the final RTL. A localization waiting in
+  the list starts its lane work at once and reads only its tag beside it,
+  so its localization record leaves at most 70 cycles after its stripe
+  result by the plan's count, and a stripe result's latency bound is met
+  with no cycle in hand. The base revision's 20-cycle latency condition now
   includes `reverify_ready` held high, which is needed but not shown to be
   sufficient behind a burst of four-group failures (Q2).
 - The tracker's slew on the earlier RTL (tracker-signoff-5): 6 clock-gate
