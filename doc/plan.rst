@@ -1075,9 +1075,10 @@ record that the writer sends first. That gives 20 cycles, the bound itself,
 as long as the stripe's grant finds a free place in the retirement unit.
 Under the base revision's condition the result of every earlier stripe has
 left before the stripe's last beat, so the places still taken are those of
-earlier stripes whose re-verify requests are not all in the queue. The stripes between the oldest one whose localization
-record has not left the engine (that stripe included) and the stripe itself
-call for at most 28 requests by the interface specification's condition.
+earlier stripes whose re-verify requests are not all in the queue. The
+stripes between the oldest one whose localization record has not left the
+engine (that stripe included) and the stripe itself call for at most 28
+requests by the interface specification's condition.
 Every localization before them wrote its record at least three edges before
 the last beat, so the requests ahead of theirs are held no longer and leave
 or are dropped one a cycle. In the five cycles before the grant these free
