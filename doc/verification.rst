@@ -308,6 +308,9 @@ Known weaknesses
 - No run of the final bench reaches a listed localization that needs no
   lane work, a stripe found in its parity or without candidates queued
   behind another localization.
+- No run puts a localization that waited behind another under the 80-cycle
+  bound of the localization record, so the bound has not been checked on
+  a listed localization ("Listed localization behind opens").
 - The final revision's latency condition (interface specification,
   "Throughput and latency in the final revision") rests on the plan's
   argument that the re-verify requests ahead of the oldest pending
@@ -415,9 +418,11 @@ Final revision
 --------------
 
 The final revision's bench is the base bench with the patches
-``eco/30_tb.patch`` and ``eco/50_review_tests.patch`` and its runs from
-``eco/40_bench.patch`` and ``eco/50_review_tests.patch``, built by ``make
-final-src`` on the patched copy. It was written from the interface
+``eco/30_tb.patch``, ``eco/50_review_tests.patch``,
+``eco/60_ingress_tests.patch`` and ``eco/70_listed_opens_tests.patch`` and
+its runs from ``eco/40_bench.patch``, ``eco/50_review_tests.patch`` and
+``eco/70_listed_opens_tests.patch``, built by ``make final-src`` on the
+patched copy. It was written from the interface
 specification and the reference model, not from the final RTL.
 
 .. list-table::
@@ -425,14 +430,17 @@ specification and the reference model, not from the final RTL.
 
    * - Run
      - Checks
-   * - ``test=localize,localize_order +seed=13,18``
+   * - ``test=localize,localize_order,localize_listed_opens +seed=13,18,23``
      - the fault table: every data chunk bad on either beat and in every
        byte, bad local and global parities, two chunks in a group with
        differing and with cancelling errors, two to four failing groups, the
        seven masks without some global parity, fewer candidates, and codes
        with zero or equal coefficients; then seven stripes that fail all
        four groups ahead of a localized stripe, whose record must leave
-       within 80 cycles of its stripe result and in order with the requests
+       within 80 cycles of its stripe result and in order with the requests;
+       then a localization listed behind another's candidate tests while
+       every free slot is opened back to back ("Listed localization behind
+       opens")
    * - ``test=bad_drive,localize_burst +seed=14,16``
      - 24 stripes with one bad data chunk at full rate, at most 67 cycles a
        stripe (printed as ``final_bad_drive_cycles_per_stripe``), no
@@ -508,6 +516,68 @@ The uncovered lines and branches are in ``lrc_tracker_localize`` (a queued
 localization that needs no lane work, lines 164 and 165, and a re-drain that
 waits a second cycle, line 173) and in the retirement's use of a kept drain
 pair (line 182).
+
+Listed localization behind opens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``localize_listed_opens`` drives the case of finding Q1 of the design
+review ("Record queue review"). Under a Cauchy code two stripes with full
+masks, L1 and L2, each have one bad data chunk, and zero, one or three
+more slots are opened behind them. Once every beat but the last of each
+stripe has been accepted and the ports are quiet, L1's last beat, L2's last
+beat and the aborts of the other slots are offered in consecutive cycles.
+L2 therefore completes while L1 tests its candidates, and the aborted
+stripes retire right behind it. After 0 to 6 idle cycles every slot that
+was free when the round began is opened, one a cycle (46, 45 or 43 opens
+for zero, one or three aborted stripes). Each count also has a control
+round without opens, which gives 24 rounds. Both output streams are held
+ready throughout, and the opened slots are aborted before the next round.
+
+The scoreboard checks every record, and the fault table both localization
+records. Each round prints how many cycles each localization record left
+after its stripe result, and the largest of these delays that the bound
+of the interface specification ("Order in the final revision") covers.
+The bound covers L1 in every round, since no earlier localization record
+is owed, and L2 only when L1's record left ahead of L2's stripe result. A
+covered delay above 80 cycles fails the run.
+
+The run passes on the final RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - L1's record after its result
+     - L2's record after its result
+     - L1's record after L2's result
+     - Largest delay under the bound
+   * - all 24, controls included
+     - 45 cycles
+     - 91 cycles
+     - 43 cycles
+     - 45 cycles
+
+The opens do not delay L2's record, which comes 91 cycles after its stripe
+result with and without them. The bound does not cover L2 here, because
+L1's record leaves 43 cycles after L2's stripe result. Copies of the test
+that completed L2 1, 20 and 30 to 59 cycles behind L1, left up to 20 idle
+cycles before the opens or placed the abort among the opens changed L2's
+delay by at most two cycles. L2 waited for L1 while it completed up to 44 cycles
+behind L1, and L1's record then always left after L2's stripe result. From
+45 cycles on L2's result left after L1's record and L2's record followed 45
+cycles after its result. None of these inputs put a localization that
+waited behind another under the bound.
+
+The check fails on a copy of the final sources in which
+``LOCALIZATION_WAIT_LIMIT`` in ``tb/lrc_scrub_tb.sv`` is 20, run with
+``+test=localize,localize_order,localize_listed_opens +seed=13,18,23``.
+Each of the first 20 rounds then fails on L1's 45 cycles, and the run
+stops after 20 failed checks:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 14698: localize listed opens, 0 aborted, no opens: localization
+   record 45 cycles after its stripe result, at most 20 allowed
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
