@@ -579,6 +579,10 @@ stops after 20 failed checks:
    BENCH FAIL cycle 14698: localize listed opens, 0 aborted, no opens: localization
    record 45 cycles after its stripe result, at most 20 allowed
 
+With the bound at 80 and L2 counted as covered in every round, the same
+run fails on L2's 91 cycles in each of the first 20 rounds, so a listed
+localization as late as this one fails the run once the bound covers it.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
