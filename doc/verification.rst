@@ -310,7 +310,8 @@ Known weaknesses
   behind another localization.
 - No run puts a localization that waited behind another under the 80-cycle
   bound of the localization record, so the bound has not been checked on
-  a listed localization ("Listed localization behind opens").
+  a listed localization ("Listed localization behind opens"), and the
+  plan's count of at most 70 cycles for one is not shown by a run.
 - The final revision's latency condition (interface specification,
   "Throughput and latency in the final revision") rests on the plan's
   argument that the re-verify requests ahead of the oldest pending
@@ -541,9 +542,12 @@ The bound covers L1 in every round, since no earlier localization record
 is owed, and L2 only when L1's record left ahead of L2's stripe result. A
 covered delay above 80 cycles fails the run.
 
-The run passes on the final RTL, and ``signoff run
-signoff/lrc_scrub-final.toml --only bench`` passed 15 of 15 bench items
-with it, the run taking 24,398 cycles.
+The run passes on the final RTL, whose listed localizations keep their
+candidates in the slot row and read only their tag beside the lane work:
+``signoff run signoff/lrc_scrub-final.toml --only bench`` passed 15 of 15
+bench items with it, the run taking 24,323 cycles. On the earlier final RTL,
+whose listed localizations read their tag and mask before their lane work,
+it passed as well, taking 24,398 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -553,22 +557,28 @@ with it, the run taking 24,398 cycles.
      - L2's record after its result
      - L1's record after L2's result
      - Largest delay under the bound
-   * - all 24, controls included
+   * - all 24, controls included, present final RTL
+     - 45 cycles
+     - 88 cycles
+     - 43 cycles
+     - 45 cycles
+   * - all 24, controls included, earlier final RTL
      - 45 cycles
      - 91 cycles
      - 43 cycles
      - 45 cycles
 
-The opens do not delay L2's record, which comes 91 cycles after its stripe
-result with and without them. The bound does not cover L2 here, because
-L1's record leaves 43 cycles after L2's stripe result. Copies of the test
-that completed L2 1, 20 and 30 to 59 cycles behind L1, left up to 20 idle
-cycles before the opens or placed the abort among the opens changed L2's
-delay by at most two cycles. L2 waited for L1 while it completed up to 44 cycles
-behind L1, and L1's record then always left after L2's stripe result. From
-45 cycles on L2's result left after L1's record and L2's record followed 45
-cycles after its result. None of these inputs put a localization that
-waited behind another under the bound.
+The opens do not delay L2's record, which comes 88 cycles after its stripe
+result with and without them (91 on the earlier RTL). The bound does not
+cover L2 here, because L1's record leaves 43 cycles after L2's stripe
+result. On the earlier RTL, copies of the test that completed L2 1, 20 and
+30 to 59 cycles behind L1, left up to 20 idle cycles before the opens or
+placed the abort among the opens changed L2's delay by at most two cycles.
+L2 waited for L1 while it completed up to 44 cycles behind L1, and L1's
+record then always left after L2's stripe result. From 45 cycles on L2's
+result left after L1's record and L2's record followed 45 cycles after its
+result. None of these inputs put a localization that waited behind another
+under the bound.
 
 The check fails on a copy of the final sources in which
 ``LOCALIZATION_WAIT_LIMIT`` in ``tb/lrc_scrub_tb.sv`` is 20, run with
@@ -582,7 +592,7 @@ stops after 20 failed checks:
    record 45 cycles after its stripe result, at most 20 allowed
 
 With the bound at 80 and L2 counted as covered in every round, the same
-run fails on L2's 91 cycles in each of the first 20 rounds, so a listed
+run fails on L2's 91 cycles (earlier RTL) in each of the first 20 rounds, so a listed
 localization as late as this one fails the run once the bound covers it.
 
 Surviving mutants
