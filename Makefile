@@ -99,6 +99,15 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 	$(call report,6_final,func)
 	$(call report,6_final,shift)
 
+# clock means per instance (the top's registers, each partition with its
+# view's insertion) on a stage's database, for the routed ECO's clock stages
+CLOCK_STAGE ?= 5_route
+.PHONY: clock-means-lrc_scrub
+clock-means-lrc_scrub: clock-means-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_clock_means.tcl \
+	  REPORT_STAGE=$(CLOCK_STAGE) RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock_means
+	grep -E 'FLW-10(09|10|11)' build/$*/logs/asap7/$*/$(REVISION)/$(CLOCK_STAGE)_clock_means.log
+
 # hand-off views from the final database, one corner a session; the timing
 # views come from the flow constraints without set_driving_cell, whose cell the
 # timing model would count into every arc
