@@ -99,17 +99,15 @@ export ECO_PARTITION_EARLY_DERATE = 0.82
 # inputs, where flat timing found the miss.
 export ECO_PORT_HOLD_MARGIN = 20
 export ECO_PORT_HOLD_PORTS = scan_in*
-# One more stage of the clock structure's buffer in front of the clock pins of
-# lanes 1 and 3 and of the tracker (eco_repair.tcl): on top-eco-3's routed
-# database their branches reach the pins 17, 13 and (against the tracker's
-# later view insertion) 5 ps before the partitions' means line up at SS; with
-# each partition's view mean added, the instance means spread 17 ps at SS and
-# 23.7 ps at FF against the plan's 20, lanes 0 and 2 latest. A stage adds about
-# 18 ps at SS and 12 ps at FF, which brings the estimate to 14 and 11 ps.
-# The final revision's branches and partitions differ, so its stages are set
-# from its own routed database.
+# One more stage of the clock structure's buffer in front of the tracker's
+# clock pin (eco_repair.tcl): on top-route-13's routed database the instance
+# means (make clock-means-lrc_scrub) spread 18.6 ps at SS and 21.8 ps at FF
+# against the plan's 20, the tracker earliest and lanes 0 and 2 latest. A
+# stage adds about 18 ps at SS and 12 ps at FF, which brings the spread to
+# 16.2 and 18.3 ps. The final revision's branches and partitions differ, so
+# its stages are set from its own routed database.
 ifeq ($(REVISION),base)
-export ECO_CLOCK_STAGES = u_lane1/clk 1 u_lane3/clk 1 u_tracker/clk 1
+export ECO_CLOCK_STAGES = u_tracker/clk 1
 endif
 # dummy loads of the tree builder on a cluster net of the clock structure
 # (eco_repair.tcl), as found in top-signoff-4's build
