@@ -33,22 +33,24 @@ PASS, lane-signoff-7).
 The base tracker with the record queue places at 47.4% (48.05% before) and
 is globally routed with no overflow, setup +10.6 ps and hold +6.5 ps
 (tracker-route-13), once the clock gate of its input ports' registers went
-on an SLVT cell: behind the LVT gate they came 21 ps early at SS and 44 ps
-late at FF, and their hold cells missed setup by 18 ps (tracker-route-12).
-The final revision's tracker places at 50.4% against
-55% and is globally routed with setup +9.6 ps and hold +5.4 ps
-(tracker-final-5). The base top on the new tracker's views is globally
-routed with setup +7.0 ps and hold -5.3 ps at FF, no overflow, with its
-partitions' clock means 20 ps apart, for the routed ECO's clock stages and
-hold repair (top-route-12).
+on an SLVT cell. The final revision's tracker on the present RTL (with the
+mend of design review finding Q1) places at 50.7% against 55%, and its
+global route stops on a fault of the installed global router (GRT-0183, a
+heap underflow in 3D maze routing on a two-pin gate-copy clock net;
+tracker-final-6). The base top on the base tracker's global-route views is
+routed in detail to 12 markers in its six passes (top-route-13), with its
+partitions' clock means 18.6 ps apart at SS and 21.8 ps at FF; its routed
+ECO now puts one clock stage in front of the tracker alone.
 
-The detailed route of the tracker is the long step. On the RTL before the
-record queue, with the clock gates copied for register groups of 60 um, it
-went from 22,127 violations after the first pass to 16 after the
-thirteenth in 4 h 35 min on thirteen threads, and stood at 16 for three
-passes when it was stopped (tracker-route-11). Its last markers lie in one
-10 x 10 um spot at the west edge where the slot rows' arrival clock gates,
-their copies and their tree buffers fill about a quarter of the cell area.
+The detailed route of the tracker is the long step. tracker-route-14 (the
+base tracker of this RTL, thirteen threads) went from 21,471 violations
+after the first pass to 221 after the ninth in 4 h 13 min and had not
+finished when the session closed, so it left no database. From the fifth
+pass on it keeps fewer than two threads busy: most markers lie in two
+windows at the west edge, one of them holding 72 BUFx12 clock-tree buffers
+and about 20 arrival clock gates of different slot rows for 86 arrival
+flip-flops at 76% cell density, next to the M5 straps' via stacks every
+2.16 um. The earlier RTL's route behaved the same (tracker-route-11).
 
 The top's IR drop as the command judges it was a design miss on the
 routed top of an earlier RTL (2.67% VDD, 3.65% VSS against 2%,
@@ -59,11 +61,12 @@ is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12
-and top-final-5 come from builds on the RTL and flow of this README's
-commit; top-final-5 was built on the final tracker's views of
-tracker-final-4, before the tracker's input-port clock gates went on
-SLVT.
+runs/. Those of lane-signoff-7, tracker-route-13, tracker-route-14,
+tracker-final-6, top-route-12 and top-route-13 come from builds on the RTL
+and flow of this README's commit (the top's routed ECO clock stage
+excepted, which no routed ECO has used yet). tracker-final-5 and
+top-final-5 are of the final RTL before the mend of design review finding
+Q1; top-final-5 was built on the final tracker's views of tracker-final-4.
 The bench's figures come from `make test` on ac4c85b, whose RTL and bench
 are this commit's. Figures marked "earlier RTL" come from layouts of the
 tracker before the record queue (tracker-route-9 to tracker-route-11,
@@ -73,17 +76,17 @@ commit's design and stand until the rebuilt levels replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision +9.6, +5.4 ps; top: global route +7.0, -5.3 ps, final revision +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision before the Q1 mend +9.6, +5.4 ps; top: global route +7.0, -5.3 ps, final revision before the Q1 mend +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
 | skew over all flip-flops | at most 100 ps | lane 26.7 ps; earlier RTL: 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
 | static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; earlier RTL: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12; tracker-signoff-4, top-signoff-5 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.4%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-4 |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final before the Q1 mend 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12; tracker-signoff-4, top-signoff-5 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.7%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-6 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,535 after global routing: 91,383 | lane-signoff-7, tracker-route-13, top-route-12 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker and top of this RTL: not yet routed in detail; earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
@@ -101,6 +104,20 @@ levels):
   `localize_backlog_waiting`), every other fall comes with more than 36
   such records waiting, as the interface specification allows: 27 behind 47
   aborted slots, none in the other cases, in both revisions.
+- Design review finding Q1 (final revision): a localization waiting in the
+  list keeps its candidates in its slot row and starts its lane work at the
+  edge at which the record before it is written; only its tag is read from
+  the context macros, beside the lane work, and a read that has waited a
+  cycle holds grants back (1cbeb1a). The bench's `localize_listed_opens`
+  drives the review's case (a listed L2 behind a localized L1, 0 to 3
+  aborted stripes, a free slot opened in every cycle, 24 rounds) and checks
+  the 80-cycle bound: the covered delays reach 45 cycles, and L2's record,
+  which the bound does not cover, comes 88 cycles after its result with or
+  without the opens (91 on the earlier RTL). It fails with the bound at 20.
+  `signoff run signoff/lrc_scrub-final.toml --only bench` passed 15 of 15
+  items on the merged RTL (Verification, "Listed localization behind
+  opens"); the tracker properties pass (24 of 24) with at most three context
+  writes waiting.
 - The CI constraint check fails on every unconstrained endpoint in every
   mode; the exemption of clock-gated registers in the shift mode is gone,
   and `check-place-test` (the lane's shift constraints without the input
@@ -212,26 +229,30 @@ levels):
 Open:
 
 - The tracker and the top of both revisions on this RTL. The base
-  tracker (tracker-route-13) and the final tracker (tracker-final-5) are
-  globally routed with setup and hold met. The detailed
-  route takes over four and a half hours on thirteen threads and stalls in
-  the spot of the slot rows' arrival clock gates and tree buffers at the
-  west edge (tracker-route-11, earlier RTL). The base top is globally routed
-  on the new tracker's views (top-route-12); on the earlier tracker's views
-  it routed in detail to 3 markers after seven passes (top-route-10). Then
-  come the routed ECOs, the views, each level's sign-off, flat timing, flat
-  IR and scan, and the hand-off folders. The clock stages that the base
-  top's ECO puts in front of lanes 1 and 3 and the tracker
-  (`ECO_CLOCK_STAGES`) were read from top-eco-5's route (2e0f0cb) and are
-  to be read again from the new route.
+  tracker is globally routed with setup and hold met (tracker-route-13);
+  its detailed route had 221 markers left after nine passes in over four
+  hours and kept fewer than two threads busy from the fifth pass on, in two
+  windows at the west edge where the slot rows' arrival gates and their
+  tree buffers crowd the arrival flip-flops (tracker-route-14; the earlier
+  RTL's route stalled there too, tracker-route-11). Relieving that spot
+  (fewer tree buffers per arrival flip-flop, or room around the gates)
+  comes before the next route. The base top is routed in detail on the
+  tracker's global-route views (top-route-13, 12 markers for the routed
+  ECO); its routed ECO puts one clock stage in front of the tracker's clock
+  pin, read from that route's clock means (`make clock-means-lrc_scrub`).
+  Then come the routed ECOs on the tracker's routed views, the views, each
+  level's sign-off, flat timing, flat IR and scan, and the hand-off
+  folders.
 - Design review of the record queue (design review, "Record queue
-  review"): finding Q1 is fixed in the final RTL. A localization waiting in
-  the list starts its lane work at once and reads only its tag beside it,
-  so its localization record leaves at most 70 cycles after its stripe
-  result by the plan's count, and a stripe result's latency bound is met
-  with no cycle in hand. The base revision's 20-cycle latency condition now
-  includes `reverify_ready` held high, which is needed but not shown to be
-  sufficient behind a burst of four-group failures (Q2).
+  review"): the base revision's 20-cycle latency condition now includes
+  `reverify_ready` held high, which is needed but not shown to be
+  sufficient behind a burst of four-group failures (Q2). Finding Q1 is
+  mended in the final RTL (Closed), but the plan's counts behind the mend
+  (a listed localization's record at most 70 cycles after its stripe
+  result, a stripe result's latency 20 cycles against 20 while a
+  localization runs) are reasoned, not shown by a run: no bench input found
+  puts a listed localization under the 80-cycle bound (Verification,
+  "Listed localization behind opens").
 - The tracker's slew on the earlier RTL (tracker-signoff-5): 6 clock-gate
   enable pins at SS and 22 pins of a 53-load net at FF up to 332 ps against
   320 ps. The flow now repairs slew before detailed routing with 35% in
@@ -266,11 +287,14 @@ Open:
   specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
   pass.
 - The final revision: the lane passes sign-off and scan shift
-  (lane-signoff-7); the tracker with the record queue places at 50.4% and
-  is globally routed (tracker-final-5), and the top on the views of its
-  previous build (tracker-final-4) is globally routed with setup +5.2 ps
-  and hold -1.4 ps at FF, left to the routed ECO (top-final-5); neither has
-  a detailed route yet.
+  (lane-signoff-7); the tracker with the mend of Q1 places at 50.7%, and
+  its global route stops on the global router's GRT-0183 fault on the
+  clock net from a record register's gate copy to its tree's first buffer,
+  one row apart beside a strap's via column; a full global route in its
+  place stopped too (GRT-0187), so the place of that net has to change
+  (tracker-final-6). The top on the views of the final tracker before the
+  mend is globally routed with setup +5.2 ps and hold -1.4 ps at FF
+  (top-final-5) and is to be built again on the new tracker's views.
   `make check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
@@ -305,6 +329,11 @@ their own and stripe results eight retirement places, for the bench runs
 with records behind retiring stripes (`abort_chain_records`,
 `localize_backlog`), which found 383 falls against 2 behind 47 aborted
 stripes and 840 against 192 for 48 localized stripes in the final revision.
+One more followed in the final revision alone: 1cbeb1a lets a localization
+waiting in the list keep its candidates in its slot row and read only its
+tag from the context macros beside its lane work, for design review finding
+Q1 (a listed localization's context read could wait for as long as the host
+opened a slot in every cycle).
 
 ## Documents
 
@@ -337,10 +366,9 @@ the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
-of 1bb71da on a clean clone with an empty home folder passed 20 of 20
-checks in 27 minutes, beside layout runs on eight to twelve threads (b9c6814
-took 27 minutes alone). Later commits change documents, run records and the
-tracker's clock-tree script, which CI does not run. Other targets:
+of e347e9f on a clean clone with an empty home folder passed 20 of 20
+checks in 29 minutes, beside layout runs on fifteen threads (b9c6814 took
+27 minutes alone). Later commits change documents and run records. Other targets:
 
 | target | does |
 |---|---|
