@@ -1068,3 +1068,30 @@ parasitics once routed.
      - 0
      - not run
      - 2,101.2 (global route)
+   * - `top-route-13 <top-route-13.rst>`_
+     - ``lrc_scrub``
+     - detailed route of top-route-12, six passes; instance means 18.6 ps (SS) and 21.8 ps (FF) apart routed
+     - +19.3 (extracted)
+     - 0
+     - -0.8
+     - 0
+     - 12 markers
+     - 2,101.2 (global route)
+   * - `tracker-route-14 <tracker-route-14.rst>`_
+     - ``lrc_tracker``
+     - detailed route of tracker-route-13, not finished: 221 markers after nine passes, in two windows at the west edge
+     - not run
+     - 0
+     - not run
+     - 0
+     - 221 markers (unfinished)
+     - 6,948.2 (global route)
+   * - `tracker-final-6 <tracker-final-6.rst>`_
+     - ``lrc_tracker`` (final)
+     - the final tracker with the Q1 mend placed at 50.7%; global route stopped by the router's GRT-0183 fault
+     - -5.6 (placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,705.1 (placed)

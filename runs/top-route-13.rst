@@ -52,3 +52,10 @@ latest. One stage of the structure's buffer adds about 18 ps at SS and
 12 ps at FF; in front of the tracker's clock pin alone it would give 16.2
 and 18.3 ps. The stages of the routed ECO are set once the tracker's
 routed views are in.
+
+With the extraction of the finished routed database (the flow's
+``do-finish``), the routed ECO's first step reads:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO: worst setup 19.3 ps, hold -0.8 ps before
