@@ -1095,3 +1095,12 @@ parasitics once routed.
      - not run
      - not run
      - 6,705.1 (placed)
+   * - `top-eco-6 <top-eco-6.rst>`_
+     - ``lrc_scrub``
+     - routed ECO of top-route-13 on the tracker's global-route views (a rehearsal): one clock stage before the tracker, 227 hold buffers; instance means 16.3 ps (SS) and 18.1 ps (FF) apart
+     - +28.8 (extracted)
+     - 0
+     - +0.3 before the second pass's repair
+     - 0
+     - 0 after the first pass's route
+     - not run

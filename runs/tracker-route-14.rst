@@ -38,3 +38,15 @@ its 100 um2 (47.4% over the block), of which 17.4 um2 are clock buffers and
 different slot rows for 86 arrival flip-flops. The slot rows' arrival bits
 of one chunk meet here from every row, and each row's gate copy builds a
 tree of its own for the two or three flip-flops of that row in the window.
+
+In that window the clock cells are 30 root buffers (``clkbuf_0_*``) with a
+fanout of two, each beside its gate copy, and 31 first-level buffers with a
+fanout of 4 to 9: every gate copy's tree, for its 7 to 16 flip-flops, is a
+BUFx12 that drives two more. Two trials of the clock tree on this build's
+placed database (not committed) left the window's clock-cell area where it
+was: sink clusters of up to 30 within 60 um (``CTS_CLUSTER_SIZE``,
+``CTS_CLUSTER_DIAMETER``) gave 1,776 BUFx12 against 1,910 in the block and
+17.0 um2 against 17.4 um2 in the window, and BUFx4f as the clusters'
+buffer gave 17.1 um2; setup and the insertion ranges stayed within 4 ps.
+The root buffer of fanout two on each gate copy's net is what the window
+could lose.
