@@ -37,26 +37,10 @@ proc is_tree_buffer {inst} {
   return [get_property [get_cells [$inst getName]] is_buffer]
 }
 
-# late rising arrival at a pin in one scene, in ps
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
 proc scene_arrival {pin_name scene} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [string match {*(clock prop)*} $tag]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$arrival eq "" || $time > $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
-    utl::error FLW 984 "$pin_name has no propagated clock arrival in $scene"
-  }
-  return $arrival
+  return [pin_clock_arrival [get_pins $pin_name] $scene]
 }
 
 proc iterm_name {iterm} {

@@ -13,27 +13,7 @@ if {[env_var_equals REPORT_PARASITICS placement]} {
 }
 sta::find_timing
 
-# latest rising clock arrival in one scene, in ps
-proc scene_arrival {pin scene} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [string match {*(clock prop)*} $tag]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$arrival eq "" || $time > $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
-    utl::error FLW 1005 "[get_full_name $pin] has no propagated clock arrival in $scene"
-  }
-  return $arrival
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # a partition's mean insertion from its view next to its Liberty
 proc view_insertion {master scene} {
@@ -63,7 +43,7 @@ foreach scene {slow fast} {
     if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set arrival [scene_arrival $pin $scene]
+    set arrival [pin_clock_arrival $pin $scene]
     set sum [expr {$sum + $arrival}]
     incr count
     if {$earliest eq "" || $arrival < $earliest} {
@@ -86,7 +66,7 @@ foreach scene {slow fast} {
     if {$master ni {lrc_lane lrc_tracker}} {
       continue
     }
-    set arrival [scene_arrival [get_pins [$inst getName]/clk] $scene]
+    set arrival [pin_clock_arrival [get_pins [$inst getName]/clk] $scene]
     set insertion [view_insertion $master $scene]
     lappend means [list [$inst getName] [expr {$arrival + $insertion}]]
     utl::info FLW 1010 [format "%s: %s pin %.1f ps + view %.1f ps = %.1f ps" \

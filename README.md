@@ -39,8 +39,12 @@ global route stops on a fault of the installed global router (GRT-0183, a
 heap underflow in 3D maze routing on a two-pin gate-copy clock net;
 tracker-final-6). The base top on the base tracker's global-route views is
 routed in detail to 12 markers in its six passes (top-route-13), with its
-partitions' clock means 18.6 ps apart at SS and 21.8 ps at FF; its routed
-ECO now puts one clock stage in front of the tracker alone.
+partitions' clock means 18.6 ps apart at SS and 21.8 ps at FF. Its routed
+ECO, rehearsed on the tracker's global-route views (top-eco-6), puts one
+clock stage in front of the tracker alone, which brings the means to
+16.3 ps and 18.1 ps apart, repairs hold with 227 buffers and routes again
+to no violation: setup +28.8 ps and hold +0.3 ps on its first pass's
+extraction.
 
 The detailed route of the tracker is the long step. tracker-route-14 (the
 base tracker of this RTL, thirteen threads) went from 21,471 violations
@@ -62,9 +66,9 @@ is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
 
 Figures come from the runs named in the last column, whose records are in
 runs/. Those of lane-signoff-7, tracker-route-13, tracker-route-14,
-tracker-final-6, top-route-12 and top-route-13 come from builds on the RTL
-and flow of this README's commit (the top's routed ECO clock stage
-excepted, which no routed ECO has used yet). tracker-final-5 and
+tracker-final-6, top-route-12, top-route-13 and top-eco-6 come from builds
+on the RTL and flow of this README's commit; top-eco-6 is a rehearsal of
+the top's routed ECO on the tracker's global-route views. tracker-final-5 and
 top-final-5 are of the final RTL before the mend of design review finding
 Q1; top-final-5 was built on the final tracker's views of tracker-final-4.
 The bench's figures come from `make test` on ac4c85b, whose RTL and bench
@@ -239,7 +243,9 @@ Open:
   comes before the next route. The base top is routed in detail on the
   tracker's global-route views (top-route-13, 12 markers for the routed
   ECO); its routed ECO puts one clock stage in front of the tracker's clock
-  pin, read from that route's clock means (`make clock-means-lrc_scrub`).
+  pin, read from that route's clock means (`make clock-means-lrc_scrub`),
+  and its rehearsal on the tracker's global-route views routed to no
+  violation with the instance means 16.3 and 18.1 ps apart (top-eco-6).
   Then come the routed ECOs on the tracker's routed views, the views, each
   level's sign-off, flat timing, flat IR and scan, and the hand-off
   folders.
@@ -378,6 +384,7 @@ checks in 29 minutes, beside layout runs on fifteen threads (b9c6814 took
 | `make flat-ir`, `flat-ir-test` | static IR drop of the whole engine with every level's cells and grid, and its bad case |
 | `make flat-timing`, `flat-timing-test` | flat timing across every level's final netlist and SPEF, and its bad case |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RESUME=1` goes on with the run in build/signoff-all, keeping the steps that passed on unchanged sources |
+| `make clock-means-lrc_scrub` | each instance's clock mean at SS and FF (the top's registers; each partition's clock pin plus its view's insertion) on the database of `CLOCK_STAGE` (default 5_route), for the routed ECO's clock stages |
 | `make views-LEVEL` | a partition's hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) from its final database |
 | `make views-early` | the partitions' views from their latest database, for the top |
 | `make early-LEVEL`, `early-synth-LEVEL` | early sign-off on the placed database or the netlist |
