@@ -68,3 +68,6 @@ The stage moved the tracker 16.8 ps later at SS and 11.0 ps at FF, and the
 spread came to 16.3 and 18.1 ps against 20 (18.6 and 21.8 before), as
 estimated. The top's own registers are now the earliest instance at FF,
 9.1 ps before the middle.
+
+The second pass's route of its 160 nets was still running when the
+session closed.

@@ -48,7 +48,7 @@ extraction.
 
 The detailed route of the tracker is the long step. tracker-route-14 (the
 base tracker of this RTL, thirteen threads) went from 21,471 violations
-after the first pass to 221 after the ninth in 4 h 13 min and had not
+after the first pass to 130 after the eleventh in 4 h 50 min and had not
 finished when the session closed, so it left no database. From the fifth
 pass on it keeps fewer than two threads busy: most markers lie in two
 windows at the west edge, one of them holding 72 BUFx12 clock-tree buffers
@@ -90,7 +90,7 @@ commit's design and stand until the rebuilt levels replace them.
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.7%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-6 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,535 after global routing: 91,383 | lane-signoff-7, tracker-route-13, top-route-12 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished, 130 markers after eleven passes (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
@@ -234,8 +234,8 @@ Open:
 
 - The tracker and the top of both revisions on this RTL. The base
   tracker is globally routed with setup and hold met (tracker-route-13);
-  its detailed route had 221 markers left after nine passes in over four
-  hours and kept fewer than two threads busy from the fifth pass on, in two
+  its detailed route had 130 markers left after eleven passes in 4 h 50
+  min and kept fewer than two threads busy from the fifth pass on, in two
   windows at the west edge where the slot rows' arrival gates and their
   tree buffers crowd the arrival flip-flops (tracker-route-14; the earlier
   RTL's route stalled there too, tracker-route-11). Relieving that spot
