@@ -11,7 +11,7 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level of the base revision with the partitions after its routed ECO, tracker RTL before the mend (top-eco-5; written by the flow's final report)](runs/lrc_scrub-route.png)
+![Routed top level of the base revision after the first pass of its routed ECO, rehearsed on the tracker's global-route views (top-eco-6; written by the flow's final report)](runs/lrc_scrub-route.png)
 
 ![Routed top level of the final revision, tracker RTL before the mend (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
@@ -20,7 +20,8 @@ changed again after its last layouts: records of accepted transfers now
 wait in a 48-entry record queue of their own and stripe results in eight
 retirement places, aborted stripes can be granted in consecutive cycles,
 and grants no longer reserve re-verify entries (48513ca and 6f96f46, both
-revisions, merged in ef8619b). With both output streams ready, `in_ready`
+revisions, merged in ef8619b); in the final revision a localization waiting
+in the list now reads only its tag (1cbeb1a, design review finding Q1). With both output streams ready, `in_ready`
 now falls, besides drain and re-drain steps, only when more than 36 error
 and register records wait (interface specification, "Backpressure"). So
 the tracker and the top of both revisions are being built again, and every
@@ -42,7 +43,7 @@ routed in detail to 12 markers in its six passes (top-route-13), with its
 partitions' clock means 18.6 ps apart at SS and 21.8 ps at FF. Its routed
 ECO, rehearsed on the tracker's global-route views (top-eco-6), puts one
 clock stage in front of the tracker alone, which brings the means to
-16.3 ps and 18.1 ps apart, repairs hold with 227 buffers and routes again
+16.3 ps and 18.1 ps apart, repairs hold with 223 buffers and routes again
 to no violation: setup +28.8 ps and hold +0.3 ps on its first pass's
 extraction.
 
