@@ -375,7 +375,9 @@ the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
 of e347e9f on a clean clone with an empty home folder passed 20 of 20
 checks in 29 minutes, beside layout runs on fifteen threads (b9c6814 took
-27 minutes alone). Later commits change documents and run records. Other targets:
+27 minutes alone). Later commits change documents, run records,
+signoff/pending's text and the flow scripts of the top's clock structure
+and clock-means report, which CI does not run. Other targets:
 
 | target | does |
 |---|---|
