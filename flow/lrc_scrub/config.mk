@@ -104,7 +104,8 @@ export ECO_PORT_HOLD_PORTS = scan_in*
 # means (make clock-means-lrc_scrub) spread 18.6 ps at SS and 21.8 ps at FF
 # against the plan's 20, the tracker earliest and lanes 0 and 2 latest. A
 # stage adds about 18 ps at SS and 12 ps at FF, which brings the spread to
-# 16.2 and 18.3 ps. The final revision's branches and partitions differ, so
+# 16.2 and 18.3 ps (16.3 and 18.1 ps on top-eco-6's first pass, on the
+# tracker's global-route views). The final revision's branches and partitions differ, so
 # its stages are set from its own routed database.
 ifeq ($(REVISION),base)
 export ECO_CLOCK_STAGES = u_tracker/clk 1
