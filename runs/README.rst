@@ -1079,12 +1079,12 @@ parasitics once routed.
      - 2,101.2 (global route)
    * - `tracker-route-14 <tracker-route-14.rst>`_
      - ``lrc_tracker``
-     - detailed route of tracker-route-13, not finished: 130 markers after eleven passes, in two windows at the west edge
+     - detailed route of tracker-route-13, not finished: 76 markers after twelve passes, in two windows at the west edge
      - not run
      - 0
      - not run
      - 0
-     - 130 markers (unfinished)
+     - 76 markers (unfinished)
      - 6,948.2 (global route)
    * - `tracker-final-6 <tracker-final-6.rst>`_
      - ``lrc_tracker`` (final)

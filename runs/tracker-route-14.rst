@@ -21,6 +21,7 @@ closed, so it left no database; the figures are from its log.
    8         221             23 min      42 min
    9         190             27 min      54 min
    10        130             21 min      41 min
+   11         76             19 min      34 min
 
 Against tracker-route-11 (RTL before the record queue): 21,471 against
 22,127 after the first pass and 377 against 379 after the sixth. From the
@@ -53,6 +54,6 @@ buffer gave 17.1 um2; setup and the insertion ranges stayed within 4 ps.
 The root buffer of fanout two on each gate copy's net is what the window
 could lose.
 
-The last passes took 21 to 27 minutes each and removed about a third of
-the markers each (190, then 130); at that rate some ten more passes, over
-three hours, would be needed.
+The last passes took 21 to 27 minutes each and removed a third to two fifths
+of the markers each (190, 130, then 76); at that rate some eight more
+passes, about three hours, would be needed.

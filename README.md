@@ -49,7 +49,7 @@ extraction.
 
 The detailed route of the tracker is the long step. tracker-route-14 (the
 base tracker of this RTL, thirteen threads) went from 21,471 violations
-after the first pass to 130 after the eleventh in 4 h 50 min and had not
+after the first pass to 76 after the twelfth in 5 h 10 min and had not
 finished when the session closed, so it left no database. From the fifth
 pass on it keeps fewer than two threads busy: most markers lie in two
 windows at the west edge, one of them holding 72 BUFx12 clock-tree buffers
@@ -91,7 +91,7 @@ commit's design and stand until the rebuilt levels replace them.
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.7%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-6 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,535 after global routing: 91,383 | lane-signoff-7, tracker-route-13, top-route-12 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished, 130 markers after eleven passes (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished, 76 markers after twelve passes (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
 
 ## Status
 
@@ -235,7 +235,7 @@ Open:
 
 - The tracker and the top of both revisions on this RTL. The base
   tracker is globally routed with setup and hold met (tracker-route-13);
-  its detailed route had 130 markers left after eleven passes in 4 h 50
+  its detailed route had 76 markers left after twelve passes in 5 h 10
   min and kept fewer than two threads busy from the fifth pass on, in two
   windows at the west edge where the slot rows' arrival gates and their
   tree buffers crowd the arrival flip-flops (tracker-route-14; the earlier
@@ -373,11 +373,10 @@ the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
-of e347e9f on a clean clone with an empty home folder passed 20 of 20
-checks in 29 minutes, beside layout runs on fifteen threads (b9c6814 took
-27 minutes alone). Later commits change documents, run records,
-signoff/pending's text and the flow scripts of the top's clock structure
-and clock-means report, which CI does not run. Other targets:
+of 5dfdb00 on a clean clone with an empty home folder passed 20 of 20
+checks in 33 minutes, beside layout runs on fifteen threads (b9c6814 took
+27 minutes alone). Later commits change documents, run records, a comment
+of the top's configuration and signoff/pending's text. Other targets:
 
 | target | does |
 |---|---|
