@@ -41,11 +41,21 @@ export PDN_MACRO_HALO = 1
 # copies against 533, 1,439 fewer cells and the same spread after global
 # routing, and leaves 7% fewer violations after the first pass (tracker-clone-60).
 export CTS_CLONE_GATES = 60
-# The gates keep the builder's tree below them. With each gate driving its
-# registers itself (CTS_GATE_DIRECT, cts_gate_direct.tcl) the block lost 2,774
-# cells and 3.7 points of routed utilization, but detailed routing's first
-# pass ran a quarter longer and left twice the violations at 70%
-# (tracker-route-6).
+# Gates of at most 16 registers drive them directly (cts_gate_direct.tcl),
+# the larger ones keep the builder's tree. Every slot row's arrival gate has
+# copies at the same group centres at the west edge, each with a root buffer
+# and two or three cluster buffers, and the detailed route's last markers sat
+# in those 10 um windows at 76% cell area (tracker-route-14). Direct, the block
+# loses 1,074 tree buffers (tracker-direct-16), the windows come to 62% and
+# 58%, and slack at global route stays within 1 ps. With every gate direct
+# and gate copies within 25 um, detailed routing's first pass ran a quarter
+# longer and left twice the violations (tracker-route-6).
+export CTS_GATE_DIRECT = 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L
+# The trees get no non-default rule: the double spacing of every gate tree's
+# root net crowded those windows, and on the final revision the global router
+# stopped (GRT-0183) on a gate copy's net beside a strap's via column.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list $(CTS_BUF_LIST) -apply_ndr none
 # Early leaf groups get stages of the tree's buffer in front of their leaf
 # driver, about 20 ps each at SS (cts_leaf_balance.tcl).
 export CTS_LEAF_STAGE_PS = 20
