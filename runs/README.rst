@@ -1095,6 +1095,24 @@ parasitics once routed.
      - not run
      - not run
      - 6,705.1 (placed)
+   * - `tracker-direct-16 <tracker-direct-16.rst>`_
+     - ``lrc_tracker``
+     - trial: gates of at most 16 registers drive them directly, no non-default rule on the trees; 1,074 fewer tree buffers, the west-edge windows at 62% and 58% against 76% and 69%
+     - +10.1 (global route)
+     - 0
+     - +8.9 (global route)
+     - 0
+     - not run
+     - 6,727.3 (global route)
+   * - `tracker-final-ndr <tracker-final-ndr.rst>`_
+     - ``lrc_tracker`` (final)
+     - trial: the final tracker's tree without non-default rules; the global route passes where tracker-final-6's stopped on GRT-0183
+     - +10.0 (global route)
+     - 0
+     - +7.0 (global route)
+     - 0
+     - not run
+     - 7,364.6 (global route)
    * - `top-eco-6 <top-eco-6.rst>`_
      - ``lrc_scrub``
      - routed ECO of top-route-13 on the tracker's global-route views (a rehearsal): one clock stage before the tracker, 227 hold buffers; instance means 16.3 ps (SS) and 18.1 ps (FF) apart
