@@ -41,16 +41,20 @@ export PDN_MACRO_HALO = 1
 # copies against 533, 1,439 fewer cells and the same spread after global
 # routing, and leaves 7% fewer violations after the first pass (tracker-clone-60).
 export CTS_CLONE_GATES = 60
-# Gates of at most 16 registers drive them directly (cts_gate_direct.tcl),
-# the larger ones keep the builder's tree. Every slot row's arrival gate has
-# copies at the same group centres at the west edge, each with a root buffer
-# and two or three cluster buffers, and the detailed route's last markers sat
-# in those 10 um windows at 76% cell area (tracker-route-14). Direct, the block
-# loses 1,074 tree buffers (tracker-direct-16), the windows come to 62% and
-# 58%, and slack at global route stays within 1 ps. With every gate direct
-# and gate copies within 25 um, detailed routing's first pass ran a quarter
-# longer and left twice the violations (tracker-route-6).
-export CTS_GATE_DIRECT = 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L
+# Gates of at most 16 registers drive them through one buffer at their
+# registers' centre (cts_gate_direct.tcl), the larger ones keep the builder's
+# tree. Every slot row's arrival gate has copies at the same group centres at
+# the west edge, each with a root buffer and two or three cluster buffers, and
+# the detailed route's last markers sat in those 10 um windows at 76% cell
+# area (tracker-route-14). With the gates driving their registers themselves
+# the block lost 1,074 tree buffers, the windows came to 62% and 58%
+# (tracker-direct-16), and the route ended clean in 17 minutes, but groups
+# spanning 40 to 55 um saw 97 ps of clock slew at TT against 60
+# (tracker-route-15). With every gate direct and gate copies within 25 um,
+# detailed routing's first pass ran a quarter longer and left twice the
+# violations (tracker-route-6).
+export CTS_GATE_DIRECT = 16 ICGx1_ASAP7_75t_L
+export CTS_GATE_BUFFER = $(CTS_BUF_LIST)
 # The trees get no non-default rule: the double spacing of every gate tree's
 # root net crowded those windows, and on the final revision the global router
 # stopped (GRT-0183) on a gate copy's net beside a strap's via column.

@@ -21,6 +21,18 @@ foreach {count cell} $::env(CTS_GATE_DIRECT) {
 }
 set sink_limit [lindex $gate_sizes end 0]
 
+# Driven straight from the gate, groups of 16 spanning 40 to 55 um came to
+# 97 ps of clock slew at TT against 60 (tracker-route-15). With
+# CTS_GATE_BUFFER each gate drives one such buffer at its registers' centre.
+set leaf_master NULL
+set leaf_index 0
+if {[env_var_exists_and_non_empty CTS_GATE_BUFFER]} {
+  set leaf_master [[ord::get_db] findMaster $::env(CTS_GATE_BUFFER)]
+  if {$leaf_master eq "NULL"} {
+    utl::error FLW 945 "no cell $::env(CTS_GATE_BUFFER) for CTS_GATE_BUFFER"
+  }
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -83,9 +95,28 @@ foreach gate [$block getInsts] {
   if {![llength $buffers] || [llength $sinks] > $sink_limit} {
     continue
   }
+  set leaf_net $gated
+  if {$leaf_master ne "NULL"} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name "gate_leaf_[incr leaf_index]"
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block "${name}_clk"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [output_iterm $leaf] connect $leaf_net
+    $leaf setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $leaf setPlacementStatus PLACED
+  }
   foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $gated
+    $iterm connect $leaf_net
   }
   foreach buffer $buffers {
     set output [[output_iterm $buffer] getNet]
@@ -103,7 +134,7 @@ foreach gate [$block getInsts] {
   }
   incr direct
 }
-utl::info FLW 940 "$direct clock gates drive their registers directly, $removed tree buffers removed"
+utl::info FLW 940 "$direct clock gates drive their registers directly or through one buffer ($leaf_index), $removed tree buffers removed"
 
 # the chain of single buffers in front of the register tree
 set regs_net [$block findNet clk_regs]
