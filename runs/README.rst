@@ -1113,6 +1113,33 @@ parasitics once routed.
      - 0
      - not run
      - 7,364.6 (global route)
+   * - `tracker-route-15 <tracker-route-15.rst>`_
+     - ``lrc_tracker``
+     - routed clean in 16 min 40 s with the direct gates; sign-off failed on clock slew, 97 ps at TT against 60 on gates driving 16 registers over 40 to 55 um
+     - +10.0 (after the ECO)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 6,771.7 (routed)
+   * - `tracker-buffer-16 <tracker-buffer-16.rst>`_
+     - ``lrc_tracker``
+     - trial: one BUFx12 between each small gate and its registers; worst clock slew 53.3 ps at TT on the global route's estimate
+     - +9.1 (global route)
+     - 0
+     - +8.6 (global route)
+     - 0
+     - not run
+     - 6,776.5 (global route)
+   * - `tracker-route-16 <tracker-route-16.rst>`_
+     - ``lrc_tracker``
+     - routed clean in 19 min 56 s, ECO with nothing to do, SIGNOFF PASS
+     - +7.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,760.7 (routed)
    * - `top-eco-6 <top-eco-6.rst>`_
      - ``lrc_scrub``
      - routed ECO of top-route-13 on the tracker's global-route views (a rehearsal): one clock stage before the tracker, 227 hold buffers; instance means 16.3 ps (SS) and 18.1 ps (FF) apart
