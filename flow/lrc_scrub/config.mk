@@ -99,16 +99,16 @@ export ECO_PARTITION_EARLY_DERATE = 0.82
 # inputs, where flat timing found the miss.
 export ECO_PORT_HOLD_MARGIN = 20
 export ECO_PORT_HOLD_PORTS = scan_in*
-# One more stage of the clock structure's buffer in front of the tracker's
-# clock pin (eco_repair.tcl): on top-route-13's routed database the instance
-# means (make clock-means-lrc_scrub) spread 18.6 ps at SS and 21.8 ps at FF
-# against the plan's 20, the tracker earliest and lanes 0 and 2 latest. A
-# stage adds about 18 ps at SS and 12 ps at FF, which brings the spread to
-# 16.2 and 18.3 ps (16.3 and 18.1 ps on top-eco-6's first pass, on the
-# tracker's global-route views). The final revision's branches and partitions differ, so
-# its stages are set from its own routed database.
+# Stages of the clock structure's buffer in front of the tracker's clock pin
+# (eco_repair.tcl). On top-route-13's routed database with the routed
+# tracker of tracker-route-16, the instance means (make clock-means-lrc_scrub)
+# spread 35.4 ps at SS and 35.1 ps at FF against the plan's 20, the tracker
+# earliest (429.4 and 284.7 ps) and lanes 0 and 2 latest. A stage adds about
+# 18 ps at SS and 12 ps at FF (top-eco-6), so one stage leaves 22.6 ps at FF
+# and two bring the spread to 16.7 and 18.3 ps. The final revision's branches
+# and partitions differ, so its stages are set from its own routed database.
 ifeq ($(REVISION),base)
-export ECO_CLOCK_STAGES = u_tracker/clk 1
+export ECO_CLOCK_STAGES = u_tracker/clk 2
 endif
 # dummy loads of the tree builder on a cluster net of the clock structure
 # (eco_repair.tcl), as found in top-signoff-4's build
