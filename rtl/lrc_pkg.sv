@@ -13,10 +13,11 @@ package lrc_pkg;
   // transfers accepted and not yet processed by the tracker, and the room
   // for their records
   parameter int INFLIGHT = 10;
-  parameter int REPORT_DEPTH = 48;
+  parameter int REPORT_DEPTH = 70;
 
-  // granted stripes held by the retirement unit
-  parameter int STRIPES = 8;
+  // granted stripes held by the retirement unit, enough for one aborted
+  // stripe's grant in every cycle
+  parameter int STRIPES = 10;
 
   // request kinds, top to tracker
   parameter logic [2:0] REQ_BEAT = 3'd0;

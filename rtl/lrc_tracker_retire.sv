@@ -41,9 +41,16 @@ module lrc_tracker_retire
   localparam int ENTRY_BITS = $clog2(STRIPES);
   localparam int USED_BITS = $clog2(STRIPES + 1);
 
+  function automatic logic [ENTRY_BITS-1:0] advance(input logic [ENTRY_BITS-1:0] pointer);
+    if (pointer == ENTRY_BITS'(STRIPES - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
   // granted stripes
   // An entry is held from the grant until its stripe result has left and
-  // its re-verify requests are written.
+  // its re-verify words are written.
   logic [5:0]  stripe_slot_entry [STRIPES];
   logic        stripe_aborted_entry [STRIPES];
   logic [23:0] stripe_tag_entry [STRIPES];
@@ -53,6 +60,7 @@ module lrc_tracker_retire
   logic [2:0]  stripe_global [STRIPES];
   logic [ENTRY_BITS-1:0] push_pointer;
   logic [ENTRY_BITS-1:0] decide_pointer;
+  logic [ENTRY_BITS-1:0] decide_following;
   logic [ENTRY_BITS-1:0] request_pointer;
   logic [ENTRY_BITS-1:0] leaving_pointer;
   logic [USED_BITS-1:0]  stripes_used;
@@ -140,7 +148,7 @@ module lrc_tracker_retire
   logic        pushed;
   logic        decide_clk;
 
-  assign decide_next = decide ? decide_pointer + 1'b1 : decide_pointer;
+  assign decide_next = decide ? decide_following : decide_pointer;
   assign next_mask = stripe_mask_entry[decide_next];
 
   always_ff @(posedge clk) begin
@@ -173,24 +181,31 @@ module lrc_tracker_retire
   assign stripe_failed_global = checked_global & stripe_nonzero[6:4];
 
   // re-verify requests in ascending group order
-  // A decided stripe writes one request a cycle while the queue has a free
-  // entry, and keeps its entry here until the last is written, so its
-  // result does not wait for the queue.
+  // A decided stripe writes its first request as one word, with its later
+  // failing groups in bits 3 to 1, and when there are later groups a second
+  // word with the tag and the expected chunks of groups 1 to 3. Two words
+  // carry up to four requests, so the macro's single write port keeps pace
+  // with stripes decided two cycles apart. The stripe keeps its entry here
+  // until its last word is written, so its result does not wait for the
+  // queue.
   logic        queue_space;
   logic        request_active;
   logic [3:0]  pending;
   logic [3:0]  lowest;
+  logic [3:0]  later;
   logic [1:0]  request_group;
   logic [30:0] request_mask;
   logic        request_write;
+  logic        second_due;
   logic        stripe_done;
 
   assign request_active = (stripes_decided != '0);
   assign pending = stripe_pending[request_pointer];
   assign lowest = pending & -pending;
+  assign later = pending & ~lowest;
   assign request_mask = stripe_mask_entry[request_pointer];
   assign request_write = request_active && (pending != '0) && queue_space;
-  assign stripe_done = request_active && ((pending & ~lowest) == '0) && ((pending == '0) || queue_space);
+  assign stripe_done = request_active && ((pending == '0) || (queue_space && (second_due || (later == '0))));
 
   always_comb begin
     request_group = 2'd0;
@@ -207,13 +222,22 @@ module lrc_tracker_retire
         stripe_pending[i] <= stripe_failed_local;
         stripe_local[i] <= stripe_failed_local;
         stripe_global[i] <= stripe_failed_global;
-      end else if (request_write && (request_pointer == ENTRY_BITS'(i))) begin
-        stripe_pending[i] <= pending & ~lowest;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_due <= 1'b0;
+    end else if (request_write) begin
+      second_due <= !second_due && (later != '0);
+    end
+  end
+
   logic [6:0]  group_chunks;
+  logic [20:0] later_chunks;
+  logic [45:0] first_word;
+  logic [45:0] second_word;
   logic [45:0] request_word;
 
   always_comb begin
@@ -223,9 +247,14 @@ module lrc_tracker_retire
         group_chunks = {request_mask[24 + g], request_mask[6 * g +: 6]};
       end
     end
+    for (int g = 1; g < 4; g++) begin
+      later_chunks[7 * (g - 1) +: 7] = {request_mask[24 + g], request_mask[6 * g +: 6]};
+    end
   end
 
-  assign request_word = {stripe_tag_entry[request_pointer], stripe_slot_entry[request_pointer], request_group, stripe_global[request_pointer], group_chunks, 4'd0};
+  assign first_word = {stripe_tag_entry[request_pointer], stripe_slot_entry[request_pointer], request_group, stripe_global[request_pointer], group_chunks, later[3:1], 1'b0};
+  assign second_word = {stripe_tag_entry[request_pointer], later_chunks, 1'b0};
+  assign request_word = second_due ? second_word : first_word;
 
   // decided stripe results, read by the report writer
   assign leaving_valid = (results_waiting != '0);
@@ -235,7 +264,7 @@ module lrc_tracker_retire
   assign leaving_failed_global = stripe_global[leaving_pointer];
   assign leaving_aborted = stripe_aborted_entry[leaving_pointer];
 
-  // An entry is free once its result has left and its requests are written,
+  // An entry is free once its result has left and its words are written,
   // whichever comes last, so the entries in use are the granted stripes not
   // yet decided and the longer of the two waits behind the decision.
   logic [USED_BITS-1:0] decided_next;
@@ -250,6 +279,7 @@ module lrc_tracker_retire
     if (!rst_n) begin
       push_pointer <= '0;
       decide_pointer <= '0;
+      decide_following <= ENTRY_BITS'(1);
       request_pointer <= '0;
       leaving_pointer <= '0;
       stripes_used <= '0;
@@ -258,16 +288,17 @@ module lrc_tracker_retire
       results_waiting <= '0;
     end else begin
       if (context_valid) begin
-        push_pointer <= push_pointer + 1'b1;
+        push_pointer <= advance(push_pointer);
       end
       if (decide) begin
-        decide_pointer <= decide_pointer + 1'b1;
+        decide_pointer <= decide_following;
+        decide_following <= advance(decide_following);
       end
       if (stripe_done) begin
-        request_pointer <= request_pointer + 1'b1;
+        request_pointer <= advance(request_pointer);
       end
       if (leaving_taken) begin
-        leaving_pointer <= leaving_pointer + 1'b1;
+        leaving_pointer <= advance(leaving_pointer);
       end
       stripes_used <= granted_next + ((decided_next > waiting_next) ? decided_next : waiting_next);
       stripes_granted <= granted_next;
@@ -277,8 +308,8 @@ module lrc_tracker_retire
   end
 
   // re-verify queue
-  // The head request is read from the macro ahead of its turn and, unless
-  // it leaves at once, kept in head_word, since the macro's read port does
+  // The head word is read from the macro ahead of its turn and, unless it
+  // is used up at once, kept in head_word, since the macro's read port does
   // not hold its data. A push is then decided from the registered ready in
   // the same cycle as a report push, so after the egress lowers its ready
   // at most four pushes arrive on either stream: the one in the cycle that
@@ -292,12 +323,13 @@ module lrc_tracker_retire
   logic        head_loaded;
   logic        head_fresh;
   logic [45:0] head_word;
+  logic [45:0] head_request;
+  logic        head_taken;
   logic        head_clk;
 
   assign queue_space = (queue_room != '0);
-  assign reverify_push = head_loaded && reverify_ready;
-  assign queue_fetch = (queue_count != '0) && (!head_loaded || reverify_push);
-  assign reverify_word = head_fresh ? queue_data : head_word;
+  assign head_request = head_fresh ? queue_data : head_word;
+  assign queue_fetch = (queue_count != '0) && (!head_loaded || head_taken);
 
   lrc_queue_32x46 u_queue (
     .clk(clk),
@@ -312,7 +344,7 @@ module lrc_tracker_retire
 
   lrc_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_fresh && !reverify_push),
+    .enable(head_fresh && !head_taken),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
@@ -321,7 +353,56 @@ module lrc_tracker_retire
     head_word <= queue_data;
   end
 
-  // An entry returns to the room when it is pushed, not when it is read.
+  // A first word with later groups leaves its slot and global syndromes
+  // here, and the second word behind it is the head until its last group
+  // has left.
+  logic        expanding;
+  logic [2:0]  expand_groups;
+  logic [2:0]  expand_lowest;
+  logic [1:0]  expand_group;
+  logic [5:0]  expand_slot;
+  logic [2:0]  expand_global;
+  logic [6:0]  expand_chunks;
+  logic [45:0] expand_word;
+
+  assign expand_lowest = expand_groups & -expand_groups;
+  assign expand_group = expand_lowest[0] ? 2'd1 : (expand_lowest[1] ? 2'd2 : 2'd3);
+
+  always_comb begin
+    expand_chunks = '0;
+    for (int g = 1; g < 4; g++) begin
+      if (expand_lowest[g - 1]) begin
+        expand_chunks = head_request[7 * (g - 1) + 1 +: 7];
+      end
+    end
+  end
+
+  assign expand_word = {head_request[45:22], expand_slot, expand_group, expand_global, expand_chunks, 4'd0};
+  assign reverify_push = head_loaded && reverify_ready;
+  assign head_taken = reverify_push && (!expanding || (expand_groups == expand_lowest));
+  assign reverify_word = expanding ? expand_word : {head_request[45:4], 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expanding <= 1'b0;
+    end else if (reverify_push) begin
+      expanding <= expanding ? !head_taken : (head_request[3:1] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reverify_push) begin
+      if (expanding) begin
+        expand_groups <= expand_groups & ~expand_lowest;
+      end else begin
+        expand_groups <= head_request[3:1];
+        expand_slot <= head_request[21:16];
+        expand_global <= head_request[13:11];
+      end
+    end
+  end
+
+  // A word returns to the room when it is used up, not when it is read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -338,8 +419,8 @@ module lrc_tracker_retire
         queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count + 6'(request_write) - 6'(queue_fetch);
-      queue_room <= queue_room - 6'(request_write) + 6'(reverify_push);
-      head_loaded <= queue_fetch || (head_loaded && !reverify_push);
+      queue_room <= queue_room - 6'(request_write) + 6'(head_taken);
+      head_loaded <= queue_fetch || (head_loaded && !head_taken);
       head_fresh <= queue_fetch;
     end
   end
