@@ -235,11 +235,12 @@ check-reset-x-test:
 	bash scripts/check_reset_x.sh tests/cases/lrc_reset_x_egress_count.patch; test $$? -eq 1
 
 # drain latency, the ingress after hold, the context write buffer, the record
-# room and the retirement unit's entries, bound into the tracker on RTL; a
-# lane result one register late must fail, and so must aborted stripes
-# granted whatever the buffer holds, a hold limit that leaves out the
-# transfers in flight (with the room cut to 24 so that the bench reaches it)
-# and entries freed before their results leave (with 4 of them)
+# room, the retirement unit's entries and the re-verify queue's words, bound
+# into the tracker on RTL; a lane result one register late must fail, and so
+# must aborted stripes granted whatever the buffer holds, a hold limit that
+# leaves out the transfers in flight (with the room cut to 24 so that the
+# bench reaches it), entries freed before their results leave (with 4 of
+# them) and a queue room of one word too many
 .PHONY: check-tracker-props check-tracker-props-test
 
 check-tracker-props:
@@ -253,6 +254,8 @@ check-tracker-props-test:
 	grep -q 'FAIL .*records held' $(CHECK_WORK)/tracker_props/results.txt
 	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_stripe_entries.patch; test $$? -eq 1
 	grep -q 'FAIL .*stripes. requests held' $(CHECK_WORK)/tracker_props/results.txt
+	bash scripts/check_tracker_props.sh tests/cases/lrc_tracker_queue_room.patch; test $$? -eq 1
+	grep -q 'FAIL .*re-verify words held' $(CHECK_WORK)/tracker_props/results.txt
 
 # the same with the request kinds, on the final revision's copy; candidate test
 # results one register late must fail

@@ -8,6 +8,9 @@ module lrc_tracker_props
   input logic       hold,
   input logic       request_valid,
   input logic [6:0] records_held,
+  input logic       word_written,
+  input logic       word_used,
+  input logic [5:0] queue_room,
   input logic       stripe_pushed,
   input logic       stripe_left,
   input logic       stripe_requested,
@@ -66,6 +69,28 @@ module lrc_tracker_props
     end
   end
 
+  // re-verify queue words written and not yet used up, and the room that
+  // the writer sees beside them
+  localparam int QUEUE_WORDS = 32;
+
+  logic [6:0] words_held = '0;
+
+  always_ff @(posedge clk) begin
+    if (!checking) begin
+      words_held <= '0;
+    end else begin
+      words_held <= words_held + 7'(word_written) - 7'(word_used);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert ((words_held <= 7'(QUEUE_WORDS)) && ((words_held + 7'(queue_room)) <= 7'(QUEUE_WORDS)))
+      else $error("tracker: %0d re-verify words held with room for %0d more, more than %0d", words_held, queue_room,
+                  QUEUE_WORDS);
+    end
+  end
+
   // granted stripes whose result has not left, or whose requests are not
   // written, each holding an entry of the retirement unit
   logic [4:0] results_held = '0;
@@ -114,6 +139,9 @@ bind lrc_tracker lrc_tracker_props u_props (
   .hold(u_records.hold),
   .request_valid(u_records.request_valid),
   .records_held(7'(u_records.held_count) + 7'(u_records.entry_valid) + 7'(u_records.record_valid)),
+  .word_written(u_retire.request_write),
+  .word_used(u_retire.head_taken),
+  .queue_room(u_retire.queue_room),
   .stripe_pushed(u_retire.context_valid),
   .stripe_left(u_retire.leaving_taken),
   .stripe_requested(u_retire.stripe_done),
