@@ -594,8 +594,8 @@ the final RTL.
        macros, beside the lane work and under the aborted grant's room rule,
        so at most three writes still wait. Once the read has waited a cycle,
        grants are held back while the room is there. The read takes the
-       port at most 67 cycles after the start, and the record leaves at most
-       70 cycles after the stripe result, 58 in the case above with up to 39
+       port at most 69 cycles after the start, and the record leaves at most
+       72 cycles after the stripe result, 58 in the case above with up to 39
        opens. A tag row beside every slot's mask row needs no read but costs
        1,151 flip-flops and 549.6 um2 in synthesis, about the whole room
        under the 55% limit. A stripe result's latency can grow by two more
@@ -608,10 +608,11 @@ the final RTL.
        all eight places fill, and a later stripe that meets the latency
        bound's condition is never granted.
      - The base condition of the 20-cycle bound includes ``reverify_ready``
-       held high. With it held high, stripes with four failing groups each
-       can keep the places busy writing requests, and a later grant slips
-       about four to six cycles against 14 measured and 6 in hand. The
-       specification states the condition as needed, not as sufficient.
+       held high. With it held high, a run of stripes with three or four
+       failing groups can fill the re-verify queue, whose words each carry
+       up to three requests, and the places behind it, and a later grant
+       slips. The specification states the condition as needed, not as
+       sufficient.
      - ``test=latency`` (14 cycles, ``reverify_ready`` high). No run drives
        a burst of four-group failures ahead of the measured stripe.
    * - Q3
@@ -622,8 +623,9 @@ the final RTL.
        wait" then fails.
      - "Backpressure" defines a waiting record at the ports and states the
        rule with the two-cycle latency: apart from drain steps, ``in_ready``
-       is low only when more than 36 records waited two cycles earlier, so
-       never while 34 or fewer wait.
+       is low only when more than 58 records waited two cycles earlier (36
+       with the 48-entry queue reviewed here), so never while 56 or fewer
+       wait.
      - The bench's counts of ``in_ready`` falls against waiting records
        (verification plan).
    * - Q4
@@ -649,15 +651,19 @@ the final RTL.
        and 8 results waiting, 56 positions are outstanding, which a ring of
        48 would alias.
      - The position has a lap bit beside its 6-bit index (96 values), and
-       the plan says why that suffices.
+       the plan says why that suffices, also with the ten places that
+       followed (58 positions outstanding).
      - specification only
    * - Q7
      - low
      - "A run of aborted stripes leaves one a cycle" was false: a place
        lives from its grant until the result leaves the writer.
-     - The plan gives eight results in ten cycles and the run lengths at
-       which waiting records pass 36, as measured.
-     - specification only
+     - The retirement unit has ten places, one for each cycle of a place's
+       life, so aborted stripes are granted and leave one a cycle, and the
+       held-record queue has 70 entries, enough for the records behind a
+       chain of 48 aborted stripes (plan, "Waiting records").
+     - ``make test-ingress-strict`` (``abort_chain_records`` with every
+       fall of ``in_ready`` counted against the drain steps)
    * - Q8
      - low
      - INFLIGHT = 10 was stated and not derived.

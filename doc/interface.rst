@@ -388,25 +388,28 @@ stripe takes no drain step.
 runs short. An error or register record waits in a cycle when its transfer
 was accepted at or before the rising edge that starts the cycle and the
 record had not been taken on the report port by that edge. Apart from the
-falls for drain steps, ``in_ready`` is low in a cycle only when more than 36
+falls for drain steps, ``in_ready`` is low in a cycle only when more than 58
 such records waited two cycles earlier. At most two of them can leave in
-between, so ``in_ready`` is never low for waiting records while 34 or fewer
+between, so ``in_ready`` is never low for waiting records while 56 or fewer
 wait. A record waits for every stripe result ahead of it ("Order of
-records"), and the report stream takes one record a cycle. With ``report_ready`` high, more than 36 records
-wait only when they arrive faster than the stream can send them together
-with the stripe results ahead of them, for example register reads in every
-cycle after the transfer that lets 30 aborted stripes retire at once.
+records"), and the report stream takes one record a cycle.
 
 A stripe result can leave before its re-verify requests. The requests wait
-in a queue of 32 entries. A retiring stripe takes one of eight places of
-the tracker when its syndromes are drained (an aborted stripe when its
-result is prepared), and keeps it until its stripe result has left and
-every request of it has entered the queue. While the queue is full, stripes
-go on retiring until these places are taken. Stripe results then wait, and
-the records behind them, and ``in_ready`` can fall as above. In the base
-revision the queue fills only while ``reverify_ready`` is low or soon
-after. In the final revision it also fills while a localization holds its
-head ("Throughput and latency in the final revision").
+in a queue of 32 entries, which keeps the requests of a stripe with one
+failing group in one entry and those of a stripe with two to four failing
+groups in two. A retiring stripe takes one of ten places of the tracker
+when its syndromes are drained (an aborted stripe when its result is
+prepared), and keeps it until its stripe result has left and its requests
+have entered the queue. While the queue is full, stripes go on retiring
+until these places are taken. Stripe results then wait, and the records
+behind them, and ``in_ready`` can fall as above. In the base revision
+this lowers ``in_ready`` only while ``reverify_ready`` is low or soon
+after. With ``reverify_ready`` held high the queue can fill behind stripes
+with three or four failing groups that retire back to back, but stripes
+then wait for a place so briefly that ``in_ready`` does not fall for
+waiting records ("Throughput and latency"). In the final revision the
+queue also fills while a localization holds its head ("Throughput and
+latency in the final revision").
 
 ``report_valid`` and ``reverify_valid`` stay high until the record is
 taken, with the record unchanged.
@@ -428,15 +431,14 @@ Throughput and latency
 ----------------------
 
 With ``report_ready`` and ``reverify_ready`` held high, the engine accepts
-a transfer in every cycle but those taken by drain steps and the falls for
-waiting records given under "Backpressure", so back-to-back full stripes
-(one open and 62 beats each) give 63 transfers in 65 cycles.
+a transfer in every cycle but those taken by drain steps, so back-to-back
+full stripes (one open and 62 beats each) give 63 transfers in 65 cycles.
 From the acceptance of a stripe's last beat to the acceptance of its stripe
 result, at most 20 cycles pass when, at the acceptance of the last beat, no
 slot opened before the stripe's is still open and every record of an
 earlier transfer has left on the report port, ``report_ready`` is high
 from then on and ``reverify_ready`` is held high. With ``reverify_ready``
-low the re-verify queue and the eight places of "Backpressure" fill, and a
+low the re-verify queue and the ten places of "Backpressure" fill, and a
 later stripe waits for a place.
 
 Final revision
@@ -677,7 +679,7 @@ found or not, and no re-verify request of a later stripe leaves. While no
 localization is pending, no request is held and the queue empties one
 request a cycle as in the base revision. Those
 requests keep their entries too, and once the queue is full later stripes
-retire only while the tracker's eight places last ("Backpressure"). With
+retire only while the tracker's ten places last ("Backpressure"). With
 ``reverify_ready`` held high, the latency bound of 20 cycles ("Throughput
 and latency") holds in the final revision when the condition given there
 holds and, at the acceptance of the stripe's last beat, the stripe results
@@ -687,8 +689,14 @@ most 28 re-verify requests, each stripe whose localization tests candidates
 counting as one. Otherwise its
 stripe result can wait until localizations ahead of it end, and the bound
 does not apply. While it waits, error and register records of later
-transfers wait behind it ("Order of records"), and ``in_ready`` can fall
-as given under "Backpressure".
+transfers wait behind it ("Order of records"), and once more than 58 of
+them wait ``in_ready`` falls as given under "Backpressure". With
+``report_ready`` and ``reverify_ready`` held high this is the only fall in
+the final revision beyond the drain and re-drain steps. It needs the 32
+entries of the re-verify queue and the ten places all taken behind a
+localization, as when more than 42 stripes that test candidates complete
+in one burst, and more than 58 records arriving while the last of them
+wait.
 
 Reset during a localization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,7 +113,7 @@ stripe's last beat at edge 0, with no contention.
 The latency is 14 cycles against the bound of 20. The grant at edge 3 needs
 a free place of the retirement unit ("Record room"), which is why the
 interface specification's condition holds ``reverify_ready`` high: with it
-low the re-verify queue and the eight places fill. The lane command, the
+low the re-verify queue and the ten places fill. The lane command, the
 arrival request and the verdict are fixed-latency legs that keep the lanes
 and the tracker in step. A register added to one of them goes on all three,
 with the bank write and the bypass moved by the same amount.
@@ -333,8 +333,10 @@ Record room
 
 The package sets ``INFLIGHT`` (10) for the transfers that can still bring
 records after the record room is judged (derived below), ``REPORT_DEPTH``
-(48) as the entries of the held-record queue and ``STRIPES`` (8) as the
-places of the retirement unit.
+(70) as the entries of the held-record queue and ``STRIPES`` (10) as the
+places of the retirement unit. Both sizes are derived below from the rule
+that, with ``rpt_ready`` and ``rv_ready`` high, nothing but drain and
+re-drain steps may hold the ingress.
 
 Records keep the order of their transfers (interface specification, "Order
 of records"). A stripe result belongs to the transfer that made its
@@ -353,18 +355,17 @@ the order queue and a lap bit, which gives 96 values. The writer compares
 the head record's boundary with the position of the next stripe result for
 equality. The positions that can lie between them belong to the slots in
 use (48 at most) and to stripes whose slot is already free but whose result
-still waits in a place (eight at most), so a boundary lies at most 56
+still waits in a place (ten at most), so a boundary lies at most 58
 positions ahead of the writer. That is more than a lap of 48, which the
 index alone could not tell apart, and less than the 96 values with the lap
 bit, so every outstanding position has a value of its own.
 
 Stripe results do not use the queue. A stripe takes one of the retirement
 unit's places at its grant and keeps it until its result has left and its
-re-verify requests are in the re-verify queue, which it writes one a cycle
-while the queue has a free entry. A grant needs a free place and nothing of
-the record room, and every stripe before a held record's boundary can
-retire without another transfer, so the records wait only for grants that
-will come, and no grant waits for them.
+re-verify words are in the re-verify queue. A grant needs a free place and
+nothing of the record room, and every stripe before a held record's
+boundary can retire without another transfer, so the records wait only for
+grants that will come, and no grant waits for them.
 
 The slot is freed at the edge after the decision, and can be opened again
 with a new tag and mask before the stripe's result has left or its
@@ -372,15 +373,15 @@ requests are in the queue. A place therefore holds everything that the
 result and the requests need, 73 bits: the slot, the aborted flag, the tag
 and the whole expected-chunk mask, written from the context read in the
 cycle after the grant, and from the decision the failing local groups, the
-failing global syndromes and the groups whose requests are still to be
-written. The mask's parity bits give the checked syndromes at the decision,
-and its data and local parity bits the expected chunks of each request. In
-the final revision a place also keeps a tested and a marked flag.
+failing global syndromes and the groups that call for requests. The mask's
+parity bits give the checked syndromes at the decision, and its data and
+local parity bits the expected chunks of each request. In the final
+revision a place also keeps a tested and a marked flag.
 
 A record reserves its entry from its record stage, a cycle after its
 transfer is processed. In every cycle the tracker compares the free entries
 less reservations with ``INFLIGHT + 2`` (12) and raises ``hold`` when they
-are fewer, that is when more than 48 - 12 = 36 entries are occupied or
+are fewer, that is when more than 70 - 12 = 58 entries are occupied or
 reserved. ``hold`` is registered in the tracker and ``in_ready`` in the
 ingress, so ``in_ready`` falls two cycles after the comparison. The records
 that the comparison of a cycle does not count come from the transfers
@@ -397,41 +398,89 @@ processed in that cycle or later and accepted before ``in_ready`` falls:
 The ingress holds at most two transfers, because it lowers ``in_ready`` one
 edge ahead for the transfer that may still arrive. Seven is the bound
 ``N``. ``INFLIGHT`` keeps three entries over it and the comparison two
-more, so the queue holds at most 36 + 7 = 43 records and never overflows.
+more, so the queue holds at most 58 + 7 = 65 records and never overflows.
 At the ports, the error and register records of accepted transfers that
 have not been taken on the report port are never fewer than the entries
 counted here, since a record stays in the egress for at least two cycles
 after it leaves the writer. The writer takes at most one record a cycle, so
-when ``in_ready`` is low for the room, at least 35 such records wait.
+when ``in_ready`` is low for the room, at least 57 such records wait.
+
+Waiting records
+~~~~~~~~~~~~~~~
 
 With ``rpt_ready`` and ``rv_ready`` high, records pile up only behind stripe
-results that wait. A record waits for the results ahead of it to be granted,
-eight edges from each grant to its decision and one cycle for each result
-at the writer. Drained stripes are granted at least two cycles apart and
-each takes two ingress cycles with its drain steps, so while a run of them
-retires almost no transfer is accepted, and at most about 12 records wait,
-those accepted between the transfer that made the last of them retirable
-and the departure of its result. Aborted stripes take no ingress cycle and
-can be granted in consecutive cycles, but each holds a place from its grant
-until its result leaves the writer nine cycles later, and the place is
-granted again one cycle after it is released. The eight places therefore
-let a run of aborted stripes that become retirable at once leave at eight
-results in ten cycles. The last of a run of ``R`` leaves the writer about
-``R - 1 + 2 floor((R - 1) / 8) + 9`` cycles after the transfer that made
-the run retirable, and the records behind the run are those of about that
-many transfers. The 36 entries hold them for runs of up to 24 when every
-transfer gives a record (36 records wait behind a run of 24, 39 behind a
-run of 25), and for every run that the slots allow when every second
-transfer does and accepted beats fill the others (33 records behind a run
-of 47, the 48th slot taking the beats). An aborted stripe's grant reads the
-context port and waits while more than one write waits ("Slot context"),
-so where accepted opens fill every second cycle the run is granted one
-stripe every two cycles. A record in each of the other transfers then
-gives about ``R + 4`` records, which fill the 36 entries behind runs of
-about 33 and more. A stripe whose requests cannot enter a full re-verify
-queue keeps its place, so with eight such places taken the grants wait for
-``reverify_ready``, and in the final revision for localizations
-("Localizations in drive order").
+results that have not left. Every transfer brings at most one item for the
+writer, a record or, through an open, one stripe result later, and the
+writer sends one item a cycle. The records counted in the room therefore
+grow beyond the stripe results ahead of them only in cycles in which the
+writer has a record waiting and nothing to send while the tracker receives
+a record. Such a cycle has one of these causes:
+
+* The first result ahead of the records is not decided yet. Its stripe was
+  granted in the cycle in which the transfer that made it retirable was
+  processed and is decided eight edges later, and the first record behind
+  it reserves its entry two edges after that transfer, so this accounts for
+  at most eight cycles.
+* The next result is a drained stripe's that is not decided yet. Drained
+  stripes are granted at least two cycles apart, and each grant's two drain
+  steps take two ingress cycles, which bring no record. Each such cycle is
+  paid for by a cycle without a transfer.
+* An aborted stripe's grant waits for room in the context write buffer
+  ("Slot context"). That room is short only after opens in consecutive
+  cycles, and every open brings no record, so each such cycle is paid for by
+  an open.
+* A grant waits for a place. A place is freed when its stripe result leaves
+  and its words are written. An aborted stripe's place is taken for ten
+  cycles, from its grant to the edge after its result leaves the writer, so
+  the ten places let aborted stripes be granted one a cycle. A drained
+  stripe is granted at most every second cycle and writes at most two words
+  at one a cycle after its decision, so its place is free within two cycles
+  after its result has left. Places run short only while the re-verify
+  queue is full (below).
+
+At most one stripe result can be ahead of the records for each slot, 48 in
+all, so with the first cause alone at most 48 + 8 = 56 records are counted,
+two fewer than the 58 at which ``hold`` rises. The worst runs reach the
+bound: 48 aborted stripes that become retirable at the abort of the oldest,
+followed by a record in every cycle, count 56 records, and the same chain
+behind a drained head stripe counts 55 (runs of these inputs on the RTL
+outside the bench).
+
+Re-verify words
+~~~~~~~~~~~~~~~
+
+The re-verify queue is a 32x46 macro with one write and one read port. A
+decided stripe with failing groups writes its first request as one word,
+with its later failing groups in bits 3 to 1. A stripe with more than one
+failing group writes a second word behind it with its tag and the expected
+chunks of groups 1 to 3, 21 bits. The reader sends the first word as its
+request and keeps the slot, the global syndromes and the later groups, and
+then sends one request a cycle for each later group from the second word.
+A word returns to the room when its last request has been pushed.
+
+Stripes with failing groups are drained, so they are decided at least two
+cycles apart, and each writes at most two words, one a cycle, so the write
+port keeps pace with them and their places are freed within two cycles of
+their decision while the queue has room. With one request a word the port
+would need four cycles for a stripe with four failing groups, and a run of
+such stripes would keep the places taken and hold back every later stripe
+result at a quarter of the drained rate.
+
+The queue fills only when words are written faster than the reader uses
+them, that is when stripes with three or four failing groups are decided
+back to back. A stripe with four failing groups writes two words in its two
+cycles and the reader uses one word in that time, so the queue grows by one
+word for each such stripe. Such stripes are decided back to back only when
+they completed while an older slot was still open, at most 47 of them
+behind one stripe. Behind the longest run the queue holds its 32 words
+after about 32 stripes, the places then hold the decided stripes whose
+words wait and the granted ones, and the last stripes of the run are
+granted at the reader's rate of one every four cycles. The ingress takes a
+transfer in the cycles that these grants leave free, and their records wait
+behind the run. In the run of 47 such stripes behind an open one, followed
+by a record in every cycle, at most nine records are held and ``in_ready``
+falls only in the 96 drain cycles (a run of this input on the RTL outside
+the bench).
 
 Slot context
 ~~~~~~~~~~~~
@@ -754,7 +803,9 @@ before scan and placement buffers).
      - 18,500
      - 36,383 at 64 slots, 30,721 at 48 slots; 38,702 at 48 slots with
        strict record order and the completion flags added since; 36,272
-       (5,718.5 um2) with the record queue and the retirement places
+       (5,718.5 um2) with the record queue and the retirement places;
+       39,883 (6,226.7 um2) with ten places, 70 held-record entries and
+       two-word re-verify requests
      - 40,000
    * - ``lrc_scrub`` (own cells)
      - 10,200
@@ -764,8 +815,8 @@ before scan and placement buffers).
 The open-slot count moves only the tracker, whose size is set mostly by the
 arrival bits (``SLOTS`` x 62), the per-slot mask copy that tells a chunk
 outside the mask from a duplicate beat (``SLOTS`` x 31), the written bits
-(``SLOTS`` x 10), the 48-entry held-record queue (40 bits an entry: payload,
-register flag and boundary) and the eight retirement places (73 bits
+(``SLOTS`` x 10), the 70-entry held-record queue (40 bits an entry: payload,
+register flag and boundary) and the ten retirement places (73 bits
 each). ``SLOTS`` is set to
 48, the end of the accepted range that comes nearest the tracker's planned
 size.
@@ -972,15 +1023,16 @@ Tracker additions
   freed in a cycle.
 * Re-verify requests. A stripe found in its parity writes no request, and
   one whose group has no expected data chunk writes its request as in the
-  base revision. A stripe that tests candidates writes its request in
-  stripe order with bit 0 set. The queue's reader holds such a request at
-  the head until the localization's outcome arrives, then drops it when a
-  chunk was found and sends it with bit 0 cleared otherwise, and either
-  returns its entry. Requests of later stripes wait behind it. The outcomes
-  are kept one bit for each localization that tests candidates, in the
-  order of their stripe results, which is the order of the held requests.
-  Each outcome not yet used has its request in the queue or in one of the
-  retirement unit's places, so 40 bits suffice, and 64 are kept.
+  base revision. A stripe that tests candidates has one failing group and
+  writes its one word in stripe order with bit 0 set. The queue's reader
+  holds such a word at the head until the localization's outcome arrives,
+  then drops it when a chunk was found and sends it with bit 0 cleared
+  otherwise, and either returns its entry. Words of later stripes wait
+  behind it. The outcomes are kept one bit for each localization that tests
+  candidates, in the order of their stripe results, which is the order of
+  the held words. Each outcome not yet used has its word in the queue or in
+  one of the retirement unit's places, so 42 bits suffice, and 64 are
+  kept.
 * Registers. ``STATUS[7:0]`` is taken when the read is processed, as in the
   base revision. ``STATUS[8]`` is taken when the register record leaves the
   writer, from the count of marked stripe results that have left ahead of
@@ -1058,10 +1110,11 @@ from at most three waiting writes, the room returns after at most six
 cycles without an accepted open, four drained grants among them at most.
 The opens accepted in the wait need free slots: at most 47, since the
 stripe's own slot is in use, and one for each slot freed in the wait, which
-comes from at most eight stripes granted before the wait and five during
-it. The read therefore takes the port by ``W + 67`` and its tag is in place
-two edges later. The record is written by ``W + 70`` and leaves by
-``W + 73``, at most 70 cycles after the stripe result. In the review's case
+comes from at most ten stripes granted before the wait, one for each
+place, and five during it. The read therefore takes the port by ``W + 69``
+and its tag is in place two edges later. The record is written by
+``W + 72`` and leaves by ``W + 75``, at most 72 cycles after the stripe
+result. In the review's case
 (design review, "Record queue review"), two writes wait and the room
 returns two cycles after the opens stop. Up to 39 opens after the record
 before it, the tag is in place before the lane work of six candidates ends
@@ -1078,12 +1131,15 @@ left before the stripe's last beat, so the places still taken are those of
 earlier stripes whose re-verify requests are not all in the queue. The
 stripes between the oldest one whose localization record has not left the
 engine (that stripe included) and the stripe itself call for at most 28
-requests by the interface specification's condition.
+requests by the interface specification's condition, and so hold at most
+28 words, since no stripe writes more words than requests.
 Every localization before them wrote its record at least three edges before
 the last beat, so the requests ahead of theirs are held no longer and leave
-or are dropped one a cycle. In the five cycles before the grant these free
-five of the 32 entries, or all that they hold, and either way four are
-free, so no earlier stripe waits for room, and the grant finds a place.
+or are dropped one a cycle. A word lasts at most three requests, so in the
+five cycles before the grant these free at least two of the 32 entries, or
+all that they hold. The earlier stripes then find room for their words,
+which number at most two each, as fast as the places are needed, and the
+grant finds a place.
 
 Stream cycles
 ~~~~~~~~~~~~~
@@ -1140,10 +1196,19 @@ drain steps each). Their stripe results leave as the stripes complete, and
 the ``S`` localizations queue, so the record of the ``k``-th is written
 about ``48k`` cycles after the first stripe result. Each stripe of the burst
 keeps one re-verify entry until its localization ends. The 32 entries and
-the retirement unit's eight places hold the requests of 40 such stripes,
-so no stripe result of a burst of up to 40 stripes waits for a
+the retirement unit's ten places hold the requests of 42 such stripes,
+so no stripe result of a burst of up to 42 stripes waits for a
 localization. In a larger burst the last stripes wait in their places
-until localizations end and free entries, one for each.
+until localizations end and free entries, one for each. The records of
+later transfers wait behind their stripe results, and with a record in
+every cycle they pass the 58 at which ``hold`` rises: a burst of 48
+bad-drive stripes followed by 200 records held up to 64 records, so that
+``hold`` rose with both sinks ready, while a burst of 40 held three (runs
+of these inputs on the final RTL outside the bench). No room of fixed size removes this wait in every mix,
+since a localization of six candidates takes 45 cycles, a stripe that
+needs one can be read in 25, and the words of later stripes keep their
+order behind the held word. It is the final revision's one fall of
+``in_ready`` beyond the drain and re-drain steps with both sinks ready.
 
 The next ``S`` stripes take ``67S`` cycles to read, longer than the ``48S``
 that the queue needs, so the queue is empty before their burst. Their slots
@@ -1417,9 +1482,14 @@ The lane's two-decimal figures fix its budget to within 0.7 um2, and the
 tracker's one-decimal figure to within 7 um2. The tracker's base placed
 database holds 35,672 cells, 9,646 of them flip-flops, with 6.7% SLVT and a
 worst slack of +3.2 ps after placement repair. Its synthesis gives 36,272
-cells and 5,718.5 um2. The final tracker, placed on the same RTL with the
-final revision's additions, fills 50.4% with 9,952 flip-flops. The current
-final RTL synthesizes to 39,810 cells and 6,161.8 um2 with 9,955
+cells and 5,718.5 um2. The current base RTL, with ten places, 70
+held-record entries and two-word re-verify requests, synthesizes to 39,883
+cells and 6,226.7 um2 with 10,655 flip-flops, 508.2 um2 and 1,009
+flip-flops more. At the 137.6 um2 of a point of the core that would place
+at about 51.1% (an estimate, not placed), over the 50% target. The final
+tracker, placed on the RTL before that change with the final revision's
+additions, fills 50.4% with 9,952 flip-flops. The final RTL before that
+change synthesizes to 39,810 cells and 6,161.8 um2 with 9,955
 flip-flops.
 The lane's estimate leaves about 53 um2 (16%) for the real synthesis to come
 out larger. The routed figure, which adds the clock tree and hold buffers,
