@@ -1485,8 +1485,12 @@ worst slack of +3.2 ps after placement repair. Its synthesis gives 36,272
 cells and 5,718.5 um2. The current base RTL, with ten places, 70
 held-record entries and two-word re-verify requests, synthesizes to 39,883
 cells and 6,226.7 um2 with 10,655 flip-flops, 508.2 um2 and 1,009
-flip-flops more. At the 137.6 um2 of a point of the core that would place
-at about 51.1% (an estimate, not placed), over the 50% target. The final
+flip-flops more. It places at 51.7% (``make place-lrc_tracker``), over the
+50% target, with a worst slack of -0.4 ps at SS on placement parasitics in
+the slot unit's boundary scan, which the change leaves as it was. Paths
+into the retirement unit keep 92 ps and those into the record unit 37 ps.
+The final revision's additions on top of that growth, 4.3 points of the
+core, come to about 55.0% (an estimate, not placed), at the limit. The final
 tracker, placed on the RTL before that change with the final revision's
 additions, fills 50.4% with 9,952 flip-flops. The final RTL before that
 change synthesizes to 39,810 cells and 6,161.8 um2 with 9,955
