@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -45,9 +45,9 @@
@@ -13,6 +14,7 @@
      ]
    },
    "spec": "doc/interface.rst",
+diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 --- a/tb/lrc_scrub_tb.sv
 +++ b/tb/lrc_scrub_tb.sv
 @@ -140,10 +140,12 @@
@@ -40,7 +42,7 @@
            if (s_report_data[63:60] == RECORD_LOCALIZATION) begin
              localization_taken[s_report_data[59:54]] = cycle;
              if (int'(s_report_data[59:54]) == watch_slot) begin
-@@ -3047,6 +3053,252 @@
+@@ -3117,6 +3123,252 @@
      check_table();
    endtask
  
@@ -293,7 +295,7 @@
    // run
  
    function automatic void split_list(string text, ref string items [$]);
-@@ -3081,6 +3333,9 @@
+@@ -3152,6 +3404,9 @@
        "localize": test_localize();
        "bad_drive": test_bad_drive();
        "interactions": test_interactions();
@@ -303,7 +305,7 @@
        "abort_chain_records_waiting": begin
          span_records_rule = 1;
          test_abort_chain_records();
-@@ -3180,6 +3435,8 @@
+@@ -3251,6 +3506,8 @@
      track_accepts = 0;
      for (int s = 0; s < 64; s++) begin
        localization_taken[s] = -1;
@@ -312,6 +314,7 @@
      end
      span_stalls_few_waiting = 0;
      span_records_rule = 0;
+diff -ruN a/tb/lrc_tracker_props.sv b/tb/lrc_tracker_props.sv
 --- a/tb/lrc_tracker_props.sv
 +++ b/tb/lrc_tracker_props.sv
 @@ -18,6 +18,9 @@

@@ -63,7 +63,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
    endtask
  
-@@ -1559,8 +1566,10 @@
+@@ -1629,8 +1636,10 @@
      int drive;
      int beats;
      int waited;
@@ -74,7 +74,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      drive = rng.below(24);
      foreach (faults[k]) begin
        wait_room();
-@@ -1605,6 +1614,16 @@
+@@ -1675,6 +1684,16 @@
      if (model.drains - drains_mark != faults.size()) begin
        model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
      end
@@ -91,7 +91,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
  
      // localization records leave one at a time, each up to 80 cycles after the one before
-@@ -3429,6 +3448,7 @@
+@@ -3500,6 +3519,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = 0;
@@ -100,8 +100,8 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      watch_slot = -1;
      watch_stalls = 0;
 diff -ruN a/tb/lrc_tb_pkg.sv b/tb/lrc_tb_pkg.sv
---- a/tb/lrc_tb_pkg.sv	2026-12-26 12:42:08.063174148 +0000
-+++ b/tb/lrc_tb_pkg.sv	2026-12-26 12:42:07.697631911 +0000
+--- a/tb/lrc_tb_pkg.sv
++++ b/tb/lrc_tb_pkg.sv
 @@ -481,6 +481,7 @@
      int localization_wait_max;
      int localization_wait_min;

@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -45,7 +45,7 @@
@@ -9,6 +10,7 @@
        "+test=bad_drive,localize_burst +seed=14,16",
        "+test=interactions,abort_redrain +seed=15,17"
      ]
+diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 --- a/tb/lrc_scrub_tb.sv
 +++ b/tb/lrc_scrub_tb.sv
 @@ -12,6 +12,7 @@
@@ -19,7 +21,7 @@
  
    logic clk;
    logic rst_n;
-@@ -3318,6 +3319,126 @@
+@@ -3388,6 +3389,126 @@
      end
    endtask
  
@@ -146,7 +148,7 @@
    // run
  
    function automatic void split_list(string text, ref string items [$]);
-@@ -3355,6 +3476,7 @@
+@@ -3426,6 +3547,7 @@
        "localize_burst": test_localize_burst();
        "abort_redrain": test_abort_redrain();
        "localize_order": test_localize_order();

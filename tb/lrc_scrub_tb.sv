@@ -1395,6 +1395,16 @@ module lrc_scrub_tb;
     endcase
   endfunction
 
+  // As push_record for a slot at or above the open-slot count, or an abort of one of the
+  // slots after slot 0, which is refused while none of them is open.
+  function automatic void push_record_or_abort();
+    if (rng.chance(25)) begin
+      source.push_abort(1 + rng.below(SLOTS - 1));
+    end else begin
+      push_record(-1);
+    end
+  endfunction
+
   // an aborted slot among the first ones, or -1 when the tries find none
   function automatic int aborted_slot(int last);
     int s;
@@ -1411,12 +1421,12 @@ module lrc_scrub_tb;
   // From its last beat a transfer is offered in every cycle: opens of every slot that is
   // free, with records between them. The records come one after each open, in runs of two
   // to six, sixteen in a row behind the last beat and then one after each open, or zero to
-  // two after each open.
+  // two after each open. In the last mix every transfer gives a record and none opens.
   task automatic test_abort_chain_records();
     lrc_code code;
     lrc_stripe head;
     int lengths [4];
-    string mixes [4];
+    string mixes [5];
     int opened [$];
     int records;
     int slot;
@@ -1427,7 +1437,7 @@ module lrc_scrub_tb;
 
     lengths = '{SLOTS - 1, 30, 12, 0};
     mixes = '{"one record after each open", "runs of two to six records", "sixteen records first",
-              "zero to two records after each open"};
+              "zero to two records after each open", "records alone"};
     foreach (lengths[k]) begin
       foreach (mixes[mix]) begin
         head = source.make_stripe(0, FULL_MASK, code);
@@ -1447,6 +1457,10 @@ module lrc_scrub_tb;
         records = (mix == 2) ? 16 : 0;
         for (int n = 0; n < 2 * SLOTS; n++) begin
           wait_room();
+          if (mix == 4) begin
+            push_record_or_abort();
+            continue;
+          end
           slot = (records == 0) ? source.claim_slot() : -1;
           if (slot >= 0) begin
             source.push_open(slot, 24'(rng.next()), FULL_MASK);
@@ -1474,6 +1488,62 @@ module lrc_scrub_tb;
         end
         settle();
       end
+    end
+  endtask
+
+  // Slots 1 to 47, 30 or 16 wait behind an open stripe in slot 0, each opened with the four
+  // local parities alone and sent whole, every parity wrong in one byte, so that each stripe
+  // fails all four groups and calls for four re-verify requests. A last chain of 47 fails two
+  // groups a stripe. From slot 0's last beat a record is given in every cycle.
+  task automatic test_failing_chain_records();
+    lrc_code code;
+    lrc_stripe head;
+    lrc_stripe stripe;
+    logic [30:0] parities;
+    int lengths [4];
+    int failing [4];
+    int groups [$];
+
+    code = lrc_code::cauchy();
+    source.push_code(code);
+    settle();
+
+    parities = 31'h0F00_0000;
+    lengths = '{SLOTS - 1, 30, 16, SLOTS - 1};
+    failing = '{4, 4, 4, 2};
+    foreach (lengths[k]) begin
+      head = source.make_stripe(0, FULL_MASK, code);
+      source.claim(0);
+      source.push_open(head.slot, head.tag, head.mask);
+      source.push_beats(head, 0, head.beats() - 1);
+      for (int s = 1; s <= lengths[k]; s++) begin
+        stripe = source.make_stripe(s, parities, code);
+        groups = '{0, 1, 2, 3};
+        repeat (4 - failing[k]) begin
+          groups.delete(rng.below(groups.size()));
+        end
+        foreach (groups[n]) begin
+          source.corrupt_random(stripe, 24 + groups[n]);
+        end
+        source.claim(s);
+        source.push_stripe(stripe);
+      end
+      settle();
+
+      open_span();
+      source.push_beat(head, head.beats() - 1);
+      for (int n = 0; n < 4 * SLOTS; n++) begin
+        wait_room();
+        push_record(-1);
+      end
+      span_end_id = source.next_id;
+      wait_sent();
+      if (model.drains - drains_mark != lengths[k] + 1) begin
+        model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, lengths[k] + 1));
+      end
+      check_span($sformatf("failing chain records, %0d slots failing %0d groups each, %0d records", lengths[k],
+                           failing[k], 4 * SLOTS));
+      settle();
     end
   endtask
 
@@ -2301,6 +2371,7 @@ module lrc_scrub_tb;
       "drive_batches": test_drive_batches();
       "abort_chain_records": test_abort_chain_records();
       "localize_backlog": test_localize_backlog();
+      "failing_chain_records": test_failing_chain_records();
       "abort_chain_records_waiting": begin
         span_records_rule = 1;
         test_abort_chain_records();
