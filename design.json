@@ -40,8 +40,8 @@
       "+test=latency",
       "+test=refusals,drive_batches +seed=3,20",
       "+test=abort +seed=4",
-      "+test=backpressure,localize_backlog_waiting +seed=5,22",
-      "+test=opens,abort_chain,abort_chain_records_waiting +seed=6,19,21",
+      "+test=backpressure,localize_backlog +seed=5,22",
+      "+test=opens,abort_chain +seed=6,19",
       "+test=coefficients +seed=7",
       "+test=registers +seed=8",
       "+test=reset +seed=9",

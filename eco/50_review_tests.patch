@@ -17,7 +17,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 --- a/tb/lrc_scrub_tb.sv
 +++ b/tb/lrc_scrub_tb.sv
-@@ -140,10 +140,12 @@
+@@ -139,10 +139,12 @@
    int watch_slot;
    int watch_stalls;
  
@@ -31,7 +31,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
  
    // vector file run
    bit vectors_active;
-@@ -288,6 +290,10 @@
+@@ -287,6 +289,10 @@
            if (vectors_active) begin
              check_file_report(s_report_data);
            end
@@ -42,7 +42,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
            if (s_report_data[63:60] == RECORD_LOCALIZATION) begin
              localization_taken[s_report_data[59:54]] = cycle;
              if (int'(s_report_data[59:54]) == watch_slot) begin
-@@ -3117,6 +3123,252 @@
+@@ -3112,6 +3118,252 @@
      check_table();
    endtask
  
@@ -295,17 +295,17 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
    // run
  
    function automatic void split_list(string text, ref string items [$]);
-@@ -3152,6 +3404,9 @@
+@@ -3147,6 +3399,9 @@
        "localize": test_localize();
        "bad_drive": test_bad_drive();
        "interactions": test_interactions();
 +      "localize_burst": test_localize_burst();
 +      "abort_redrain": test_abort_redrain();
 +      "localize_order": test_localize_order();
-       "abort_chain_records_waiting": begin
-         span_records_rule = 1;
-         test_abort_chain_records();
-@@ -3251,6 +3506,8 @@
+       default: model.fail($sformatf("unknown test %s", name));
+     endcase
+     settle();
+@@ -3236,6 +3491,8 @@
      track_accepts = 0;
      for (int s = 0; s < 64; s++) begin
        localization_taken[s] = -1;
@@ -313,7 +313,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 +      result_seen[s] = '0;
      end
      span_stalls_few_waiting = 0;
-     span_records_rule = 0;
+     records_accepted = 0;
 diff -ruN a/tb/lrc_tracker_props.sv b/tb/lrc_tracker_props.sv
 --- a/tb/lrc_tracker_props.sv
 +++ b/tb/lrc_tracker_props.sv

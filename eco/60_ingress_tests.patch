@@ -7,9 +7,9 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
    int drains_mark;
 +  int tests_mark;
    int span_stalls_few_waiting;
-   bit span_records_rule;
  
-@@ -1259,6 +1260,7 @@
+   // error and register records of accepted transfers, and those of them taken
+@@ -1258,6 +1259,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = model.drains;
@@ -17,7 +17,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      span_stalls_few_waiting = 0;
    endfunction
  
-@@ -1284,22 +1286,23 @@
+@@ -1284,18 +1286,17 @@
    function automatic void check_span(string name);
      int transfers;
      int drained;
@@ -35,24 +35,15 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
 +    $display("bench: %s: %0d falls beyond the drain and re-drain steps, %0d beyond them with %0d or fewer records waiting",
 +             name, beyond(span_stalls, 2 * drained + 2 * tested), beyond(span_stalls_few_waiting, 2 * drained + 2 * tested),
               RECORDS_WAITING_LIMIT);
-     if (span_records_rule) begin
--      if (span_stalls_few_waiting > 2 * drained) begin
--        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting and %0d drained stripes, at most %0d allowed",
--                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, 2 * drained));
--      end
--    end else if (span_stalls > 2 * drained) begin
+-    if (span_stalls > 2 * drained) begin
 -      model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d drained stripes, at most %0d allowed",
 -                           name, span_stalls, drained, 2 * drained));
-+      if (span_stalls_few_waiting > 2 * drained + 2 * tested) begin
-+        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting, %0d drained stripes and %0d localizations with candidate tests, at most %0d allowed",
-+                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, tested, 2 * drained + 2 * tested));
-+      end
-+    end else begin
-+      check_stalls(name, span_stalls, drained, tested);
-     end
+-    end
++    check_stalls(name, span_stalls, drained, tested);
      span_first_id = -1;
      span_end_id = -1;
-@@ -1425,6 +1428,10 @@
+   endfunction
+@@ -1420,6 +1421,10 @@
      if (model.drains - drains_mark != 96) begin
        model.fail($sformatf("bench: %0d of the 96 stripes drained", model.drains - drains_mark));
      end
@@ -63,7 +54,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("drive batches, one more transfer every %0d beats", spacing));
    endtask
  
-@@ -1629,8 +1636,10 @@
+@@ -1624,8 +1629,10 @@
      int drive;
      int beats;
      int waited;
@@ -74,7 +65,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      drive = rng.below(24);
      foreach (faults[k]) begin
        wait_room();
-@@ -1675,6 +1684,16 @@
+@@ -1670,6 +1677,16 @@
      if (model.drains - drains_mark != faults.size()) begin
        model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, faults.size()));
      end
@@ -91,7 +82,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
      check_span($sformatf("localize backlog, %s, one more transfer every %0d beats", name, spacing));
  
      // localization records leave one at a time, each up to 80 cycles after the one before
-@@ -3500,6 +3519,7 @@
+@@ -3485,6 +3502,7 @@
      span_run = 0;
      span_longest = 0;
      drains_mark = 0;

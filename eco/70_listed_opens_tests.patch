@@ -21,7 +21,7 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
  
    logic clk;
    logic rst_n;
-@@ -3388,6 +3389,126 @@
+@@ -3381,6 +3382,126 @@
      end
    endtask
  
@@ -148,11 +148,11 @@ diff -ruN a/tb/lrc_scrub_tb.sv b/tb/lrc_scrub_tb.sv
    // run
  
    function automatic void split_list(string text, ref string items [$]);
-@@ -3426,6 +3547,7 @@
+@@ -3419,6 +3540,7 @@
        "localize_burst": test_localize_burst();
        "abort_redrain": test_abort_redrain();
        "localize_order": test_localize_order();
 +      "localize_listed_opens": test_localize_listed_opens();
-       "abort_chain_records_waiting": begin
-         span_records_rule = 1;
-         test_abort_chain_records();
+       default: model.fail($sformatf("unknown test %s", name));
+     endcase
+     settle();

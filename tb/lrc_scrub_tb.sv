@@ -124,7 +124,6 @@ module lrc_scrub_tb;
   int span_longest;
   int drains_mark;
   int span_stalls_few_waiting;
-  bit span_records_rule;
 
   // error and register records of accepted transfers, and those of them taken
   int records_accepted;
@@ -1210,8 +1209,9 @@ module lrc_scrub_tb;
   endfunction
 
   // Called once the span's last transfer is accepted. An aborted stripe is not drained,
-  // so it allows no fall. Under the records rule a fall beyond the drain steps must come
-  // while more than RECORDS_WAITING_LIMIT records of accepted transfers wait.
+  // so it allows no fall. The falls that came with RECORDS_WAITING_LIMIT or fewer records
+  // of accepted transfers waiting are printed beside the others, to tell falls behind
+  // waiting records from falls of other causes.
   function automatic void check_span(string name);
     int transfers;
     int drained;
@@ -1223,12 +1223,7 @@ module lrc_scrub_tb;
     $display("bench: %s: %0d falls beyond the drain steps, %0d beyond them with %0d or fewer records waiting",
              name, beyond(span_stalls, 2 * drained), beyond(span_stalls_few_waiting, 2 * drained),
              RECORDS_WAITING_LIMIT);
-    if (span_records_rule) begin
-      if (span_stalls_few_waiting > 2 * drained) begin
-        model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d or fewer records waiting and %0d drained stripes, at most %0d allowed",
-                             name, span_stalls_few_waiting, RECORDS_WAITING_LIMIT, drained, 2 * drained));
-      end
-    end else if (span_stalls > 2 * drained) begin
+    if (span_stalls > 2 * drained) begin
       model.fail($sformatf("%s: in_ready fell in %0d cycles with %0d drained stripes, at most %0d allowed",
                            name, span_stalls, drained, 2 * drained));
     end
@@ -2372,16 +2367,6 @@ module lrc_scrub_tb;
       "abort_chain_records": test_abort_chain_records();
       "localize_backlog": test_localize_backlog();
       "failing_chain_records": test_failing_chain_records();
-      "abort_chain_records_waiting": begin
-        span_records_rule = 1;
-        test_abort_chain_records();
-        span_records_rule = 0;
-      end
-      "localize_backlog_waiting": begin
-        span_records_rule = 1;
-        test_localize_backlog();
-        span_records_rule = 0;
-      end
       default: model.fail($sformatf("unknown test %s", name));
     endcase
     settle();
@@ -2466,7 +2451,6 @@ module lrc_scrub_tb;
     span_longest = 0;
     drains_mark = 0;
     span_stalls_few_waiting = 0;
-    span_records_rule = 0;
     records_accepted = 0;
     records_left = 0;
     vectors_active = 0;
