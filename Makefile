@@ -265,14 +265,18 @@ check-tracker-props-final-test: final-src
 	bash scripts/check_tracker_props.sh -s $(FINAL_SRC) tests/cases/lrc_tracker_match_late.patch; test $$? -eq 1
 	grep -q 'FAIL .*candidate results' $(CHECK_WORK)/tracker_props_final/results.txt
 
-# Outside CI: abort_chain_records and localize_backlog with every fall of in_ready
-# counted against the drain and re-drain steps alone, in both revisions. They fail
-# while records of accepted transfers fill the tracker's room.
+# abort_chain_records and failing_chain_records with every fall of in_ready counted
+# against the drain and re-drain steps alone, in both revisions, in CI. They stay out of
+# the sign-off bench while they fail, because its coverage and mutants need every run to
+# pass. The final sources are copied to a folder of their own, so that CI can run this
+# beside the checks that use final-src.
+STRICT_SRC := build/final/src_strict
 .PHONY: test-ingress-strict
 
-test-ingress-strict: final-src
+test-ingress-strict:
+	$(MAKE) --no-print-directory final-src FINAL_SRC=$(STRICT_SRC)
 	bash scripts/run_ingress_strict.sh; base=$$?; \
-	  bash scripts/run_ingress_strict.sh -s $(FINAL_SRC); final=$$?; \
+	  bash scripts/run_ingress_strict.sh -s $(STRICT_SRC); final=$$?; \
 	  test $$base -eq 0 && test $$final -eq 0
 
 $(addprefix check-scan-,$(LEVELS)): check-scan-%:

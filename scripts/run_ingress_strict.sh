@@ -39,7 +39,7 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 
 # falls of in_ready counted against the drain and re-drain steps alone
 failed=0
-for plusargs in "+test=abort_chain_records +seed=21" "+test=localize_backlog +seed=22"; do
+for plusargs in "+test=abort_chain_records +seed=21" "+test=failing_chain_records +seed=24"; do
   name="$(echo "$plusargs" | tr -d '+' | tr ' ' ',')"
   log="$work/$name.log"
   timeout 300 "$work/obj/bench" $plusargs +period_ns="$period" > "$log" 2>&1
@@ -47,7 +47,7 @@ for plusargs in "+test=abort_chain_records +seed=21" "+test=localize_backlog +se
   if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     echo "INGRESS-STRICT PASS $name"
   else
-    echo "INGRESS-STRICT FAIL $name: $(grep -m1 '%Error\|BENCH FAIL' "$log")"
+    echo "INGRESS-STRICT FAIL $name: $(grep -c 'BENCH FAIL cycle' "$log") failed checks, the first $(grep -m1 '%Error\|BENCH FAIL' "$log")"
     failed=$((failed + 1))
   fi
 done

@@ -395,7 +395,7 @@ of the top's configuration and signoff/pending's text. Other targets:
 | `make check-floorplan-LEVEL`, `check-top-floorplan` | floorplan and scan targets of a placed level |
 | `make check-reset-x`, `check-scan-LEVEL`, `check-utilization-LEVEL` | four-state reset simulation, scan shift through every chain, utilization and SLVT share |
 | `make check-pins-LEVEL`, `check-pins-test` | a built level's die, pins and partition places against its pin map in flow/pins |
-| `make test-ingress-strict` | the strict ingress-stall runs of both revisions, every fall of `in_ready` counted against the drain and re-drain steps alone; a listed miss outside CI, failing behind 47 aborted stripes |
+| `make test-ingress-strict` | the strict ingress-stall runs of both revisions (`abort_chain_records` and `failing_chain_records`), every fall of `in_ready` counted against the drain and re-drain steps alone, in CI outside the sign-off bench while they fail |
 | `make check-tracker-props`, `check-tracker-props-test` | the tracker's drain-latency and quiet-ingress properties on RTL, and their bad case |
 | `make check-tracker-props-final`, `check-tracker-props-final-test` | the same with the request kinds, on the final revision's sources, and their bad case |
 | `make final-src` | the final revision's sources: a copy with the patches of eco/ applied |
