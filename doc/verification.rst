@@ -40,7 +40,7 @@ Runs
    * - ``+test=abort +seed=4``
      - aborts in mid-stripe, before any beat, of a free slot and of the
        oldest slot
-   * - ``+test=backpressure,localize_backlog_waiting +seed=5,22``
+   * - ``+test=backpressure,localize_backlog +seed=5,22``
      - both output streams held low in long and random stretches, failing
        stripes, reads held behind stripes waiting for room, cascades with
        ``report_ready`` low; then stripes read in drive order under a
@@ -48,18 +48,14 @@ Runs
        chunk's pass: one with a bad data chunk in every slot, four such
        stripes each ahead of ten that fail two to four groups, and one
        ahead of 40, with a register read or refused beat after every 24th
-       or 6th beat and 32 in a row behind the last beat, judging the falls
-       of ``in_ready`` by the records criterion
-   * - ``+test=opens,abort_chain,abort_chain_records_waiting +seed=6,19,21``
+       or 6th beat and 32 in a row behind the last beat, counting the falls
+       of ``in_ready`` against the drain and re-drain steps
+   * - ``+test=opens,abort_chain +seed=6,19``
      - a burst of opens against retirements, and the grant that reads a
        slot's context from the write buffer; then a chain of 8 and of 17
        aborted stripes retiring behind one full stripe while 39 and 30 opens
-       arrive back to back; then chains of 47, 30, 12 and no aborted stripes
-       behind one full stripe, whose last beat is followed in every cycle by
-       opens of the free slots among ``STATUS`` and ``STRIPES_RETIRED``
-       reads and beats for slots that are not open, in four mixes; the
-       falls of ``in_ready`` judged by the strict criterion in the first
-       two chains and by the records criterion in the last four
+       arrive back to back, counting the falls of ``in_ready`` against the
+       drain steps
    * - ``+test=coefficients +seed=7``
      - coefficient writes with slots open and right after opens, new codes
        used by later stripes, read-back of every entry
@@ -84,89 +80,110 @@ Falls of ``in_ready``
 ~~~~~~~~~~~~~~~~~~~~~
 
 Several runs offer a transfer in every cycle with both output streams
-ready and count the cycles in which ``in_ready`` falls. Two criteria judge
-these falls.
+ready and count the cycles in which ``in_ready`` falls. They allow the
+drain and re-drain steps alone: two falls for each drained stripe and, in
+the final revision, two more for each localization that tests candidates.
+``abort_chain``, ``drive_batches``, ``localize_backlog`` and the workload
+are judged in this way among the runs above.
 
-The strict criterion allows the drain and re-drain steps alone: two falls
-for each drained stripe and, in the final revision, two more for each
-localization that tests candidates. ``abort_chain``, ``drive_batches`` and
-the workload are judged by it.
+Each span also prints how many of its falls beyond the steps came in
+cycles in which 36 or fewer error and register records of accepted
+transfers had not yet left on the report stream, which tells falls behind
+waiting records from falls of other causes and judges nothing. The bench
+counts these records at the ports: the error and register records that the
+scoreboard expects of each accepted transfer, less those taken on the
+report stream. A record that the specification lets the engine send or not
+is left out of the count.
 
-The records criterion is the interface specification's ("Backpressure").
-Falls beyond the drain and re-drain steps are allowed only in cycles in
-which more than 36 error and register records of accepted transfers have
-not yet left on the report stream, so the falls in the other cycles may
-not outnumber the steps. The bench counts these records at the ports: the
-error and register records that the scoreboard expects of each accepted
-transfer, less those taken on the report stream. A record that the
-specification lets the engine send or not is left out of the count, which
-can only make a run fail. Every span prints both figures, the falls beyond
-the drain and re-drain steps and how many of those came with 36 or fewer
-records waiting, and the records criterion requires the second to be 0.
-``abort_chain_records_waiting`` and ``localize_backlog_waiting`` send the
-inputs of ``abort_chain_records`` and ``localize_backlog`` with the same
-seeds and judge them by the records criterion.
+Strict ingress-stall runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-ingress-strict``, which CI runs, builds the bench on the base
+RTL and on the final revision's sources and runs ``+test=abort_chain_records
++seed=21`` and ``+test=failing_chain_records +seed=24`` on each, with the
+falls judged as above. Both fail on the RTL of both revisions, so they are
+not among the runs above: the sign-off command runs coverage and mutants
+only on a bench whose every run passes. The scoreboard checks every record
+and request of both runs.
+
+``abort_chain_records`` opens and aborts slots 1 to 47, 30, 12 or none
+behind a full stripe in slot 0 that lacks its last beat, and waits until
+every record has left. Slot 0's last beat is then followed by 96 transfers,
+one a cycle, in five mixes. In four of them the free slots are opened among
+``STATUS`` and ``STRIPES_RETIRED`` reads and beats for slots that are not
+open, with one such record after each open, runs of two to six, sixteen
+first and then one after each open, or zero to two after each open. In the
+fifth every transfer gives a record: one of the two reads, a beat for a slot
+at or above the open-slot count (``SLOT_NOT_OPEN``) or an abort of one of
+slots 1 to 47 (``ABORT_NOT_OPEN``).
+
+``failing_chain_records`` opens slots 1 to 47, 30 or 16 behind slot 0 in
+the same way, each with the four local parities alone in its mask (chunks
+24 to 27), and sends both beats of every parity, each parity wrong in one
+byte. Every such stripe fails all four groups and calls for four re-verify
+requests. A last chain of 47 fails two groups a stripe. Once every record
+has left, slot 0's last beat is followed by 192 transfers, one a cycle,
+each a ``STATUS`` or ``STRIPES_RETIRED`` read or a beat for a slot at or
+above the open-slot count.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Run and case
      - Falls
-     - Allowed steps, base and final
-     - Beyond the steps
-     - Beyond, with 36 or fewer waiting
-   * - 47 aborted slots, each of the four mixes
+     - Allowed, base and final
+     - Beyond the steps, with 36 or fewer records waiting
+   * - ``abort_chain_records``, 47 aborted slots, each mix with opens
      - 29 (27 in a row)
      - 2, 2
-     - 27
      - 0
-   * - 30, 12 and no aborted slots, each mix
+   * - ``abort_chain_records``, 47 aborted slots, records alone
+     - 36 (34 in a row)
+     - 2, 2
+     - 0
+   * - ``abort_chain_records``, 30 aborted slots, records alone
+     - 15 (13 in a row)
+     - 2, 2
+     - 0
+   * - ``abort_chain_records``, 30 aborted slots with opens, 12 and no
+       aborted slots, each mix
      - 2
      - 2, 2
      - 0
+   * - ``failing_chain_records``, 47 stripes failing four groups
+     - 145 (87 in a row)
+     - 96, 96
      - 0
-   * - a bad data chunk in each of 48 stripes
-     - 96 base, 97 final
+   * - ``failing_chain_records``, 30 stripes failing four groups
+     - 77 (22 in a row)
+     - 62, 62
+     - 0
+   * - ``failing_chain_records``, 16 stripes failing four groups
+     - 34
+     - 34, 34
+     - 0
+   * - ``failing_chain_records``, 47 stripes failing two groups
+     - 96 (96 in a row)
+     - 96, 96
+     - 0
+   * - ``localize_backlog``, a bad data chunk in each of 48 stripes
+     - 96 base, 98 final
      - 96, 192
      - 0
-     - 0
-   * - four bad-drive stripes each ahead of ten
+   * - ``localize_backlog``, four bad-drive stripes each ahead of ten
      - 88 base, 96 final
      - 88, 96
      - 0
-     - 0
-   * - one bad-drive stripe ahead of 40
+   * - ``localize_backlog``, one bad-drive stripe ahead of 40
      - 82 base, 84 final
      - 82, 84
      - 0
-     - 0
 
 The counts are the same in both revisions but where the table gives two.
-In the final revision the most localization records owed at once are 45 of
-the 48.
-
-The records criterion was seen to fail on two copies of the base RTL, each
-built with this bench and run with ``+test=abort_chain_records_waiting
-+seed=21`` and ``+test=localize_backlog_waiting +seed=22``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Spans failed
-     - Falls beyond the steps, with 36 or fewer records waiting
-   * - the tracker's hold limit raised by six entries, so that ``in_ready``
-       falls from 31 records waiting
-     - 8 of 16 chains with records, those behind 47 and 30 aborted slots,
-       and none of the 3 backlogs
-     - 34 to 37 of 34 to 37 behind 47 aborted slots, 5 to 13 of 5 to 13
-       behind 30
-   * - the tracker RTL before the held-record queue and the retirement
-       places
-     - 15 of 16 chains with records, all but one record after each open
-       behind no aborted slot, and 3 of 3 backlogs
-     - 381 of 381 behind 47 aborted slots, 233 to 245 behind 30, 89 to 101
-       behind 12, 1 to 8 behind none, 6 of 6 in each backlog
+``abort_chain_records`` fails six of its 20 spans and
+``failing_chain_records`` two of its four, in both revisions, and every
+fall beyond the steps comes with more than 36 records waiting. In the final
+revision the most localization records owed at once are 45 of the 48.
 
 Tracker properties
 ------------------
@@ -470,7 +487,7 @@ The base runs that the final revision changes on purpose: localization
 records may pass later records (the final revision's order rules), so the
 scoreboard checks them apart from the ordered stream; the stall
 allowances of the workload, ``drive_batches``, the chains with records and
-the localization backlog count localizations under either criterion;
+the localization backlog count localizations;
 ``drive_batches`` and the localization backlog require a localization with
 candidate tests for every stripe with a bad data chunk, and the backlog
 prints the most localization records owed at once; and ``IDENT`` reads revision 2, so the
