@@ -127,6 +127,7 @@ module lrc_scrub_tb;
 
   // error and register records of accepted transfers, and those of them taken
   int records_accepted;
+  int records_waiting_max;
   int records_left;
   int reports_queued;
 
@@ -218,6 +219,10 @@ module lrc_scrub_tb;
           if (!s_in_ready) begin
             window_stalls++;
           end
+        end
+        if (s_in_valid && s_offered_id >= span_first_id && s_offered_id < span_end_id &&
+            records_accepted - records_left > records_waiting_max) begin
+          records_waiting_max = records_accepted - records_left;
         end
         if (s_in_valid && !s_in_ready && s_offered_id >= span_first_id && s_offered_id < span_end_id) begin
           span_stalls++;
@@ -1542,6 +1547,74 @@ module lrc_scrub_tb;
     end
   endtask
 
+  // Stripes with the same bad data chunk in slots 0 up, read in drive order, so that they
+  // complete one after another in slot order in the last chunk's pass. A transfer that
+  // gives a record then follows in every cycle.
+  task automatic localize_burst_records(lrc_code code, int count, int records);
+    lrc_stripe batch [$];
+    lrc_stripe stripe;
+    int drive;
+    int waited;
+
+    open_span();
+    records_waiting_max = 0;
+    drive = rng.below(24);
+    for (int slot = 0; slot < count; slot++) begin
+      wait_room();
+      if (!source.slot_available(slot)) begin
+        model.fail($sformatf("bench: slot %0d still in use when the burst opens it", slot));
+      end
+      stripe = source.make_stripe(slot, FULL_MASK, code);
+      source.claim(slot);
+      corrupt_both_beats(stripe, drive);
+      source.push_open(stripe.slot, stripe.tag, stripe.mask);
+      batch.push_back(stripe);
+    end
+
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      foreach (batch[k]) begin
+        for (int b = 0; b < 2; b++) begin
+          wait_room();
+          source.push(batch[k].slot, chunk, 1'(b), batch[k].data[chunk][b]);
+        end
+      end
+    end
+    repeat (records) begin
+      wait_room();
+      push_record(-1);
+    end
+    span_end_id = source.next_id;
+    wait_sent();
+    if (model.drains - drains_mark != count) begin
+      model.fail($sformatf("bench: %0d of the %0d stripes drained", model.drains - drains_mark, count));
+    end
+    $display("bench: localize burst records, %0d stripes: at most %0d records waiting", count, records_waiting_max);
+    check_span($sformatf("localize burst records, %0d stripes with a bad drive, %0d records", count, records));
+
+    // localization records leave one at a time, each up to 80 cycles after the one before
+    waited = 0;
+    while (model.owed() > 0 && waited < 100 * count) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  // 48 and 40 stripes with a bad drive, then 200 records
+  task automatic test_localize_burst_records();
+    lrc_code code;
+    int counts [2];
+
+    code = batch_code();
+    source.push_code(code);
+    settle();
+
+    counts = '{SLOTS, 40};
+    foreach (counts[k]) begin
+      localize_burst_records(code, counts[k], 200);
+      settle();
+    end
+  endtask
+
   // Stripes read in drive order all complete in the last chunk's pass, one after another.
   // Each fault gives the failing local groups of one stripe, in completion order: -1 for
   // one bad data chunk of the round's drive, and 0 to 4 for that many groups with a wrong
@@ -2364,6 +2437,7 @@ module lrc_scrub_tb;
       "random": test_random();
       "abort_chain": test_abort_chain();
       "drive_batches": test_drive_batches();
+      "localize_burst_records": test_localize_burst_records();
       "abort_chain_records": test_abort_chain_records();
       "localize_backlog": test_localize_backlog();
       "failing_chain_records": test_failing_chain_records();
