@@ -282,6 +282,16 @@ test-ingress-strict:
 	  bash scripts/run_ingress_strict.sh -s $(STRICT_SRC); final=$$?; \
 	  test $$base -eq 0 && test $$final -eq 0
 
+# localize_burst_records with the same count on the final revision alone, outside CI and
+# the sign-off bench while it fails. It has a source copy and work folder of its own.
+BURST_SRC := build/final/src_burst
+.PHONY: test-ingress-final-burst
+
+test-ingress-final-burst:
+	$(MAKE) --no-print-directory final-src FINAL_SRC=$(BURST_SRC)
+	CHECK_WORK=$(CHECK_WORK)/final_burst bash scripts/run_ingress_strict.sh -s $(BURST_SRC) \
+	  -r "+test=localize_burst_records +seed=25"
+
 $(addprefix check-scan-,$(LEVELS)): check-scan-%:
 	REVISION=$(REVISION) bash scripts/check_scan.sh $*
 

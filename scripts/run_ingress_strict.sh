@@ -1,16 +1,33 @@
 #!/usr/bin/env bash
-# usage: scripts/run_ingress_strict.sh [-s SOURCE], SOURCE being a source tree such as the
-# final revision's (default: the checkout)
+# usage: scripts/run_ingress_strict.sh [-s SOURCE] [-r PLUSARGS]..., SOURCE being a source
+# tree such as the final revision's (default: the checkout) and each PLUSARGS one run
+# (default: the runs of make test-ingress-strict)
 # exit status 1 when a run fails, 2 when the bench can't be built
 set -u
 cd "$(dirname "$0")/.."
 
 source_tree=.
 work=${CHECK_WORK:-build/checks}/ingress_strict
-if [ "${1:-}" = "-s" ]; then
-  source_tree=$2
-  work=${work}_final
-  shift 2
+runs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    -s)
+      source_tree=$2
+      work=${work}_final
+      shift 2
+      ;;
+    -r)
+      runs+=("$2")
+      shift 2
+      ;;
+    *)
+      echo "INGRESS-STRICT ERROR unknown option $1"
+      exit 2
+      ;;
+  esac
+done
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=("+test=abort_chain_records +seed=21" "+test=failing_chain_records +seed=24")
 fi
 if [ ! -f "$source_tree/design.json" ] || [ ! -d "$source_tree/rtl" ]; then
   echo "INGRESS-STRICT ERROR no source tree at $source_tree"
@@ -39,11 +56,11 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 
 # falls of in_ready counted against the drain and re-drain steps alone
 failed=0
-for plusargs in "+test=abort_chain_records +seed=21" "+test=failing_chain_records +seed=24"; do
+for plusargs in "${runs[@]}"; do
   name="$(echo "$plusargs" | tr -d '+' | tr ' ' ',')"
   log="$work/$name.log"
   timeout 300 "$work/obj/bench" $plusargs +period_ns="$period" > "$log" 2>&1
-  grep 'in_ready low in\|falls beyond' "$log"
+  grep 'in_ready low in\|falls beyond\|at most [0-9]* records waiting\|records taken in the span' "$log"
   if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     echo "INGRESS-STRICT PASS $name"
   else
