@@ -101,10 +101,9 @@ Strict ingress-stall runs
 ``make test-ingress-strict``, which CI runs, builds the bench on the base
 RTL and on the final revision's sources and runs ``+test=abort_chain_records
 +seed=21`` and ``+test=failing_chain_records +seed=24`` on each, with the
-falls judged as above. Both fail on the RTL of both revisions, so they are
-not among the runs above: the sign-off command runs coverage and mutants
-only on a bench whose every run passes. The scoreboard checks every record
-and request of both runs.
+falls judged as above. Both pass on the RTL of both revisions, and they
+are not among the runs above. The scoreboard checks every record and
+request of both runs.
 
 ``abort_chain_records`` opens and aborts slots 1 to 47, 30, 12 or none
 behind a full stripe in slot 0 that lacks its last beat, and waits until
@@ -133,29 +132,17 @@ above the open-slot count.
      - Falls
      - Allowed, base and final
      - Beyond the steps, with 36 or fewer records waiting
-   * - ``abort_chain_records``, 47 aborted slots, each mix with opens
-     - 29 (27 in a row)
-     - 2, 2
-     - 0
-   * - ``abort_chain_records``, 47 aborted slots, records alone
-     - 36 (34 in a row)
-     - 2, 2
-     - 0
-   * - ``abort_chain_records``, 30 aborted slots, records alone
-     - 15 (13 in a row)
-     - 2, 2
-     - 0
-   * - ``abort_chain_records``, 30 aborted slots with opens, 12 and no
-       aborted slots, each mix
+   * - ``abort_chain_records``, 47, 30 and 12 aborted slots and none, each
+       of the five mixes
      - 2
      - 2, 2
      - 0
    * - ``failing_chain_records``, 47 stripes failing four groups
-     - 145 (87 in a row)
+     - 96 (92 in a row)
      - 96, 96
      - 0
    * - ``failing_chain_records``, 30 stripes failing four groups
-     - 77 (22 in a row)
+     - 62 (62 in a row)
      - 62, 62
      - 0
    * - ``failing_chain_records``, 16 stripes failing four groups
@@ -167,7 +154,7 @@ above the open-slot count.
      - 96, 96
      - 0
    * - ``localize_backlog``, a bad data chunk in each of 48 stripes
-     - 96 base, 98 final
+     - 96 base, 102 final
      - 96, 192
      - 0
    * - ``localize_backlog``, four bad-drive stripes each ahead of ten
@@ -179,11 +166,73 @@ above the open-slot count.
      - 82, 84
      - 0
 
-The counts are the same in both revisions but where the table gives two.
-``abort_chain_records`` fails six of its 20 spans and
-``failing_chain_records`` two of its four, in both revisions, and every
-fall beyond the steps comes with more than 36 records waiting. In the final
-revision the most localization records owed at once are 45 of the 48.
+The counts are the same in both revisions but where the table gives two,
+and every span stays within the steps. In the final revision the most
+localization records owed at once are 45 of the 48.
+
+Localization burst run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-ingress-final-burst`` builds the bench on the final revision's
+sources and runs ``+test=localize_burst_records +seed=25``. It fails on the
+final RTL and is a listed miss ("Known weaknesses"), so it runs neither in
+CI nor among the sign-off bench's runs.
+
+The run opens 48 slots, and then 40, with full masks under the Cauchy code
+of ``drive_batches``, each stripe with the same bad data chunk on both
+beats. The beats are sent in drive order, so the stripes complete one after
+another in slot order in the last chunk's pass. Behind the last beat a
+transfer that gives a record follows in every cycle for 200 cycles, a
+``STATUS`` or ``STRIPES_RETIRED`` read or a beat for a slot at or above the
+open-slot count. Both output streams are held ready. The scoreboard checks
+every record and request, and every stripe must be localized with candidate
+tests.
+
+The falls of ``in_ready`` are counted from the first open to the last
+record-giving transfer against two drain steps for each stripe and two
+re-drain steps for each localization that can have taken them inside that
+span. A localization's re-drain steps come before its record and
+localizations are served one at a time, so these are the localizations
+whose records were taken by the last transfer and the two after them. Most
+localizations of the burst end long after the span, and an allowance for
+all of them would admit every fall that the run looks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripes
+     - Falls
+     - Allowed
+     - Most records waiting
+     - Localization records taken in the span
+   * - 48, final RTL
+     - 161 (50 in a row)
+     - 118
+     - 64
+     - 9
+   * - 40, final RTL
+     - 96
+     - 98
+     - 10
+     - 7
+   * - 48, base RTL
+     - 96
+     - 96
+     - 10
+     - none
+   * - 40, base RTL
+     - 80
+     - 80
+     - 10
+     - none
+
+The base revision has no localization, and its stripes each send one
+re-verify request. The same run on the base RTL
+(``scripts/run_ingress_strict.sh -r "+test=localize_burst_records
++seed=25"``) passes with the drain steps alone, and it is not part of any
+make target. On copies of the final run with other burst sizes, 47 stripes
+gave 118 falls against 114 with 64 records waiting, and 46, 44, 43 and 42
+stayed within the allowance with at most 26 records waiting.
 
 Tracker properties
 ------------------
@@ -309,15 +358,19 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
-- Listed miss: ``abort_chain_records`` and ``localize_backlog``, judged by
-  the strict criterion, stay outside the bench runs and outside CI, and
-  ``make test-ingress-strict`` runs them in both revisions. Behind 47
-  aborted slots ``in_ready`` falls in 29 cycles against the 2 drain steps
-  in each of the four mixes of ``abort_chain_records``, in both revisions,
-  with more than 36 records waiting in every fall beyond the steps. Every
-  other case of the two tests stays within the steps (the counts under
-  "Falls of ``in_ready``"), so the target fails on ``abort_chain_records``
-  alone.
+- Listed miss: ``localize_burst_records`` fails on the final RTL and runs
+  only in ``make test-ingress-final-burst``, outside CI. Behind 48 stripes
+  localized with candidate tests, followed by a record in every cycle,
+  ``in_ready`` falls in 161 cycles against the 118 of the drain and
+  re-drain steps, 50 of them in a row, with up to 64 records waiting.
+  Behind 47 stripes it falls in 118 cycles against 114, and behind 46 or
+  fewer it stays within the steps.
+- The allowance of ``localize_burst_records`` assumes that at most one
+  ended localization's record has not been taken by the span's last
+  transfer. ``drive_batches``, ``localize_backlog`` and the workload allow
+  two re-drain steps for every localization counted when its stripe's last
+  beat is accepted, also where the steps come after the span, so they cannot
+  see the falls that the burst run counts.
 - The records criterion compares counts and cannot tell a drain step from
   another fall at the ports. A drain step that comes in a cycle with more
   than 36 records waiting therefore lets one other fall with 36 or fewer
@@ -437,8 +490,8 @@ Final revision
 
 The final revision's bench is the base bench with the patches
 ``eco/30_tb.patch``, ``eco/50_review_tests.patch``,
-``eco/60_ingress_tests.patch`` and ``eco/70_listed_opens_tests.patch`` and
-its runs from ``eco/40_bench.patch``, ``eco/50_review_tests.patch`` and
+``eco/60_ingress_tests.patch``, ``eco/70_listed_opens_tests.patch`` and
+``eco/80_burst_records_tests.patch`` and its runs from ``eco/40_bench.patch``, ``eco/50_review_tests.patch`` and
 ``eco/70_listed_opens_tests.patch``, built by ``make final-src`` on the
 patched copy. It was written from the interface
 specification and the reference model, not from the final RTL.
