@@ -265,13 +265,13 @@ Open:
   320 ps. The flow now repairs slew before detailed routing with 35% in
   hand (tracker-slew-35, and 179 buffers on 100 nets in tracker-route-10);
   the routed result is not measured yet. The row stays in signoff/pending.
-- Strict ingress-stall tests, a listed miss outside CI (`make
-  test-ingress-strict`, Verification, "Known weaknesses"):
-  `abort_chain_records` and `localize_backlog` with every fall of `in_ready`
-  counted against the drain and re-drain steps alone. Behind 47 aborted
-  slots `in_ready` falls in 29 cycles against 2 in both revisions, with
-  more than 36 records waiting in each fall beyond the steps, which the
-  interface specification allows. Every other case stays within the steps.
+- Localization burst, a listed miss outside CI (`make
+  test-ingress-final-burst`, Verification, "Localization burst run"):
+  behind 48 stripes localized with candidate tests and a record in every
+  cycle, `in_ready` falls in 161 cycles against the 118 drain and re-drain
+  steps in the final revision, with up to 64 records waiting. Behind 40
+  stripes it stays within the steps. The strict ingress-stall runs of
+  `make test-ingress-strict` pass in both revisions.
 - IR drop at the top as the command judges it, before the mend: 2.67% VDD
   and 3.65% VSS against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6 and top-signoff-7), after the three design attempts of top-ir-a to top-ir-c
@@ -395,7 +395,8 @@ of the top's configuration and signoff/pending's text. Other targets:
 | `make check-floorplan-LEVEL`, `check-top-floorplan` | floorplan and scan targets of a placed level |
 | `make check-reset-x`, `check-scan-LEVEL`, `check-utilization-LEVEL` | four-state reset simulation, scan shift through every chain, utilization and SLVT share |
 | `make check-pins-LEVEL`, `check-pins-test` | a built level's die, pins and partition places against its pin map in flow/pins |
-| `make test-ingress-strict` | the strict ingress-stall runs of both revisions (`abort_chain_records` and `failing_chain_records`), every fall of `in_ready` counted against the drain and re-drain steps alone, in CI outside the sign-off bench while they fail |
+| `make test-ingress-strict` | the strict ingress-stall runs of both revisions (`abort_chain_records` and `failing_chain_records`), every fall of `in_ready` counted against the drain and re-drain steps alone, in CI outside the sign-off bench |
+| `make test-ingress-final-burst` | `localize_burst_records` on the final revision with the same count, outside CI while it fails |
 | `make check-tracker-props`, `check-tracker-props-test` | the tracker's drain-latency and quiet-ingress properties on RTL, and their bad case |
 | `make check-tracker-props-final`, `check-tracker-props-final-test` | the same with the request kinds, on the final revision's sources, and their bad case |
 | `make final-src` | the final revision's sources: a copy with the patches of eco/ applied |
