@@ -1140,6 +1140,15 @@ parasitics once routed.
      - 0
      - 0
      - 6,760.7 (routed)
+   * - `tracker-final-7 <tracker-final-7.rst>`_
+     - ``lrc_tracker`` (final)
+     - the final tracker with the base's tree settings routed clean in 38 min; its routed ECO stopped on DRT-1231 at a pin it had not touched
+     - -10.3 (routed, before the ECO)
+     - -38.3
+     - -19.4
+     - 0
+     - 0
+     - 7,262.7 (global route)
    * - `top-eco-6 <top-eco-6.rst>`_
      - ``lrc_scrub``
      - routed ECO of top-route-13 on the tracker's global-route views (a rehearsal): one clock stage before the tracker, 227 hold buffers; instance means 16.3 ps (SS) and 18.1 ps (FF) apart
