@@ -11,104 +11,106 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level of the base revision after the first pass of its routed ECO, rehearsed on the tracker's global-route views (top-eco-6; written by the flow's final report)](runs/lrc_scrub-route.png)
+![Routed top level of the base revision after its routed ECO on the signed-off tracker's views (top-eco-7; written by the flow's final report)](runs/lrc_scrub-route.png)
 
 ![Routed top level of the final revision, tracker RTL before the mend (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
-The engine is **not signed off**, in either revision. The tracker's RTL
-changed again after its last layouts: records of accepted transfers now
-wait in a 48-entry record queue of their own and stripe results in eight
-retirement places, aborted stripes can be granted in consecutive cycles,
-and grants no longer reserve re-verify entries (48513ca and 6f96f46, both
-revisions, merged in ef8619b); in the final revision a localization waiting
-in the list now reads only its tag (1cbeb1a, design review finding Q1). With both output streams ready, `in_ready`
-now falls, besides drain and re-drain steps, only when more than 36 error
-and register records wait (interface specification, "Backpressure"). So
-the tracker and the top of both revisions are being built again, and every
-detailed-route, sign-off, flat and scan figure of the tracker and the top
-in this README is of an earlier RTL and says so.
+The base revision's layout of the tracker RTL at 7f76ff6 is signed off
+but for the top's IR drop as the command judges it: the lane (SIGNOFF
+PASS, lane-signoff-7) and the tracker (SIGNOFF PASS, tracker-route-16)
+pass, and the top passes every group but `ir`, whose miss stands in
+signoff/pending (SIGNOFF OPEN, top-signoff-8). Flat timing of the whole
+engine passes (flat-timing-8). The tracker's detailed route now takes 20
+minutes where it took five hours and more: the clock gates of at most 16
+registers drive them through one buffer instead of the tree builder's
+root and cluster buffers, and the trees carry no non-default rule
+(tracker-direct-16, tracker-route-15, tracker-buffer-16).
 
-The lane's RTL did not change. Both revisions of the lane pass (SIGNOFF
-PASS, lane-signoff-7).
+Since that layout the tracker's RTL changed in both revisions, so that
+error and register records no longer hold the ingress behind stripe results
+that wait inside the tracker: ten retirement places instead of eight, a
+70-entry held-record queue instead of 48 with `hold` at more than 58
+waiting records, and re-verify requests written as at most two queue words
+a stripe (merged in 692dbc7). With both output streams ready, `in_ready` now falls only
+for drain and re-drain steps in every run of the bench, the strict
+ingress-stall runs included, in both revisions, except in the final
+revision behind a burst of more than 46 localizations followed by a record
+in every cycle (`make test-ingress-final-burst`, a listed miss in
+signoff/pending). This RTL is not laid out yet: at the frozen outline the
+base tracker's flow synthesis grew by 508 um2 and 1,009 flip-flops and its
+placement reads 51.7% against the specification's 50%, so the tracker's
+outline is to be set again from the new base netlist, and the top's
+floorplan with it, before the tracker and the top of both revisions are
+built again.
 
-The base tracker with the record queue places at 47.4% (48.05% before) and
-is globally routed with no overflow, setup +10.6 ps and hold +6.5 ps
-(tracker-route-13), once the clock gate of its input ports' registers went
-on an SLVT cell. The final revision's tracker on the present RTL (with the
-mend of design review finding Q1) places at 50.7% against 55%, and its
-global route stops on a fault of the installed global router (GRT-0183, a
-heap underflow in 3D maze routing on a two-pin gate-copy clock net;
-tracker-final-6). The base top on the base tracker's global-route views is
-routed in detail to 12 markers in its six passes (top-route-13), with its
-partitions' clock means 18.6 ps apart at SS and 21.8 ps at FF. Its routed
-ECO, rehearsed on the tracker's global-route views (top-eco-6), puts one
-clock stage in front of the tracker alone, which brings the means to
-16.3 ps and 18.1 ps apart, repairs hold with 223 buffers and routes again
-to no violation: setup +28.8 ps and hold +0.3 ps on its first pass's
-extraction.
-
-The detailed route of the tracker is the long step. tracker-route-14 (the
-base tracker of this RTL, thirteen threads) went from 21,471 violations
-after the first pass to 76 after the twelfth in 5 h 10 min and had not
-finished when the session closed, so it left no database. From the fifth
-pass on it keeps fewer than two threads busy: most markers lie in two
-windows at the west edge, one of them holding 72 BUFx12 clock-tree buffers
-and about 20 arrival clock gates of different slot rows for 86 arrival
-flip-flops at 76% cell density, next to the M5 straps' via stacks every
-2.16 um. The earlier RTL's route behaved the same (tracker-route-11).
-
-The top's IR drop as the command judges it was a design miss on the
-routed top of an earlier RTL (2.67% VDD, 3.65% VSS against 2%,
-top-signoff-7), while the flat analysis with every cell's current where it
-is drawn passed (flat-ir-5: 1.86% and 1.93%, the top's share 1.45% and
-1.61%). The grid is unchanged, so the miss is expected again.
+The final revision's lane passes (lane-signoff-7). Its tracker on the RTL
+before this change routed clean in 38 minutes with the base's tree settings
+(tracker-final-7), but its routed ECO stopped on the router's DRT-1231 at a
+pin that the ECO had not touched, and its top is not rebuilt.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-13, tracker-route-14,
-tracker-final-6, top-route-12, top-route-13 and top-eco-6 come from builds
-on the RTL and flow of this README's commit; top-eco-6 is a rehearsal of
-the top's routed ECO on the tracker's global-route views. tracker-final-5 and
-top-final-5 are of the final RTL before the mend of design review finding
-Q1; top-final-5 was built on the final tracker's views of tracker-final-4.
-The bench's figures come from `make test` on ac4c85b, whose RTL and bench
-are this commit's. Figures marked "earlier RTL" come from layouts of the
-tracker before the record queue (tracker-route-9 to tracker-route-11,
-tracker-signoff-5, top-eco-5, top-signoff-7, flat-timing-7, flat-ir-5,
-top-scan-3 and earlier, as their records give); they are not of this
-commit's design and stand until the rebuilt levels replace them.
+runs/. Those of lane-signoff-7, tracker-route-16, top-eco-7, top-signoff-8
+and flat-timing-8 come from the base revision's layout of the RTL at
+7f76ff6, with the flow of this README's commit; tracker-final-7 is the
+final revision's tracker on the same RTL. The RTL of this commit differs in
+the tracker (ten retirement places, a 70-entry held-record queue, two-word
+re-verify requests) and is not laid out: its placed utilization comes from
+`make test`'s placement of the tracker at the frozen outline. The bench's
+figures come from `make test` on the RTL of this commit. Figures marked
+"earlier RTL" come from layouts of the tracker before the record queue
+(tracker-signoff-5, top-scan-3, flat-ir-5 and earlier, as their records
+give).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: global route +10.6, +6.5 ps, final revision before the Q1 mend +9.6, +5.4 ps; top: global route +7.0, -5.3 ps, final revision before the Q1 mend +5.2, -1.4 ps; earlier RTL, signed-off builds: tracker +6.6, +3.4 ps, top +12.2, +10.0 ps, flat +10.5 ps (SS), +4.3 ps (FF) | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12, top-final-5; tracker-signoff-5, top-eco-5, flat-timing-7 |
-| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload`, `make test` on ac4c85b |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: TOPSETUP; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-timing-8 |
+| throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | earlier RTL: 486.3 ps at SS, 342.6 ps at FF (flat) | flat-timing-7 |
-| skew over all flip-flops | at most 100 ps | lane 26.7 ps; earlier RTL: 69.3 ps at SS and 55.9 ps at FF (flat), tracker 37.7 ps at SS, top ports 28.8 ps (at most 47.15) | lane-signoff-7; flat-timing-7, tracker-signoff-5, top-eco-5 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%; earlier RTL: tracker 0.31% VDD, 0.32% VSS; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7; tracker-signoff-5, top-signoff-7, flat-ir-5, top-ir-d |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%); tracker 12.7% after global routing (final before the Q1 mend 12.4%), top 12.6%; earlier RTL, routed: tracker 14.4%, top 12.0% | lane-signoff-7, tracker-route-13, tracker-final-5, top-route-12; tracker-signoff-4, top-signoff-5 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 47.4%; final revision lane 55.29%, tracker 50.7%; routed, not judged: lane 51.56% (final 56.84%) | lane-signoff-7, tracker-route-12, tracker-final-6 |
+| clock insertion | at most 595 ps to every flip-flop | 488.2 ps at SS, 336.5 ps at FF (flat) | flat-timing-8 |
+| skew over all flip-flops | at most 100 ps | 64.0 ps at SS and 40.4 ps at FF (flat); lane 26.7 ps, tracker 37.5 ps; instance means 18.2 and 15.5 ps apart against the plan's 20, port registers 33.2 and 33.7 ps against 40 | flat-timing-8, lane-signoff-7, tracker-route-16 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis FLATIR | lane-signoff-7, tracker-route-16, top-signoff-8, FLATIRRUN |
+| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%), tracker 11.0%, top 12.3% | lane-signoff-7, tracker-route-16, top-eco-7 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%; tracker of the laid-out RTL 47.4%, of this commit's RTL 51.7% at the frozen outline (miss until the outline is set again); final revision lane 55.29%, tracker 50.7% on the RTL before this change; routed, not judged: lane 51.56% (final 56.84%), tracker 51.5% | lane-signoff-7, tracker-route-12, tracker-final-6, tracker-route-16 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088 routed, tracker 39,496 and top 11,535 after global routing: 91,383 | lane-signoff-7, tracker-route-13, top-route-12 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS in both revisions; tracker of this RTL: detailed route not finished, 76 markers after twelve passes (tracker-route-14); top: routed in detail on the tracker's global-route views, 12 markers for the routed ECO (top-route-13); earlier RTL: tracker SIGNOFF OPEN on slew alone, top SIGNOFF OPEN on IR and levels | lane-signoff-7; tracker-signoff-5, top-signoff-7 |
+| cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 38,813 and top 11,851, all routed: 91,016 | lane-signoff-7, tracker-route-16, top-eco-7 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, tracker-route-16, top-signoff-8 |
 
 ## Status
 
 Closed (items that name tracker or top runs up to top-scan-3 hold for the
-layouts of an earlier tracker RTL, and are to be run again on the rebuilt
-levels):
+layouts of an earlier tracker RTL):
 
+- The base revision's layout of the RTL at 7f76ff6: the tracker with SIGNOFF
+  PASS (tracker-route-16: setup +7.5 ps, hold +6.9 ps, skew 37.5 ps, IR
+  0.32%, clock slew 53.6 ps at TT, no DRC), the top's routed ECO on its
+  views (top-eco-7: two clock stages in front of the tracker's clock pin,
+  319 hold cells, routed to no violation) and the top's sign-off in every
+  group but `ir` (top-signoff-8), and flat timing of the whole engine
+  (flat-timing-8: setup +7.51 ps, hold +7.83 ps, skew 64.0 and 40.4 ps,
+  insertion 488.2 ps; the plan's shares of the skew hold, instance means
+  18.2 and 15.5 ps apart, every instance's flip-flops within 26.3 ps of its
+  mean, port registers 33.2 and 33.7 ps).
+- The tracker's clock tree for routing: gates of at most 16 registers drive
+  them through one BUFx12 at their registers' centre, and no tree carries a
+  non-default rule (`flow/lrc_tracker/config.mk`, `cts_gate_direct.tcl`).
+  The slot rows' arrival gate copies had met with their trees in two
+  windows at the west edge at 76% cell area, where tracker-route-14 still
+  had 76 markers after twelve passes and five hours; the base tracker now
+  routes clean in 20 minutes, the final one in 38 (tracker-direct-16,
+  tracker-route-15, tracker-buffer-16, tracker-route-16, tracker-final-7).
 - `in_ready` falls, with both sinks ready, only for drain and re-drain
-  steps in the cases that the bench's `abort_chain` and `drive_batches`
-  drive: 2 falls against 2 allowed behind chains of 8 and 17 aborted
-  stripes (11 and 20 before the mend), and 336 against 384 for four batches
-  of 24 localized stripes in the final revision (646 and 1,456 before), in
-  `make test` on 4098437. With error and register records offered behind
-  retiring stripes (`abort_chain_records_waiting` and
-  `localize_backlog_waiting`), every other fall comes with more than 36
-  such records waiting, as the interface specification allows: 27 behind 47
-  aborted slots, none in the other cases, in both revisions.
+  steps in every run of the bench in both revisions, among them the strict
+  ingress-stall runs (`make test-ingress-strict`, in CI):
+  `abort_chain_records` (47, 30, 12 or no aborted slots ahead of 96
+  transfers in five mixes of opens, register reads and refused transfers)
+  with 2 falls against 2, and `failing_chain_records` (47 stripes failing
+  all four groups ahead of 192 records) with 96 against 96, 145 before the
+  mend. The tracker's retirement has ten places, its held-record queue 70
+  entries, and a stripe writes its re-verify requests as at most two queue
+  words; the tracker properties hold the new bounds, each with a bad case
+  (Verification, "Tracker properties").
 - Design review finding Q1 (final revision): a localization waiting in the
   list keeps its candidates in its slot row and starts its lane work at the
   edge at which the record before it is written; only its tag is read from
@@ -233,38 +235,26 @@ levels):
 
 Open:
 
-- The tracker and the top of both revisions on this RTL. The base
-  tracker is globally routed with setup and hold met (tracker-route-13);
-  its detailed route had 76 markers left after twelve passes in 5 h 10
-  min and kept fewer than two threads busy from the fifth pass on, in two
-  windows at the west edge where the slot rows' arrival gates and their
-  tree buffers crowd the arrival flip-flops (tracker-route-14; the earlier
-  RTL's route stalled there too, tracker-route-11). Relieving that spot
-  (fewer tree buffers per arrival flip-flop, or room around the gates)
-  comes before the next route. The base top is routed in detail on the
-  tracker's global-route views (top-route-13, 12 markers for the routed
-  ECO); its routed ECO puts one clock stage in front of the tracker's clock
-  pin, read from that route's clock means (`make clock-means-lrc_scrub`),
-  and its rehearsal on the tracker's global-route views routed to no
-  violation with the instance means 16.3 and 18.1 ps apart (top-eco-6).
-  Then come the routed ECOs on the tracker's routed views, the views, each
-  level's sign-off, flat timing, flat IR and scan, and the hand-off
-  folders.
+- The layout of this commit's RTL, in both revisions. At the frozen outline
+  the base tracker places at 51.7% against the specification's 50%, so its
+  outline is to be set again from the new base netlist, with the top's
+  floorplan and pin maps, and then the tracker and the top of both
+  revisions built again, signed off, timed flat, scanned and handed off.
+  The mend changes the tracker's retirement and record queue, which the
+  design review has not read yet; the plan's argument that records can no
+  longer hold the ingress in the base revision (Plan, "Waiting records",
+  "Re-verify words") is reasoned from the RTL and checked by the bench's
+  runs, not proven.
 - Design review of the record queue (design review, "Record queue
   review"): the base revision's 20-cycle latency condition now includes
   `reverify_ready` held high, which is needed but not shown to be
   sufficient behind a burst of four-group failures (Q2). Finding Q1 is
   mended in the final RTL (Closed), but the plan's counts behind the mend
-  (a listed localization's record at most 70 cycles after its stripe
+  (a listed localization's record at most 72 cycles after its stripe
   result, a stripe result's latency 20 cycles against 20 while a
   localization runs) are reasoned, not shown by a run: no bench input found
   puts a listed localization under the 80-cycle bound (Verification,
   "Listed localization behind opens").
-- The tracker's slew on the earlier RTL (tracker-signoff-5): 6 clock-gate
-  enable pins at SS and 22 pins of a 53-load net at FF up to 332 ps against
-  320 ps. The flow now repairs slew before detailed routing with 35% in
-  hand (tracker-slew-35, and 179 buffers on 100 nets in tracker-route-10);
-  the routed result is not measured yet. The row stays in signoff/pending.
 - Localization burst, a listed miss outside CI (`make
   test-ingress-final-burst`, Verification, "Localization burst run"):
   behind 48 stripes localized with candidate tests and a record in every
@@ -272,48 +262,37 @@ Open:
   steps in the final revision, with up to 64 records waiting. Behind 40
   stripes it stays within the steps. The strict ingress-stall runs of
   `make test-ingress-strict` pass in both revisions.
-- IR drop at the top as the command judges it, before the mend: 2.67% VDD
-  and 3.65% VSS against 2% at the middles of lane 2's and lane 3's supply pins
-  (top-signoff-6 and top-signoff-7), after the three design attempts of top-ir-a to top-ir-c
+- IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
+  against 2% at the middles of lane 2's and lane 3's supply pins
+  (top-signoff-6, top-signoff-7 and top-signoff-8), after the three design attempts of top-ir-a to top-ir-c
   and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
   build). The command puts each lane's whole current on the line of its
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
   with every cell's current where it is drawn, passes (flat-ir-5).
-- The plan's shares of the skew on the routed top before the mend
-  (flat-timing-7): the
-  instance means now span 17.8 ps at SS and 14.3 ps at FF against 20 ps,
-  with one clock stage in front of lanes 1 and 3 and the tracker
-  (top-eco-5; 25.1 and 33.2 ps before), but the top's own flip-flops reach
-  33.3 ps from their mean at SS against 30 ps, and the 394 port registers
-  spread 54.8 ps at SS and 42.9 ps at FF against 40 ps. The spread lies
-  within the ingress column's 270 registers: ``u_ingress.arrival[192]`` to
-  ``[252]`` arrive at 418.5 to 419 ps and ``arrival[112]`` to ``[124]`` and
-  ``[258]`` at 472 to 473 ps at SS (a flat session on flat-timing-7's
-  netlists), so two leaf branches of the top's tree differ. The
-  specification's skew (69.3 and 55.9 ps against 100 ps) and insertion
-  pass.
 - The final revision: the lane passes sign-off and scan shift
-  (lane-signoff-7); the tracker with the mend of Q1 places at 50.7%, and
-  its global route stops on the global router's GRT-0183 fault on the
-  clock net from a record register's gate copy to its tree's first buffer,
-  one row apart beside a strap's via column; a full global route in its
-  place stopped too (GRT-0187), so the place of that net has to change
-  (tracker-final-6). The top on the views of the final tracker before the
-  mend is globally routed with setup +5.2 ps and hold -1.4 ps at FF
-  (top-final-5) and is to be built again on the new tracker's views.
-  `make check-revision` passed the lane (outline, pins, 55.29% placed) and
+  (lane-signoff-7). The tracker on the RTL before this commit's change
+  routed clean in 38 minutes with the base's tree settings, where its
+  global route had stopped on the router's GRT-0183 fault with the trees'
+  non-default rule (tracker-final-6, tracker-final-ndr); setup read
+  -10.3 ps and hold -19.4 ps routed, and its routed ECO (58 threshold
+  swaps, 3 hold cells) stopped in its detailed route on DRT-1231 at a
+  flip-flop's SE pin more than 3 um from every edited cell
+  (tracker-final-7). The top on the views of an earlier final tracker is
+  globally routed (top-final-5) and is to be built again. `make
+  check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
 - `make signoff`, which covers both revisions, has not been run end to end:
-  one tracker route takes three to five and a half hours on thirteen or
-  fourteen threads, so one run takes well over eight hours. A run cut short goes on with
+  the tracker's detailed route now takes 20 to 40 minutes
+  (tracker-route-16, tracker-final-7), but the top's routed ECO took 82
+  minutes on seven threads (top-eco-7), and a whole run has not been
+  timed. A run cut short goes on with
   `SIGNOFF_RESUME=1 make signoff`. A step (a flow stage of a level, a
   sign-off or a check) that passed is kept while the sources that it reads
   have the same content, a level whose sources changed is built again from
   an empty folder, and the build folders that stay get their dates back in
   their old order after a new checkout. `SIGNOFF_LAST_STAGE=cts` stops
-  every level before routing, so that the next session can start with the
-  tracker's detailed route, which takes most of a session.
+  every level before routing.
 
 ## RTL freeze
 
