@@ -1158,3 +1158,39 @@ parasitics once routed.
      - 0
      - 0 after the first pass's route
      - not run
+   * - `top-eco-7 <top-eco-7.rst>`_
+     - ``lrc_scrub``
+     - routed ECO on the signed-off tracker's views: two clock stages in front of the tracker, 319 hold cells, three passes routed to no violation; instance means 16.3 ps (SS) and 18.4 ps (FF) apart
+     - +29.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,123.5 (routed)
+   * - `top-signoff-8 <top-signoff-8.rst>`_
+     - ``lrc_scrub``
+     - sign-off: every group passed but ``ir`` (open, the pending row) and ``levels`` (the lane's report older than the tracker RTL)
+     - +29.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,977.1
+   * - `flat-timing-8 <flat-timing-8.rst>`_
+     - ``lrc_scrub`` (flat)
+     - flat timing over 18,635 flip-flops: FLAT TIMING PASS, skew 64.0 ps (SS) and 40.4 ps (FF), insertion 488.2 ps, instance means 18.2 and 15.5 ps apart
+     - +7.5
+     - 0
+     - +7.8
+     - not run
+     - not run
+     - not run
+   * - `flat-ir-6 <flat-ir-6.rst>`_
+     - ``lrc_scrub`` (flat)
+     - flat static IR on top-eco-7: 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61%; FLAT_IR PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -33,23 +33,23 @@ lrc_lane-final,setup_slack_ns,0.013246
 lrc_lane-final,synth_cells,11936
 lrc_lane-final,timed_endpoints,8596
 lrc_lane-final,wire_length_um,87700.2
-lrc_scrub-base,bench_cycles,3369
+lrc_scrub-base,bench_cycles,3368
 lrc_scrub-base,bench_retire_latency_cycles,14
 lrc_scrub-base,bench_throughput_pct,97.11
 lrc_scrub-base,bench_workload_end_ns,3016.2
 lrc_scrub-base,bench_workload_start_ns,80.6
-lrc_scrub-base,cell_area_um2,2012.64
+lrc_scrub-base,cell_area_um2,1977.08
 lrc_scrub-base,core_area_um2,60158.6
 lrc_scrub-base,die_area_um2,61306.6
 lrc_scrub-base,excepted_endpoints,0
 lrc_scrub-base,exceptions,2
-lrc_scrub-base,hold_slack_ns,0.010048
+lrc_scrub-base,hold_slack_ns,0.010033
 lrc_scrub-base,period_ns,0.943
-lrc_scrub-base,power_mw,333.223
-lrc_scrub-base,setup_slack_ns,0.012206
+lrc_scrub-base,power_mw,331.496
+lrc_scrub-base,setup_slack_ns,0.029533
 lrc_scrub-base,synth_cells,7224
 lrc_scrub-base,timed_endpoints,12623
-lrc_scrub-base,wire_length_um,138656
+lrc_scrub-base,wire_length_um,138535
 lrc_tracker-base,bench_cycles,3368
 lrc_tracker-base,bench_retire_latency_cycles,14
 lrc_tracker-base,bench_throughput_pct,97.11
