@@ -65,12 +65,12 @@ give).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: TOPSETUP; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-timing-8 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: +29.5, +10.0 ps; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-timing-8 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | 488.2 ps at SS, 336.5 ps at FF (flat) | flat-timing-8 |
 | skew over all flip-flops | at most 100 ps | 64.0 ps at SS and 40.4 ps at FF (flat); lane 26.7 ps, tracker 37.5 ps; instance means 18.2 and 15.5 ps apart against the plan's 20, port registers 33.2 and 33.7 ps against 40 | flat-timing-8, lane-signoff-7, tracker-route-16 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis FLATIR | lane-signoff-7, tracker-route-16, top-signoff-8, FLATIRRUN |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-ir-6 |
 | SLVT share | at most 28% of cells | lane 24.8% (final 11.4%), tracker 11.0%, top 12.3% | lane-signoff-7, tracker-route-16, top-eco-7 |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%; tracker of the laid-out RTL 47.4%, of this commit's RTL 51.7% at the frozen outline (miss until the outline is set again); final revision lane 55.29%, tracker 50.7% on the RTL before this change; routed, not judged: lane 51.56% (final 56.84%), tracker 51.5% | lane-signoff-7, tracker-route-12, tracker-final-6, tracker-route-16 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
