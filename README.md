@@ -347,7 +347,8 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench` on every level (with coverage and mutants at the top, for the
-base and for the final revision), the tracker's properties, the lane and
+base and for the final revision), the tracker's properties, the strict
+ingress-stall runs of both revisions (`make test-ingress-strict`), the lane and
 the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
