@@ -1194,3 +1194,12 @@ parasitics once routed.
      - not run
      - not run
      - not run
+   * - `lane-signoff-8 <lane-signoff-8.rst>`_
+     - ``lrc_lane``
+     - lane-signoff-7's build signed off again on the RTL list with the tracker's record queue: SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,478.2

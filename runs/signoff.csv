@@ -1,5 +1,5 @@
 name,figure,value
-lrc_lane-base,bench_cycles,3369
+lrc_lane-base,bench_cycles,3368
 lrc_lane-base,bench_retire_latency_cycles,14
 lrc_lane-base,bench_throughput_pct,97.11
 lrc_lane-base,bench_workload_end_ns,3016.2
@@ -11,7 +11,7 @@ lrc_lane-base,excepted_endpoints,0
 lrc_lane-base,exceptions,2
 lrc_lane-base,hold_slack_ns,0.007853
 lrc_lane-base,period_ns,0.943
-lrc_lane-base,power_mw,76.525
+lrc_lane-base,power_mw,76.5238
 lrc_lane-base,setup_slack_ns,0.031696
 lrc_lane-base,synth_cells,9029
 lrc_lane-base,timed_endpoints,7430
