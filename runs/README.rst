@@ -1203,3 +1203,12 @@ parasitics once routed.
      - 0
      - 0
      - 1,478.2
+   * - `top-signoff-9 <top-signoff-9.rst>`_
+     - ``lrc_scrub``
+     - sign-off after lane-signoff-8: SIGNOFF OPEN on ``ir`` alone (the pending row), 28 groups passed
+     - +29.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,977.1

@@ -45,7 +45,7 @@ lrc_scrub-base,excepted_endpoints,0
 lrc_scrub-base,exceptions,2
 lrc_scrub-base,hold_slack_ns,0.010033
 lrc_scrub-base,period_ns,0.943
-lrc_scrub-base,power_mw,331.496
+lrc_scrub-base,power_mw,331.491
 lrc_scrub-base,setup_slack_ns,0.029533
 lrc_scrub-base,synth_cells,7224
 lrc_scrub-base,timed_endpoints,12623
