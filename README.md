@@ -17,9 +17,9 @@ with 31 SRAM macros.
 
 The base revision's layout of the tracker RTL at 7f76ff6 is signed off
 but for the top's IR drop as the command judges it: the lane (SIGNOFF
-PASS, lane-signoff-7) and the tracker (SIGNOFF PASS, tracker-route-16)
+PASS, lane-signoff-8) and the tracker (SIGNOFF PASS, tracker-route-16)
 pass, and the top passes every group but `ir`, whose miss stands in
-signoff/pending (SIGNOFF OPEN, top-signoff-8). Flat timing of the whole
+signoff/pending (SIGNOFF OPEN, top-signoff-9). Flat timing of the whole
 engine passes (flat-timing-8). The tracker's detailed route now takes 20
 minutes where it took five hours and more: the clock gates of at most 16
 registers drive them through one buffer instead of the tree builder's
@@ -51,8 +51,8 @@ pin that the ECO had not touched, and its top is not rebuilt.
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-7, tracker-route-16, top-eco-7, top-signoff-8
-and flat-timing-8 come from the base revision's layout of the RTL at
+runs/. Those of lane-signoff-8, tracker-route-16, top-eco-7, top-signoff-9,
+flat-timing-8 and flat-ir-6 come from the base revision's layout of the RTL at
 7f76ff6, with the flow of this README's commit; tracker-final-7 is the
 final revision's tracker on the same RTL. The RTL of this commit differs in
 the tracker (ten retirement places, a 70-entry held-record queue, two-word
@@ -65,17 +65,17 @@ give).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: +29.5, +10.0 ps; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-timing-8 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: +29.5, +10.0 ps; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-9, flat-timing-8 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
 | clock insertion | at most 595 ps to every flip-flop | 488.2 ps at SS, 336.5 ps at FF (flat) | flat-timing-8 |
 | skew over all flip-flops | at most 100 ps | 64.0 ps at SS and 40.4 ps at FF (flat); lane 26.7 ps, tracker 37.5 ps; instance means 18.2 and 15.5 ps apart against the plan's 20, port registers 33.2 and 33.7 ps against 40 | flat-timing-8, lane-signoff-7, tracker-route-16 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7, tracker-route-16, top-signoff-8, flat-ir-6 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7, tracker-route-16, top-signoff-9, flat-ir-6 |
 | SLVT share | at most 28% of cells | lane 24.8% (final 11.4%), tracker 11.0%, top 12.3% | lane-signoff-7, tracker-route-16, top-eco-7 |
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%; tracker of the laid-out RTL 47.4%, of this commit's RTL 51.7% at the frozen outline (miss until the outline is set again); final revision lane 55.29%, tracker 50.7% on the RTL before this change; routed, not judged: lane 51.56% (final 56.84%), tracker 51.5% | lane-signoff-7, tracker-route-12, tracker-final-6, tracker-route-16 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 38,813 and top 11,851, all routed: 91,016 | lane-signoff-7, tracker-route-16, top-eco-7 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, tracker-route-16, top-signoff-8 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, lane-signoff-8, tracker-route-16, top-signoff-9 |
 
 ## Status
 
@@ -87,7 +87,9 @@ layouts of an earlier tracker RTL):
   0.32%, clock slew 53.6 ps at TT, no DRC), the top's routed ECO on its
   views (top-eco-7: two clock stages in front of the tracker's clock pin,
   319 hold cells, routed to no violation) and the top's sign-off in every
-  group but `ir` (top-signoff-8), and flat timing of the whole engine
+  group but `ir` (top-signoff-9; top-signoff-8 also failed `levels` on the
+  lane's report, which predated the tracker RTL that the lane's run reads,
+  until lane-signoff-8), and flat timing of the whole engine
   (flat-timing-8: setup +7.51 ps, hold +7.83 ps, skew 64.0 and 40.4 ps,
   insertion 488.2 ps; the plan's shares of the skew hold, instance means
   18.2 and 15.5 ps apart, every instance's flip-flops within 26.3 ps of its
@@ -264,7 +266,7 @@ Open:
   `make test-ingress-strict` pass in both revisions.
 - IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
-  (top-signoff-6, top-signoff-7 and top-signoff-8), after the three design attempts of top-ir-a to top-ir-c
+  (top-signoff-6 to top-signoff-9), after the three design attempts of top-ir-a to top-ir-c
   and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
   build). The command puts each lane's whole current on the line of its
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
@@ -353,10 +355,9 @@ the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
 floorplan check, and `signoff run --early` on every level. The rehearsal
-of 5dfdb00 on a clean clone with an empty home folder passed 20 of 20
-checks in 33 minutes, beside layout runs on fifteen threads (b9c6814 took
-27 minutes alone). Later commits change documents, run records, a comment
-of the top's configuration and signoff/pending's text. Other targets:
+of e9ca4b0 on a clean clone with an empty home folder passed 21 of 21
+checks in 40 minutes, beside sign-off runs (b9c6814 took 27 minutes alone).
+Later commits change documents and run records. Other targets:
 
 | target | does |
 |---|---|
