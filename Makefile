@@ -417,18 +417,22 @@ flat-ir-test:
 	grep -q '^FLAT_IR ERROR VDD grid not connected' $(FLAT_IR_WORK)/test/run.log
 
 # The final revision is the base's sources with the patches in eco/ applied,
-# in order, to a copy. Its description files name the copy's paths.
+# in order, to a copy. Its description files name the copy's paths. The copy
+# is made in a folder of its own and a file of FINAL_SRC is written only when
+# its content changes, so that a sign-off report stays later than the RTL
+# that it read when the copy is made again from the same sources.
 FINAL_SRC := build/final/src
 FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: final-src
 final-src:
-	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
-	cp -r rtl sim tb tests model designs design.json $(FINAL_SRC)/
-	for patch in $(FINAL_PATCHES); do patch -s -p1 -d $(FINAL_SRC) < $$patch || exit 1; done
-	cd $(FINAL_SRC) && for file in design.json designs/*.json; do \
-	  sed -i 's#"\(rtl\|tb\|sim\|tests\)/#"$(FINAL_SRC)/\1/#' $$file; done
+	copy=$$(mktemp -d $(dir $(FINAL_SRC))src-copy.XXXXXX) && \
+	  cp -r rtl sim tb tests model designs design.json $$copy/ && \
+	  for patch in $(FINAL_PATCHES); do patch -s -p1 -d $$copy < $$patch || exit 1; done && \
+	  (cd $$copy && for file in design.json designs/*.json; do \
+	    sed -i 's#"\(rtl\|tb\|sim\|tests\)/#"$(FINAL_SRC)/\1/#' $$file; done) && \
+	  rsync -rc --delete $$copy/ $(FINAL_SRC)/ && rm -rf $$copy
 
 # The final revision's layout flows read its RTL from a folder of their own,
 # where a file is written only when its content changes, so that a new copy

@@ -160,8 +160,14 @@ build_top() {
 
 # The base's partitions first, then the base's top beside the final
 # revision's partitions, then the final revision's top.
+# The final revision's sources: the layout flows read its RTL (final-rtl), and
+# its sign-off configurations its design files, RTL and bench (final-src,
+# build/final/src), which a clean checkout does not have. A kept final-src
+# step is run again when its folder is gone.
 if [[ " $revisions " == *" final "* ]]; then
   check final-rtl make --no-print-directory REVISION=final final-rtl
+  [ -f build/final/src/design.json ] || rm -f "$work/final-src.result"
+  check final-src make --no-print-directory final-src
 fi
 build_partitions base 2 13
 if [[ " $revisions " == *" final "* ]]; then
@@ -218,7 +224,7 @@ for revision in $revisions; do
   expected+=" handoff-$revision"
 done
 if [[ " $revisions " == *" final "* ]]; then
-  expected+=" final-rtl revision revision-test"
+  expected+=" final-rtl final-src revision revision-test"
 fi
 passed=0
 failed=0

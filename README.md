@@ -366,7 +366,7 @@ Later commits change documents and run records. Other targets:
 | `make eco-LEVEL` | the scripted ECO stages on the routed database (threshold swaps on setup misses and net names, placed hold and slew repair, the top's grid built again), then fill, extraction and GDS again |
 | `make flat-ir`, `flat-ir-test` | static IR drop of the whole engine with every level's cells and grid, and its bad case |
 | `make flat-timing`, `flat-timing-test` | flat timing across every level's final netlist and SPEF, and its bad case |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RESUME=1` goes on with the run in build/signoff-all, keeping the steps that passed on unchanged sources |
+| `make signoff` | every level from a clean checkout to GDS, the final revision's sources (`final-rtl` for the flows, `final-src` for the final sign-off configurations' design files, RTL and bench), the sign-off command on each level, and the own checks; `SIGNOFF_RESUME=1` goes on with the run in build/signoff-all, keeping the steps that passed on unchanged sources |
 | `make clock-means-lrc_scrub` | each instance's clock mean at SS and FF (the top's registers; each partition's clock pin plus its view's insertion) on the database of `CLOCK_STAGE` (default 5_route), for the routed ECO's clock stages |
 | `make views-LEVEL` | a partition's hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) from its final database |
 | `make views-early` | the partitions' views from their latest database, for the top |
