@@ -16,7 +16,7 @@ lrc_lane-base,setup_slack_ns,0.031696
 lrc_lane-base,synth_cells,9029
 lrc_lane-base,timed_endpoints,7430
 lrc_lane-base,wire_length_um,60838.1
-lrc_lane-final,bench_cycles,3421
+lrc_lane-final,bench_cycles,3420
 lrc_lane-final,bench_retire_latency_cycles,14
 lrc_lane-final,bench_throughput_pct,96.8
 lrc_lane-final,bench_workload_end_ns,3025.6
@@ -28,7 +28,7 @@ lrc_lane-final,excepted_endpoints,0
 lrc_lane-final,exceptions,2
 lrc_lane-final,hold_slack_ns,0.008422
 lrc_lane-final,period_ns,0.943
-lrc_lane-final,power_mw,76.737
+lrc_lane-final,power_mw,76.7363
 lrc_lane-final,setup_slack_ns,0.013246
 lrc_lane-final,synth_cells,11936
 lrc_lane-final,timed_endpoints,8596

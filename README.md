@@ -43,7 +43,7 @@ outline is to be set again from the new base netlist, and the top's
 floorplan with it, before the tracker and the top of both revisions are
 built again.
 
-The final revision's lane passes (lane-signoff-7). Its tracker on the RTL
+The final revision's lane passes (lane-signoff-7, and lane-signoff-9 built from an empty folder with the steps of `make signoff`). Its tracker on the RTL
 before this change routed clean in 38 minutes with the base's tree settings
 (tracker-final-7), but its routed ECO stopped on the router's DRT-1231 at a
 pin that the ECO had not touched, and its top is not rebuilt.
@@ -75,7 +75,7 @@ give).
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%; tracker of the laid-out RTL 47.4%, of this commit's RTL 51.7% at the frozen outline (miss until the outline is set again); final revision lane 55.29%, tracker 50.7% on the RTL before this change; routed, not judged: lane 51.56% (final 56.84%), tracker 51.5% | lane-signoff-7, tracker-route-12, tracker-final-6, tracker-route-16 |
 | outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
 | cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 38,813 and top 11,851, all routed: 91,016 | lane-signoff-7, tracker-route-16, top-eco-7 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, lane-signoff-8, tracker-route-16, top-signoff-9 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, lane-signoff-8, lane-signoff-9, tracker-route-16, top-signoff-9 |
 
 ## Status
 
@@ -284,8 +284,15 @@ Open:
   globally routed (top-final-5) and is to be built again. `make
   check-revision` passed the lane (outline, pins, 55.29% placed) and
   failed the tracker and the top for want of their final databases.
-- `make signoff`, which covers both revisions, has not been run end to end:
-  the tracker's detailed route now takes 20 to 40 minutes
+- `make signoff`, which covers both revisions, has not been run end to end.
+  Its steps for the lane of both revisions, from an empty build folder to
+  the final revision's sign-off, pass (lane-signoff-9). The tracker and the
+  top of this commit's RTL have not been built (Open, above), so a whole run
+  of this commit is expected to fail beyond the rows of signoff/pending at
+  least in the final tracker's routed ECO (DRT-1231 on the earlier RTL,
+  tracker-final-7), in the sign-offs of the final tracker and top, and in
+  the base tracker's placed utilization (51.7% against 50%). The tracker's
+  detailed route now takes 20 to 40 minutes
   (tracker-route-16, tracker-final-7), but the top's routed ECO took 82
   minutes on seven threads (top-eco-7), and a whole run has not been
   timed. A run cut short goes on with
