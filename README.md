@@ -290,8 +290,9 @@ Open:
   top of this commit's RTL have not been built (Open, above), so a whole run
   of this commit is expected to fail beyond the rows of signoff/pending at
   least in the final tracker's routed ECO (DRT-1231 on the earlier RTL,
-  tracker-final-7), in the sign-offs of the final tracker and top, and in
-  the base tracker's placed utilization (51.7% against 50%). The tracker's
+  tracker-final-7) and in the sign-offs of the final tracker and top; the
+  base tracker would place at 51.7% against the specification's 50%, which
+  `make check-utilization-lrc_tracker` (at most 55%) does not fail. The tracker's
   detailed route now takes 20 to 40 minutes
   (tracker-route-16, tracker-final-7), but the top's routed ECO took 82
   minutes on seven threads (top-eco-7), and a whole run has not been
