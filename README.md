@@ -135,10 +135,10 @@ layouts of an earlier tracker RTL):
 - Interface specification, plan and design review, with every review finding
   covered by a named bench run or left to the final revision.
 - RTL of every level at full size, with 48 open slots; RTL freeze.
-- Testbench: all twelve runs pass, with `abort_chain` and `drive_batches`
-  counting the falls of `in_ready` against the drain and re-drain steps, and
-  `abort_chain_records_waiting` and `localize_backlog_waiting` judging them
-  by the records waiting; mutants 29 of 30 and 17
+- Testbench: all twelve runs pass, with `abort_chain`, `drive_batches` and
+  `localize_backlog` counting every fall of `in_ready` against the drain and
+  re-drain steps, as `abort_chain_records` and `failing_chain_records` do in
+  both revisions (`make test-ingress-strict`, in CI); mutants 29 of 30 and 17
   of 20 in control, line and branch coverage 100%; coverage and mutants run
   in CI (`make test`).
 - The lane to GDS and hand-off views with SIGNOFF PASS in both revisions,
