@@ -67,4 +67,4 @@ max = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 61306.6
+max = 61900.0

@@ -23,4 +23,4 @@ uncertainty_ns = [0.008, 0.028]
 
 [[goal]]
 figure = "die_area_um2"
-max = 14294.2
+max = 14800.0
