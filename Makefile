@@ -221,8 +221,11 @@ CHECK_WORK ?= build/checks
 export CHECK_WORK
 UTILIZATION_MAX_lrc_lane := 56
 UTILIZATION_MAX_lrc_tracker := 55
-UTILIZATION_LIMITS_lrc_lane := --max $(UTILIZATION_MAX_lrc_lane)
-UTILIZATION_LIMITS_lrc_tracker := --max $(UTILIZATION_MAX_lrc_tracker)
+# The base revision's partitions are held to the specification's 50%, a
+# figure that rounds to it, and the final revision's to its caps.
+UTILIZATION_BASE := 50
+UTILIZATION_LIMITS_lrc_lane := $(if $(filter final,$(REVISION)),--max $(UTILIZATION_MAX_lrc_lane),--target $(UTILIZATION_BASE))
+UTILIZATION_LIMITS_lrc_tracker := $(if $(filter final,$(REVISION)),--max $(UTILIZATION_MAX_lrc_tracker),--target $(UTILIZATION_BASE))
 UTILIZATION_LIMITS_lrc_scrub := --aspect 2 --aspect-tolerance 0.25
 
 .PHONY: check-reset-x check-reset-x-test check-scan-test check-utilization-test
@@ -316,6 +319,9 @@ check-utilization-test:
 	! openroad -python -exit scripts/check_utilization.py --placed $(call results,lrc_lane)/3_place.odb \
 	  --max 40 > $(CHECK_WORK)/utilization_test.log
 	grep '^FAIL  utilization' $(CHECK_WORK)/utilization_test.log
+	! openroad -python -exit scripts/check_utilization.py --placed $(call results,lrc_lane)/3_place.odb \
+	  --target 49 > $(CHECK_WORK)/utilization_target_test.log
+	grep '^FAIL  utilization .* 49% (from 48.5% to under 49.5%)' $(CHECK_WORK)/utilization_target_test.log
 	! openroad -python -exit scripts/check_utilization.py --placed $(CHECK_WORK)/no_such.odb \
 	  --max 56 > $(CHECK_WORK)/utilization_missing.log
 	grep '^FAIL  placed database' $(CHECK_WORK)/utilization_missing.log

@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The LRC scrub engine (``lrc_scrub``) is a hard block of 366.228 um by
+The LRC scrub engine (``lrc_scrub``) is a hard block of 369.306 um by
 167.400 um, long side east-west, with one clock, one synchronous reset and
 twelve scan chains. It contains four ``lrc_lane`` partitions and one
 ``lrc_tracker`` partition, whose layouts are part of its own. The engine

@@ -537,10 +537,10 @@ test enable on ``scan_en``.
 Floorplan
 ---------
 
-The die is 366.2 um by 167.4 um (2.19:1), long side east-west, and the data
+The die is 369.3 um by 167.4 um (2.21:1), long side east-west, and the data
 flows from west to east. Its width follows from the partitions' outlines,
 which are sized from their netlists at 50% utilization: each lane is
-109.7 um by 65.1 um and the tracker 92.2 um by 155.0 um. The tracker holds
+109.7 um by 65.1 um and the tracker 95.3 um by 155.0 um. The tracker holds
 twice the cells that the first estimate gave it (42 um by 155 um), which
 widens the die by about 50 um.
 
@@ -587,7 +587,8 @@ other gap between partitions is a plain channel of at most 10 um. The
 channel along the south edge under the tracker and the channel between
 lane 3 and the tracker carry the clock trunk and are kept free of cells.
 
-Outlines are frozen with the RTL. Each partition's core holds its base
+Outlines are frozen with the RTL and set again when a change of the RTL
+moves a base netlist off 50%. Each partition's core holds its base
 netlist at 50% utilization, counting standard cells (each flip-flop at the
 size of its scan twin), taps and macros, from the synthesized netlist of
 the freeze. The core has a 1.08 um margin to the die on every side, and is
@@ -607,15 +608,16 @@ rounded up to whole sites (0.054 um) and rows (0.27 um).
      - 109.674 x 65.070
      - 7,136.5
    * - ``lrc_tracker``
-     - 6,521.2 + 277.7 (two 64x28, one 32x46) + about 84 (2,825 taps)
-     - 90.072 x 152.820, the planned height
-     - 92.232 x 154.980
-     - 14,294.1
+     - 7,112 placed, macros (277.7, two 64x28 and one 32x46) and taps
+       included, from a flow synthesis of 39,883 cells
+     - 93.150 x 152.820, the planned height
+     - 95.310 x 154.980
+     - 14,771.1, against the specification's goal of 14,800
    * - ``lrc_scrub``
      - the partitions' outlines, placed as above
-     - 364.068 x 165.240
-     - 366.228 x 167.400 (2.19:1)
-     - 61,306.6
+     - 367.146 x 165.240
+     - 369.306 x 167.400 (2.21:1)
+     - 61,821.8, against the specification's goal of 61,900
 
 The top's width is the margin, the 20 um ingress column, two lanes with an
 8.64 um channel between them, the trunk channel of at least 8.64 um (the
@@ -764,7 +766,7 @@ analysis is fed only where the top's M7 straps land on its M6 pins, so the
 drop along those pins counts in the partition's share. Each 128x64 bank is
 taken as 4 mW and each tracker macro as 1.5 mW.
 
-The top's grid is sized for about 5.3 W/mm2 (326 mW over 61,307 um2). M7
+The top's grid is sized for about 5.3 W/mm2 (326 mW over 61,822 um2). M7
 straps of 0.544 um stand 10.8 um apart on each net, counted from each
 partition's own edge over the partitions. M8 runs east-west at its widest,
 2 um, every 6 um on each net, and M9 runs north-south at 3 um every 8 um on

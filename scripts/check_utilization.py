@@ -1,9 +1,11 @@
 """Utilization and SLVT share of a built level.
 
     openroad -python -exit scripts/check_utilization.py --placed 3_place.odb \
-        [--routed 6_final.odb] [--max PERCENT] [--aspect RATIO]
+        [--routed 6_final.odb] [--target PERCENT | --max PERCENT] [--aspect RATIO]
 
-The utilization limit holds on the placed database, after placement and its
+A target (the base revision's partitions) is met by a figure that rounds to
+it, a limit (the final revision's) by any figure up to it. Either holds on the
+placed database, after placement and its
 repair and before the clock tree. The routed figure, which adds the clock tree
 and the hold buffers, is printed beside it and is not judged. Utilization
 counts standard cells, taps and macros over the core area, without fill and
@@ -119,6 +121,10 @@ def check(args):
     utilization, logic, slvt = measure(placed)
     if utilization is None:
         checker.report(False, "core area of the placed database is zero")
+    elif args.target is not None:
+        checker.report(round(utilization) == args.target,
+                       f"utilization {utilization:.2f}% placed, {args.target:d}% "
+                       f"(from {args.target - 0.5:g}% to under {args.target + 0.5:g}%)")
     elif args.max is None:
         print(f"info  utilization {utilization:.2f}% placed, no limit given")
     else:
@@ -160,7 +166,9 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed")
-    parser.add_argument("--max", type=float, help="highest placed utilization in percent")
+    limit = parser.add_mutually_exclusive_group()
+    limit.add_argument("--target", type=int, help="placed utilization in whole percent")
+    limit.add_argument("--max", type=float, help="highest placed utilization in percent")
     parser.add_argument("--max-slvt", type=float, default=28.0)
     parser.add_argument("--aspect", type=float, help="die width over height, for the top")
     parser.add_argument("--aspect-tolerance", type=float, default=0.25)

@@ -44,6 +44,7 @@ check reset-x make --no-print-directory check-reset-x check-reset-x-test
 (
   check place-lrc_tracker make --no-print-directory place-lrc_tracker &&
   check pins-lrc_tracker make --no-print-directory check-pins-lrc_tracker &&
+  check utilization-lrc_tracker make --no-print-directory check-utilization-lrc_tracker &&
   check early-lrc_tracker make --no-print-directory early-lrc_tracker
   check ingress-strict make --no-print-directory test-ingress-strict
 ) &
@@ -56,7 +57,7 @@ check early-synth-lrc_scrub make --no-print-directory early-synth-lrc_scrub &&
 check place-lrc_scrub make --no-print-directory place-lrc_scrub &&
 check floorplan-lrc_scrub make --no-print-directory check-top-floorplan check-top-floorplan-test
 
-expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane place-test utilization-lrc_lane place-lrc_tracker pins-lrc_tracker early-lrc_tracker ingress-strict views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
+expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane place-test utilization-lrc_lane place-lrc_tracker pins-lrc_tracker utilization-lrc_tracker early-lrc_tracker ingress-strict views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
 passed=0
 failed=0
 for name in $expected; do

@@ -16,8 +16,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram7_64x28.lib \
 # floorplan: 42 x 155 um in the plan. The die is 170 um tall, so the core keeps
 # the planned height and the netlist sets the width.
 export OUTLINE_HEIGHT = 152.82
-# frozen with the RTL: the base netlist at 50% (die 92.232 x 154.980 um)
-export OUTLINE_CORE = 90.072 152.820
+# set from the base netlist so that it places at 50% (die 95.310 x 154.980 um,
+# 14,771 um2 against the specification's goal of 14,800)
+export OUTLINE_CORE = 93.150 152.820
 export OUTLINE_MAX_UTILIZATION = 55
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_tracker.tcl
 # pins from the frozen pin map; the io placer then has none left to place
