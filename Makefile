@@ -261,7 +261,7 @@ check-tracker-props-test:
 	grep -q 'FAIL .*re-verify words held' $(CHECK_WORK)/tracker_props/results.txt
 
 # the same with the request kinds, on the final revision's copy; candidate test
-# results one register late must fail
+# results one register late and a kept re-verify request written over must fail
 .PHONY: check-tracker-props-final check-tracker-props-final-test
 
 check-tracker-props-final: final-src
@@ -270,6 +270,8 @@ check-tracker-props-final: final-src
 check-tracker-props-final-test: final-src
 	bash scripts/check_tracker_props.sh -s $(FINAL_SRC) tests/cases/lrc_tracker_match_late.patch; test $$? -eq 1
 	grep -q 'FAIL .*candidate results' $(CHECK_WORK)/tracker_props_final/results.txt
+	bash scripts/check_tracker_props.sh -s $(FINAL_SRC) tests/cases/lrc_tracker_kept_room.patch; test $$? -eq 1
+	grep -q 'FAIL .*kept request written over' $(CHECK_WORK)/tracker_props_final/results.txt
 
 # abort_chain_records and failing_chain_records with every fall of in_ready counted
 # against the drain and re-drain steps alone, in both revisions, in CI. They stay out of
@@ -285,15 +287,23 @@ test-ingress-strict:
 	  bash scripts/run_ingress_strict.sh -s $(STRICT_SRC); final=$$?; \
 	  test $$base -eq 0 && test $$final -eq 0
 
-# localize_burst_records with the same count on the final revision alone, outside CI and
-# the sign-off bench while it fails. It has a source copy and work folder of its own.
+# localize_burst_records with the same count on the final revision alone, in CI. It has a
+# source copy and work folder of its own.
 BURST_SRC := build/final/src_burst
-.PHONY: test-ingress-final-burst
+.PHONY: test-ingress-final-burst test-ingress-final-mixed
 
 test-ingress-final-burst:
 	$(MAKE) --no-print-directory final-src FINAL_SRC=$(BURST_SRC)
 	CHECK_WORK=$(CHECK_WORK)/final_burst bash scripts/run_ingress_strict.sh -s $(BURST_SRC) \
 	  -r "+test=localize_burst_records +seed=25"
+
+# localize_mixed_records, the burst with every other stripe failing two groups, outside CI
+# and the sign-off bench while it fails
+MIXED_SRC := build/final/src_mixed
+test-ingress-final-mixed:
+	$(MAKE) --no-print-directory final-src FINAL_SRC=$(MIXED_SRC)
+	CHECK_WORK=$(CHECK_WORK)/final_mixed bash scripts/run_ingress_strict.sh -s $(MIXED_SRC) \
+	  -r "+test=localize_mixed_records +seed=25"
 
 $(addprefix check-scan-,$(LEVELS)): check-scan-%:
 	REVISION=$(REVISION) bash scripts/check_scan.sh $*

@@ -678,3 +678,13 @@ the final RTL.
        last record is written.
      - Corrected in both documents.
      - specification only
+
+After these findings the final revision's re-verify writer was given the
+front run (implementation plan, "Localizations in drive order"). A stripe
+that tests candidates behind an empty queue writes no word, so the queue
+of Q9 fills only where such stripes follow queued requests of other
+stripes, and a burst of 48 bad-drive stripes no longer fills it. The
+interface specification ("Throughput and latency in the final revision")
+and the plan state the remaining case, a burst that mixes such stripes
+with stripes failing two groups. No reader with only the two documents
+has read this change.

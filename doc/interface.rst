@@ -408,8 +408,8 @@ after. With ``reverify_ready`` held high the queue can fill behind stripes
 with three or four failing groups that retire back to back, but stripes
 then wait for a place so briefly that ``in_ready`` does not fall for
 waiting records ("Throughput and latency"). In the final revision the
-queue also fills while a localization holds its head ("Throughput and
-latency in the final revision").
+queue also fills behind a localization that holds its head ("Throughput
+and latency in the final revision").
 
 ``report_valid`` and ``reverify_valid`` stay high until the record is
 taken, with the record unchanged.
@@ -673,14 +673,24 @@ stripes that each have one bad data chunk (one bad drive) give 63 transfers
 in 67 cycles, and stripes whose bad chunk is a parity give 63 in 65 as in
 the base revision.
 
-Localizations are served one at a time. Until a localization that tests
-candidates has ended, its stripe keeps one entry of the re-verify queue,
-found or not, and no re-verify request of a later stripe leaves. While no
-localization is pending, no request is held and the queue empties one
-request a cycle as in the base revision. Those
-requests keep their entries too, and once the queue is full later stripes
-retire only while the tracker's ten places last ("Backpressure"). With
-``reverify_ready`` held high, the latency bound of 20 cycles ("Throughput
+Localizations are served one at a time, in the order of their stripe
+results, and no re-verify request of a later stripe leaves before the
+request of a localization that finds nothing. A stripe that tests
+candidates and retires while the re-verify queue is empty takes no entry
+of the queue. When its localization finds nothing, its request is kept in
+a register from the end of the localization until it leaves. A further
+localization that finds nothing while that request waits holds its record
+until the request has left, and the stripe result of a stripe that tests
+candidates waits as long. With ``reverify_ready`` high the request leaves
+in the cycle after the localization ends, so neither of them waits. A
+stripe that tests candidates behind requests still queued keeps one entry
+of the queue until its localization has ended, found or not. The requests
+of later stripes keep their entries too, and once the queue is full later
+stripes retire only while the tracker's ten places last ("Backpressure").
+While no localization is pending, no request is held and the queue empties
+one request a cycle as in the base revision.
+
+With ``reverify_ready`` held high, the latency bound of 20 cycles ("Throughput
 and latency") holds in the final revision when the condition given there
 holds and, at the acceptance of the stripe's last beat, the stripe results
 between the oldest stripe result whose localization record has not yet left
@@ -689,14 +699,23 @@ most 28 re-verify requests, each stripe whose localization tests candidates
 counting as one. Otherwise its
 stripe result can wait until localizations ahead of it end, and the bound
 does not apply. While it waits, error and register records of later
-transfers wait behind it ("Order of records"), and once more than 58 of
-them wait ``in_ready`` falls as given under "Backpressure". With
-``report_ready`` and ``reverify_ready`` held high this is the only fall in
-the final revision beyond the drain and re-drain steps. It needs the 32
-entries of the re-verify queue and the ten places all taken behind a
-localization, as when more than 42 stripes that test candidates complete
-in one burst, and more than 58 records arriving while the last of them
-wait.
+transfers wait behind it ("Order of records").
+
+With ``report_ready`` and ``reverify_ready`` held high, a burst of stripes
+that test candidates and complete together behind an empty queue takes
+neither entries of the queue nor places while its localizations run, so
+``in_ready`` falls only for drain and re-drain steps behind it, whatever
+its length. Stripes that test candidates behind queued requests take one
+entry each until their localizations end, and the requests of other
+stripes between them wait in the queue. When 48 stripes complete in one
+burst, every other one testing candidates and the rest failing in two
+groups, the 32 entries and the ten places fill before the localizations
+end (a burst of 24 such stripes does not fill them).
+Later stripe results then wait, and once more than 58 records wait behind
+them ``in_ready`` falls as given under "Backpressure". Since a
+localization of six candidates takes 45 cycles and stripes in a burst
+complete two cycles apart, no room of fixed size removes this wait for
+every burst while the requests keep the order of their stripe results.
 
 Reset during a localization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

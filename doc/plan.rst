@@ -1025,16 +1025,18 @@ Tracker additions
   freed in a cycle.
 * Re-verify requests. A stripe found in its parity writes no request, and
   one whose group has no expected data chunk writes its request as in the
-  base revision. A stripe that tests candidates has one failing group and
-  writes its one word in stripe order with bit 0 set. The queue's reader
-  holds such a word at the head until the localization's outcome arrives,
-  then drops it when a chunk was found and sends it with bit 0 cleared
-  otherwise, and either returns its entry. Words of later stripes wait
-  behind it. The outcomes are kept one bit for each localization that tests
-  candidates, in the order of their stripe results, which is the order of
-  the held words. Each outcome not yet used has its word in the queue or in
-  one of the retirement unit's places, so 42 bits suffice, and 64 are
-  kept.
+  base revision. A stripe that tests candidates has one failing group. When
+  the queue and its head are empty and its localization has not ended, it
+  writes no word and joins the front run ("Localizations in drive order").
+  Otherwise it writes its one word in stripe order with bit 0 set. The
+  queue's reader holds such a word at the head until the localization's
+  outcome arrives, then drops it when a chunk was found and sends it with
+  bit 0 cleared otherwise, and either returns its entry. Words of later
+  stripes wait behind it. The outcomes are kept one bit for each
+  localization that tests candidates, in the order of their stripe
+  results, which is the order of the front run and the held words. At most
+  54 such stripes are passed by the writer and not yet served, and ten more
+  can be in the places, so the 64 bits kept suffice.
 * Registers. ``STATUS[7:0]`` is taken when the read is processed, as in the
   base revision. ``STATUS[8]`` is taken when the register record leaves the
   writer, from the count of marked stripe results that have left ahead of
@@ -1196,21 +1198,50 @@ each drive's chunk is read for all of them in turn, so the last drive
 completes the ``S`` stripes within about ``4S`` cycles (two beats and two
 drain steps each). Their stripe results leave as the stripes complete, and
 the ``S`` localizations queue, so the record of the ``k``-th is written
-about ``48k`` cycles after the first stripe result. Each stripe of the burst
-keeps one re-verify entry until its localization ends. The 32 entries and
-the retirement unit's ten places hold the requests of 42 such stripes,
-so no stripe result of a burst of up to 42 stripes waits for a
-localization. In a larger burst the last stripes wait in their places
-until localizations end and free entries, one for each. The records of
-later transfers wait behind their stripe results, and with a record in
-every cycle they pass the 58 at which ``hold`` rises: a burst of 48
-bad-drive stripes followed by 200 records held up to 64 records, so that
-``hold`` rose with both sinks ready, while a burst of 40 held three (runs
-of these inputs on the final RTL outside the bench). No room of fixed size removes this wait in every mix,
-since a localization of six candidates takes 45 cycles, a stripe that
-needs one can be read in 25, and the words of later stripes keep their
-order behind the held word. It is the final revision's one fall of
-``in_ready`` beyond the drain and re-drain steps with both sinks ready.
+about ``48k`` cycles after the first stripe result. A stripe that tests
+candidates and is passed by the re-verify writer while the queue and its
+head are empty writes no word. It joins the front run, a count of such
+stripes that the reader serves ahead of every word, each with the outcome
+bit of its localization: a found stripe is dropped, and one that found
+nothing has its request pushed from a register loaded at the end of its
+localization with the request fields that the localization unit holds
+(tag, slot, group, failing global syndromes and candidates). A burst of
+stripes that test candidates behind an empty queue therefore takes no
+word and frees each place as it is decided, however many localizations
+queue. The stripes passed by the writer and not yet served are held to
+54, so that with the ten places the 64 outcome bits suffice. A stripe that
+tests candidates and finds words in the queue, or whose localization has
+already ended, writes its marked word as before, and keeps it at the head
+until its outcome is known.
+
+The register holds one request. A localization that finds nothing while
+it is full waits for it before writing its record, and the stripe result
+of a stripe that tests candidates does not leave while it is full and not
+pushed. So when a localization record is owed under the 80-cycle bound,
+every earlier record was written before its stripe result left, the
+register was empty then, and no outcome lies between, so the record never
+waits for the register. The front run holds the oldest stripes not yet
+served and the localizations end in its order, so the register's request
+is at the reader's head when it is loaded, and with ``reverify_ready`` high
+it leaves in the next cycle. Neither wait then arises, and the 20-cycle
+latency bound is not touched. The tracker's property bench checks both
+(``lrc_tracker_run_props``), and the final bench's
+``localize_nothing_held`` holds ``reverify_ready`` low while twelve
+localizations find nothing.
+
+The burst of 48 bad-drive stripes followed by 200 records now stays within
+the drain and re-drain steps with at most 11 records waiting. Where
+stripes that test candidates follow queued requests of other stripes, the
+marked words and the words between them still fill the 32 entries and the
+ten places while the localizations run: 48 stripes in one burst, every
+other one failing two groups, held up to 64 records and raised ``hold``
+with both sinks ready, while 24 such stripes held ten (Verification,
+"Localization burst run"). No room of fixed size removes this wait in
+every mix, since a localization of six candidates takes 45 cycles, a
+stripe that needs one can be read in 25, and the requests of later stripes
+keep their order behind a request that may still be sent. It is the final
+revision's one fall of ``in_ready`` beyond the drain and re-drain steps
+with both sinks ready.
 
 The next ``S`` stripes take ``67S`` cycles to read, longer than the ``48S``
 that the queue needs, so the queue is empty before their burst. Their slots

@@ -174,7 +174,10 @@ Localization burst run
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make test-ingress-final-burst`` builds the bench on the final revision's
-sources and runs ``+test=localize_burst_records +seed=25``. It fails on the
+sources and runs ``+test=localize_burst_records +seed=25``. It runs in CI
+(``make test``) but not among the sign-off bench's runs. ``make
+test-ingress-final-mixed`` runs ``+test=localize_mixed_records +seed=25``
+(``eco/87_mixed_records_tests.patch``) in the same way. It fails on the
 final RTL and is a listed miss ("Known weaknesses"), so it runs neither in
 CI nor among the sign-off bench's runs.
 
@@ -186,7 +189,9 @@ transfer that gives a record follows in every cycle for 200 cycles, a
 ``STATUS`` or ``STRIPES_RETIRED`` read or a beat for a slot at or above the
 open-slot count. Both output streams are held ready. The scoreboard checks
 every record and request, and every stripe must be localized with candidate
-tests.
+tests. The mixed run gives the odd slots a second bad data chunk in another
+group, so that they fail two groups, send two requests each and are not
+localized.
 
 The falls of ``in_ready`` are counted from the first open to the last
 record-giving transfer against two drain steps for each stripe and two
@@ -206,15 +211,30 @@ all of them would admit every fall that the run looks for.
      - Most records waiting
      - Localization records taken in the span
    * - 48, final RTL
-     - 161 (50 in a row)
-     - 118
-     - 64
-     - 9
+     - 114 (5 in a row)
+     - 116
+     - 11
+     - 8
    * - 40, final RTL
      - 96
      - 98
      - 10
      - 7
+   * - 48 mixed, final RTL
+     - 293 (199 in a row)
+     - 124
+     - 64
+     - 12
+   * - 24 mixed, final RTL
+     - 61
+     - 64
+     - 10
+     - 6
+   * - 48, final RTL before the front run
+     - 161 (50 in a row)
+     - 118
+     - 64
+     - 9
    * - 48, base RTL
      - 96
      - 96
@@ -230,9 +250,12 @@ The base revision has no localization, and its stripes each send one
 re-verify request. The same run on the base RTL
 (``scripts/run_ingress_strict.sh -r "+test=localize_burst_records
 +seed=25"``) passes with the drain steps alone, and it is not part of any
-make target. On copies of the final run with other burst sizes, 47 stripes
-gave 118 falls against 114 with 64 records waiting, and 46, 44, 43 and 42
-stayed within the allowance with at most 26 records waiting.
+make target. On the final RTL before the front run, copies of the final run
+with other burst sizes gave 118 falls against 114 for 47 stripes with 64
+records waiting, and 46, 44, 43 and 42 stayed within the allowance with at
+most 26 records waiting. The figures of the final RTL are those printed by
+``make test-ingress-final-burst`` and ``make test-ingress-final-mixed`` on
+the commit that adds the front run.
 
 Tracker properties
 ------------------
@@ -368,13 +391,13 @@ Known weaknesses
   coefficients.
 - Verilator is two-state, so unknown values are not seen by the bench. The
   scan chains and the four-state check after reset are not run yet.
-- Listed miss: ``localize_burst_records`` fails on the final RTL and runs
-  only in ``make test-ingress-final-burst``, outside CI. Behind 48 stripes
-  localized with candidate tests, followed by a record in every cycle,
-  ``in_ready`` falls in 161 cycles against the 118 of the drain and
-  re-drain steps, 50 of them in a row, with up to 64 records waiting.
-  Behind 47 stripes it falls in 118 cycles against 114, and behind 46 or
-  fewer it stays within the steps.
+- Listed miss: ``localize_mixed_records`` fails on the final RTL and runs
+  only in ``make test-ingress-final-mixed``, outside CI. Behind 48 stripes
+  in one burst, every other one localized with candidate tests and the
+  rest failing two groups, followed by a record in every cycle, ``in_ready``
+  falls in 293 cycles against the 124 of the drain and re-drain steps, 199
+  of them in a row, with up to 64 records waiting. Behind 24 such stripes
+  it stays within the steps. Other mixes between these two were not run.
 - The allowance of ``localize_burst_records`` assumes that at most one
   ended localization's record has not been taken by the span's last
   transfer. ``drive_batches``, ``localize_backlog`` and the workload allow
@@ -496,10 +519,13 @@ Final revision
 
 The final revision's bench is the base bench with the patches
 ``eco/30_tb.patch``, ``eco/50_review_tests.patch``,
-``eco/60_ingress_tests.patch``, ``eco/70_listed_opens_tests.patch`` and
-``eco/80_burst_records_tests.patch`` and its runs from ``eco/40_bench.patch``, ``eco/50_review_tests.patch`` and
-``eco/70_listed_opens_tests.patch``, built by ``make final-src`` on the
-patched copy. It was written from the interface
+``eco/60_ingress_tests.patch``, ``eco/70_listed_opens_tests.patch``,
+``eco/80_burst_records_tests.patch``, ``eco/85_localize_nothing_tests.patch``
+and ``eco/87_mixed_records_tests.patch``, with its runs from
+``eco/40_bench.patch``, ``eco/50_review_tests.patch``,
+``eco/70_listed_opens_tests.patch`` and ``eco/85_localize_nothing_tests.patch``
+and the tracker's front-run properties from ``eco/90_front_run_props.patch``,
+built by ``make final-src`` on the patched copy. It was written from the interface
 specification and the reference model, not from the final RTL.
 
 .. list-table::
@@ -531,6 +557,14 @@ specification and the reference model, not from the final RTL.
        of another slot, and a reset during candidate tests; then the next
        slot aborted 0 to 39 cycles after a localized stripe's last beat,
        checking the aborted result's tag and the record
+   * - ``test=localize_nothing_held +seed=26``
+     - 16 stripes with one failing group each, twelve of them found clear
+       or found nothing by the fault table, completing a few cycles apart
+       while ``reverify_ready`` stays low until no localization record has
+       left for 200 cycles; then 12 such stripes with ``reverify_ready``
+       high in two cycles of three; then nine one after another with both
+       streams ready, each record that found nothing within 80 cycles of its
+       stripe result where the bound applies
    * - ``test=workload +seed=1``
      - the base workload, with two more stall cycles allowed for each
        localization that tests candidates
@@ -790,6 +824,17 @@ random values.
    * - context writes, ingress after hold, record room, retirement places
      - as in the base revision
      - as in the base revision
+   * - front run
+     - a request is pushed from the kept register only while it holds one,
+       and is never written over before it is pushed; a stripe never joins
+       the front run in a cycle in which it writes a word or its outcome is
+       written; at most 54 tested stripes are passed and not served and at
+       most 64 outcomes wait; with the registered ``reverify_ready`` high
+       the kept request is pushed in every cycle in which it is held
+     - ``u_retire.kept_valid``, ``kept_load``, ``run_push``, ``run_pass``,
+       ``front_run``, ``tested_ahead``, ``outcome_count`` and their
+       neighbours (``lrc_tracker_run_props``, bound into the retirement
+       unit and held from the tracker's own reset)
 
 All 24 runs pass on the final RTL. The twelve runs without the chains
 with records and the localization backlog sent 1,919 drain requests, 1,102 re-drains and 6,592 candidate tests, and the closest test
@@ -801,7 +846,8 @@ waiting re-drain.
 Each change below was made to a copy of the final RTL and run through the
 same 24 runs. The last column gives the sign-off bench's own twelve runs on
 that copy. ``make check-tracker-props-final-test`` applies the first change
-and requires the candidate results property to fail.
+and requires the candidate results property to fail, then the second,
+with which the front run property must fail.
 
 .. list-table::
    :header-rows: 1
@@ -814,6 +860,13 @@ and requires the candidate results property to fail.
      - candidate results
      - 24 of 24
      - 0 of 12
+   * - the kept register's room always given
+       (``tests/cases/lrc_tracker_kept_room.patch``)
+     - front run
+     - 2 of 24 (``localize_nothing_held`` from zeros and from random
+       values)
+     - the bench's own scoreboard fails ``localize_nothing_held`` on six
+       re-verify requests
    * - one more register on the lane drain results in the tracker
      - drain latency
      - 24 of 24

@@ -26,7 +26,8 @@ check reset-x make --no-print-directory check-reset-x check-reset-x-test
 
 # Three groups run side by side on four threads each: the sources, bench and
 # mutants of every level, the lane through placement with its checks, and the
-# tracker through placement with the strict ingress-stall runs.
+# tracker through placement with the strict ingress-stall runs and the final
+# revision's localization burst.
 (
   check signoff-lrc_scrub signoff run signoff/lrc_scrub.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-lrc_scrub
   check signoff-lrc_lane signoff run signoff/lrc_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci-lrc_lane
@@ -47,6 +48,7 @@ check reset-x make --no-print-directory check-reset-x check-reset-x-test
   check utilization-lrc_tracker make --no-print-directory check-utilization-lrc_tracker &&
   check early-lrc_tracker make --no-print-directory early-lrc_tracker
   check ingress-strict make --no-print-directory test-ingress-strict
+  check ingress-final-burst make --no-print-directory test-ingress-final-burst
 ) &
 wait
 
@@ -57,7 +59,7 @@ check early-synth-lrc_scrub make --no-print-directory early-synth-lrc_scrub &&
 check place-lrc_scrub make --no-print-directory place-lrc_scrub &&
 check floorplan-lrc_scrub make --no-print-directory check-top-floorplan check-top-floorplan-test
 
-expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane place-test utilization-lrc_lane place-lrc_tracker pins-lrc_tracker utilization-lrc_tracker early-lrc_tracker ingress-strict views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
+expected="model reset-x signoff-lrc_scrub signoff-lrc_lane signoff-lrc_tracker tracker-props signoff-lrc_scrub-final tracker-props-final place-lrc_lane early-lrc_lane place-test utilization-lrc_lane place-lrc_tracker pins-lrc_tracker utilization-lrc_tracker early-lrc_tracker ingress-strict ingress-final-burst views synth-lrc_scrub early-synth-lrc_scrub place-lrc_scrub floorplan-lrc_scrub"
 passed=0
 failed=0
 for name in $expected; do

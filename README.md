@@ -31,12 +31,17 @@ error and register records no longer hold the ingress behind stripe results
 that wait inside the tracker: ten retirement places instead of eight, a
 70-entry held-record queue instead of 48 with `hold` at more than 58
 waiting records, and re-verify requests written as at most two queue words
-a stripe (merged in 692dbc7). With both output streams ready, `in_ready` now falls only
-for drain and re-drain steps in every run of the bench, the strict
-ingress-stall runs included, in both revisions, except in the final
-revision behind a burst of more than 46 localizations followed by a record
-in every cycle (`make test-ingress-final-burst`, a listed miss in
-signoff/pending). This RTL is not laid out yet: at the frozen outline the
+a stripe (merged in 692dbc7). In the final revision a stripe whose
+localization tests candidates writes no re-verify word when the queue is
+empty, so a burst of such stripes no longer fills the queue and the places
+while the localizations run one at a time. With both output streams ready,
+`in_ready` now falls only for drain and re-drain steps in every run of the
+bench, the strict ingress-stall runs and the final revision's burst of 48
+localizations followed by a record in every cycle included (`make
+test-ingress-strict`, `make test-ingress-final-burst`, both in CI). In the
+final revision it still falls beyond those steps behind a burst in which
+such stripes alternate with stripes failing two groups (`make
+test-ingress-final-mixed`, a listed miss in signoff/pending). This RTL is not laid out yet: at the frozen outline the
 base tracker's flow synthesis grew by 508 um2 and 1,009 flip-flops and its
 placement reads 51.7% against the specification's 50%, so the tracker's
 outline is to be set again from the new base netlist, and the top's
@@ -257,13 +262,20 @@ Open:
   localization runs) are reasoned, not shown by a run: no bench input found
   puts a listed localization under the 80-cycle bound (Verification,
   "Listed localization behind opens").
-- Localization burst, a listed miss outside CI (`make
-  test-ingress-final-burst`, Verification, "Localization burst run"):
-  behind 48 stripes localized with candidate tests and a record in every
-  cycle, `in_ready` falls in 161 cycles against the 118 drain and re-drain
-  steps in the final revision, with up to 64 records waiting. Behind 40
-  stripes it stays within the steps. The strict ingress-stall runs of
-  `make test-ingress-strict` pass in both revisions.
+- Mixed localization burst, a listed miss outside CI (`make
+  test-ingress-final-mixed`, Verification, "Localization burst run"):
+  behind 48 stripes in one burst, every other one localized with candidate
+  tests and the rest failing two groups, and a record in every cycle,
+  `in_ready` falls in 293 cycles against the 124 drain and re-drain steps
+  in the final revision, with up to 64 records waiting. Behind 24 such
+  stripes it stays within the steps. The requests of the two-group stripes
+  keep their order behind requests that a localization may still send, and
+  a localization of six candidates takes 45 cycles against two for a
+  stripe in a burst, so no room of fixed size removes the wait for every
+  mix (Plan, "Localizations in drive order"). The burst of 48 stripes that
+  all test candidates passes (`make test-ingress-final-burst`, in CI: 114
+  falls against 116, at most 11 records waiting; 161 against 118 before
+  the front run).
 - IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
   (top-signoff-6 to top-signoff-9), after the three design attempts of top-ir-a to top-ir-c
@@ -385,7 +397,8 @@ Later commits change documents and run records. Other targets:
 | `make check-reset-x`, `check-scan-LEVEL`, `check-utilization-LEVEL` | four-state reset simulation, scan shift through every chain, utilization and SLVT share |
 | `make check-pins-LEVEL`, `check-pins-test` | a built level's die, pins and partition places against its pin map in flow/pins |
 | `make test-ingress-strict` | the strict ingress-stall runs of both revisions (`abort_chain_records` and `failing_chain_records`), every fall of `in_ready` counted against the drain and re-drain steps alone, in CI outside the sign-off bench |
-| `make test-ingress-final-burst` | `localize_burst_records` on the final revision with the same count, outside CI while it fails |
+| `make test-ingress-final-burst` | `localize_burst_records` on the final revision with the same count, in CI |
+| `make test-ingress-final-mixed` | `localize_mixed_records`, the burst with every other stripe failing two groups, outside CI while it fails |
 | `make check-tracker-props`, `check-tracker-props-test` | the tracker's drain-latency and quiet-ingress properties on RTL, and their bad case |
 | `make check-tracker-props-final`, `check-tracker-props-final-test` | the same with the request kinds, on the final revision's sources, and their bad case |
 | `make final-src` | the final revision's sources: a copy with the patches of eco/ applied |
