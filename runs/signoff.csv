@@ -55,15 +55,15 @@ lrc_tracker-base,bench_retire_latency_cycles,14
 lrc_tracker-base,bench_throughput_pct,97.11
 lrc_tracker-base,bench_workload_end_ns,3016.2
 lrc_tracker-base,bench_workload_start_ns,80.6
-lrc_tracker-base,cell_area_um2,6760.72
-lrc_tracker-base,core_area_um2,13764.8
-lrc_tracker-base,die_area_um2,14294.1
+lrc_tracker-base,cell_area_um2,7416.7
+lrc_tracker-base,core_area_um2,14235.2
+lrc_tracker-base,die_area_um2,14771.1
 lrc_tracker-base,excepted_endpoints,0
 lrc_tracker-base,exceptions,2
-lrc_tracker-base,hold_slack_ns,0.00688
+lrc_tracker-base,hold_slack_ns,0.003613
 lrc_tracker-base,period_ns,0.943
-lrc_tracker-base,power_mw,15.7173
-lrc_tracker-base,setup_slack_ns,0.007511
-lrc_tracker-base,synth_cells,36269
-lrc_tracker-base,timed_endpoints,40471
-lrc_tracker-base,wire_length_um,350515
+lrc_tracker-base,power_mw,15.95
+lrc_tracker-base,setup_slack_ns,0.009196
+lrc_tracker-base,synth_cells,39880
+lrc_tracker-base,timed_endpoints,44592
+lrc_tracker-base,wire_length_um,356003
