@@ -308,7 +308,47 @@ set drt_args {}
 if {[env_var_exists_and_non_empty ECO_DRT_ARGS]} {
   set drt_args $::env(ECO_DRT_ARGS)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 {*}$drt_args
+# A pin that the router finds without an access point (DRT-1231) lies beside
+# wires that the ECO kept, away from the edited cells. The nets of every cell
+# within 3 um of that pin are routed again, up to twice.
+set access_margin [ord::microns_to_dbu 3.0]
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 {*}$drt_args
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> pin_inst]} {
+    error $message
+  }
+  set inst [$block findInst $pin_inst]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set pin_box [$inst getBBox]
+  set x0 [expr {[$pin_box xMin] - $access_margin}]
+  set y0 [expr {[$pin_box yMin] - $access_margin}]
+  set x1 [expr {[$pin_box xMax] + $access_margin}]
+  set y1 [expr {[$pin_box yMax] + $access_margin}]
+  set freed 0
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  utl::info FLW 1012 "ECO: no access point on a pin of $pin_inst, $freed nets within 3 um routed again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
