@@ -520,10 +520,11 @@ Final revision
 The final revision's bench is the base bench with the patches
 ``eco/30_tb.patch``, ``eco/50_review_tests.patch``,
 ``eco/60_ingress_tests.patch``, ``eco/70_listed_opens_tests.patch``,
-``eco/80_burst_records_tests.patch``, ``eco/85_localize_nothing_tests.patch``
-and ``eco/87_mixed_records_tests.patch``, with its runs from
-``eco/40_bench.patch``, ``eco/50_review_tests.patch``,
-``eco/70_listed_opens_tests.patch`` and ``eco/85_localize_nothing_tests.patch``
+``eco/80_burst_records_tests.patch``, ``eco/85_localize_nothing_tests.patch``,
+``eco/86_mutant_tests.patch`` and ``eco/87_mixed_records_tests.patch``, with
+its runs from ``eco/40_bench.patch``, ``eco/50_review_tests.patch``,
+``eco/70_listed_opens_tests.patch``, ``eco/85_localize_nothing_tests.patch``
+and ``eco/86_mutant_tests.patch``
 and the tracker's front-run properties from ``eco/90_front_run_props.patch``,
 built by ``make final-src`` on the patched copy. It was written from the interface
 specification and the reference model, not from the final RTL.
@@ -565,12 +566,18 @@ specification and the reference model, not from the final RTL.
        high in two cycles of three; then nine one after another with both
        streams ready, each record that found nothing within 80 cycles of its
        stripe result where the bound applies
-   * - ``test=workload +seed=1``
+   * - ``test=workload,listed_heads +seed=1,28``
      - the base workload, with two more stall cycles allowed for each
-       localization that tests candidates
-   * - ``test=review +seed=10``
+       localization that tests candidates; then two sweeps over the 48
+       slots in shuffled batches of eight, each stripe with one bad data
+       chunk and 1 to 6 data chunks in its group, the last beats back to
+       back, so that every slot heads the list of waiting localizations
+   * - ``test=review,mask_rows +seed=10,27``
      - the base run, and a slot completed by a beat that another slot's row
-       also lacks ("Surviving mutants")
+       also lacks ("Surviving mutants"); then every slot opened with a
+       random mask and with its complement, a beat of every chunk refused
+       with ``CHUNK_NOT_EXPECTED`` exactly where the mask is clear, and 70 to
+       72 register reads held behind a stopped report port, three times
    * - ``test=abort,reset``, ``test=coefficients,registers``,
        ``test=vectors,random``
      - two base runs each, merged to stay within twelve runs, each part as it

@@ -67,3 +67,20 @@ lrc_tracker-base,setup_slack_ns,0.009196
 lrc_tracker-base,synth_cells,39880
 lrc_tracker-base,timed_endpoints,44592
 lrc_tracker-base,wire_length_um,356003
+lrc_tracker-final,bench_cycles,3420
+lrc_tracker-final,bench_retire_latency_cycles,14
+lrc_tracker-final,bench_throughput_pct,96.8
+lrc_tracker-final,bench_workload_end_ns,3025.6
+lrc_tracker-final,bench_workload_start_ns,80.6
+lrc_tracker-final,cell_area_um2,8048.9
+lrc_tracker-final,core_area_um2,14235.2
+lrc_tracker-final,die_area_um2,14771.1
+lrc_tracker-final,excepted_endpoints,0
+lrc_tracker-final,exceptions,2
+lrc_tracker-final,hold_slack_ns,0.004931
+lrc_tracker-final,period_ns,0.943
+lrc_tracker-final,power_mw,17.032
+lrc_tracker-final,setup_slack_ns,0.00637
+lrc_tracker-final,synth_cells,44613
+lrc_tracker-final,timed_endpoints,46486
+lrc_tracker-final,wire_length_um,414492
