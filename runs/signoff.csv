@@ -38,18 +38,18 @@ lrc_scrub-base,bench_retire_latency_cycles,14
 lrc_scrub-base,bench_throughput_pct,97.11
 lrc_scrub-base,bench_workload_end_ns,3016.2
 lrc_scrub-base,bench_workload_start_ns,80.6
-lrc_scrub-base,cell_area_um2,1977.08
-lrc_scrub-base,core_area_um2,60158.6
-lrc_scrub-base,die_area_um2,61306.6
+lrc_scrub-base,cell_area_um2,2018.43
+lrc_scrub-base,core_area_um2,60667.2
+lrc_scrub-base,die_area_um2,61821.8
 lrc_scrub-base,excepted_endpoints,0
 lrc_scrub-base,exceptions,2
-lrc_scrub-base,hold_slack_ns,0.010033
+lrc_scrub-base,hold_slack_ns,0.009481
 lrc_scrub-base,period_ns,0.943
-lrc_scrub-base,power_mw,331.491
-lrc_scrub-base,setup_slack_ns,0.029533
+lrc_scrub-base,power_mw,331.68
+lrc_scrub-base,setup_slack_ns,0.005798
 lrc_scrub-base,synth_cells,7224
 lrc_scrub-base,timed_endpoints,12623
-lrc_scrub-base,wire_length_um,138535
+lrc_scrub-base,wire_length_um,138382
 lrc_tracker-base,bench_cycles,3368
 lrc_tracker-base,bench_retire_latency_cycles,14
 lrc_tracker-base,bench_throughput_pct,97.11

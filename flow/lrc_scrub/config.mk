@@ -105,11 +105,12 @@ export ECO_PORT_HOLD_PORTS = scan_in*
 # spread 35.4 ps at SS and 35.1 ps at FF against the plan's 20, the tracker
 # earliest (429.4 and 284.7 ps) and lanes 0 and 2 latest. A stage adds about
 # 18 ps at SS and 12 ps at FF (top-eco-6), so one stage leaves 22.6 ps at FF
-# and two bring the spread to 16.7 and 18.3 ps. The final revision's branches
-# and partitions differ, so its stages are set from its own routed database.
-ifeq ($(REVISION),base)
-export ECO_CLOCK_STAGES = u_tracker/clk 2
-endif
+# and two bring the spread to 16.7 and 18.3 ps. The tracker of the current
+# RTL has a later tree of its own, and with the two stages its flip-flops'
+# mean came 45 ps after the other instances' at SS and the flat skew to
+# 100.6 ps (flat-timing-9), so the stages are left out. The final revision's
+# branches and partitions differ, so its stages are set from its own routed
+# database.
 # dummy loads of the tree builder on a cluster net of the clock structure
 # (eco_repair.tcl), as found in top-signoff-4's build
 export ECO_CLOCK_LOAD_NETS = clock_cluster_2_net
