@@ -1482,7 +1482,8 @@ checks").
      - ``lrc_tracker``
    * - core
      - 107.514 x 62.910 um, 6,763.7 um2
-     - 90.072 x 152.820 um, 13,764.8 um2
+     - 93.150 x 152.820 um, 14,235.2 um2 (90.072 x 152.820 um, 13,764.8 um2
+       before the outline was set again)
    * - base, placed
      - 50.33% on the placed database of lane-route-2's build (placed in
        lane-place-2), 3,404.2 um2 of cells, taps and banks
@@ -1509,7 +1510,8 @@ checks").
      -
    * - final, placed
      -
-     - 50.4% (9,952 flip-flops)
+     - 50.4% (9,952 flip-flops) on the earlier RTL and core; 54.36% on the
+       current RTL and core (tracker-final-8)
 
 The lane's two-decimal figures fix its budget to within 0.7 um2, and the
 tracker's one-decimal figure to within 7 um2. The tracker's base placed
@@ -1528,6 +1530,9 @@ tracker, placed on the RTL before that change with the final revision's
 additions, fills 50.4% with 9,952 flip-flops. The final RTL before that
 change synthesizes to 39,810 cells and 6,161.8 um2 with 9,955
 flip-flops.
+On the core set again for the current base netlist (tracker-place-7), the
+base tracker places at 49.96% and the final tracker with the front run at
+54.36% (tracker-final-8), 0.64 points under the limit.
 The lane's estimate leaves about 53 um2 (16%) for the real synthesis to come
 out larger. The routed figure, which adds the clock tree and hold buffers,
 is reported beside the placed one. The base lane routed at 52.08%

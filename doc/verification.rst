@@ -404,6 +404,19 @@ Known weaknesses
   two re-drain steps for every localization counted when its stripe's last
   beat is accepted, also where the steps come after the span, so they cannot
   see the falls that the burst run counts.
+- Two mutants of the final tracker's sign-off sample survive the bench.
+  One lets a slot row's link field take the list link in an open, which no
+  read sees before a beat rewrites it. The other drops one input of the
+  boundary's start select, which matters only when the retirement scan
+  wraps the ring of 48 order positions with an abort or beat timed against
+  the slot next in order; no run drives that case. The mutants group has
+  not been run again since ``listed_heads`` and ``mask_rows`` were added.
+- The front run's bound of 80 cycles for a localization record that waits
+  for the kept request is reasoned in the plan ("Localizations in drive
+  order"); ``localize_nothing_held`` checks the bound only where both
+  streams are ready, and the property that the kept request leaves in the
+  cycle after it is kept with ``reverify_ready`` high is held on the bench's
+  runs, not proven.
 - No run of the final bench reaches a listed localization that needs no
   lane work, a stripe found in its parity or without candidates queued
   behind another localization.

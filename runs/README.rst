@@ -1212,3 +1212,66 @@ parasitics once routed.
      - 0
      - 0
      - 1,977.1
+   * - `tracker-place-7 <tracker-place-7.rst>`_
+     - ``lrc_tracker``
+     - outline set again from the base netlist of the current RTL: die 95.310 x 154.980 um, 49.96% placed; top die 369.306 x 167.400 um and pin maps written again
+     - -9.4
+     - -25.0
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `lane-signoff-10 <lane-signoff-10.rst>`_
+     - ``lrc_lane`` (both)
+     - both revisions from an empty build folder: SIGNOFF PASS in both, the figures of lane-signoff-7 and lane-signoff-9
+     - +31.7 (final +13.2)
+     - 0
+     - +7.9 (final +8.4)
+     - 0
+     - 0
+     - 1,478.2 (final 1,835.6)
+   * - `tracker-route-17 <tracker-route-17.rst>`_
+     - ``lrc_tracker``
+     - base tracker of the current RTL on its new outline, routed clean in 19 min, ECO with nothing to do: SIGNOFF PASS
+     - +9.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 7,416.7 (with macros)
+   * - `tracker-final-8 <tracker-final-8.rst>`_
+     - ``lrc_tracker`` (final)
+     - final tracker of the front-run RTL, 54.36% placed, routed and ECO: SIGNOFF FAIL on clock slew (66.3 ps against 60 at 13 pins, pending) and mutants (23 of 30)
+     - +6.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,048.9 (with macros)
+   * - `top-eco-8 <top-eco-8.rst>`_
+     - ``lrc_scrub``
+     - base top of the current RTL: three ECO passes, the third routed again after DRT-1231 with the nets around the pin
+     - +5.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,018.4 (signed-off figure)
+   * - `top-signoff-10 <top-signoff-10.rst>`_
+     - ``lrc_scrub``
+     - sign-off of top-eco-8: SIGNOFF OPEN on ``ir`` alone (2.51% VDD, 3.65% VSS, the pending row)
+     - +5.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,018.4
+   * - `flat-timing-9 <flat-timing-9.rst>`_
+     - ``lrc_scrub`` (flat)
+     - flat timing of the base layout of the current RTL: FAIL, skew 100.57 ps at SS with the tracker 45 ps late behind two clock stages, setup -8.71 ps at report_ready into the report egress's gate
+     - -8.7
+     - not read
+     - +3.6
+     - not run
+     - not run
+     - not run

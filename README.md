@@ -11,82 +11,96 @@ implemented in ASAP7 at 943 ps (1.06 GHz) in three levels: the top
 `lrc_scrub`, four `lrc_lane` partitions and one `lrc_tracker` partition,
 with 31 SRAM macros.
 
-![Routed top level of the base revision after its routed ECO on the signed-off tracker's views (top-eco-7; written by the flow's final report)](runs/lrc_scrub-route.png)
+![Routed top level of the base revision of this commit's RTL after its routed ECO, on the signed-off partitions' views (top-eco-8; written by the flow's final report)](runs/lrc_scrub-route.png)
 
-![Routed top level of the final revision, tracker RTL before the mend (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
+![Routed top level of the final revision on the views of an earlier final tracker RTL (top-final-3; written by the flow's final report)](runs/lrc_scrub-final-revision-route.png)
 
-The base revision's layout of the tracker RTL at 7f76ff6 is signed off
-but for the top's IR drop as the command judges it: the lane (SIGNOFF
-PASS, lane-signoff-8) and the tracker (SIGNOFF PASS, tracker-route-16)
-pass, and the top passes every group but `ir`, whose miss stands in
-signoff/pending (SIGNOFF OPEN, top-signoff-9). Flat timing of the whole
-engine passes (flat-timing-8). The tracker's detailed route now takes 20
-minutes where it took five hours and more: the clock gates of at most 16
-registers drive them through one buffer instead of the tree builder's
-root and cluster buffers, and the trees carry no non-default rule
-(tracker-direct-16, tracker-route-15, tracker-buffer-16).
+The RTL of this commit is that of 95aecad. Its base revision is laid out
+from an empty build folder on the tracker's outline set again at 50%
+(tracker-place-7): the lane (lane-signoff-10) and the tracker
+(tracker-route-17) pass sign-off, and the top is routed with its scripted
+ECO (top-eco-8). The top's sign-off and flat timing of that build are given
+under Status, with what they found. In the final revision the lane passes
+(lane-signoff-10), and the tracker is laid out at 54.36% placed against the
+55% cap but fails sign-off on clock slew at one slot row's leaf group and
+on mutants (tracker-final-8); its top was being routed when this README
+was written and is not signed off.
 
-Since that layout the tracker's RTL changed in both revisions, so that
-error and register records no longer hold the ingress behind stripe results
-that wait inside the tracker: ten retirement places instead of eight, a
-70-entry held-record queue instead of 48 with `hold` at more than 58
-waiting records, and re-verify requests written as at most two queue words
-a stripe (merged in 692dbc7). In the final revision a stripe whose
-localization tests candidates writes no re-verify word when the queue is
-empty, so a burst of such stripes no longer fills the queue and the places
-while the localizations run one at a time. With both output streams ready,
-`in_ready` now falls only for drain and re-drain steps in every run of the
-bench, the strict ingress-stall runs and the final revision's burst of 48
-localizations followed by a record in every cycle included (`make
-test-ingress-strict`, `make test-ingress-final-burst`, both in CI). In the
-final revision it still falls beyond those steps behind a burst in which
-such stripes alternate with stripes failing two groups (`make
-test-ingress-final-mixed`, a listed miss in signoff/pending). This RTL is not laid out yet: at the frozen outline the
-base tracker's flow synthesis grew by 508 um2 and 1,009 flip-flops and its
-placement reads 51.7% against the specification's 50%, so the tracker's
-outline is to be set again from the new base netlist, and the top's
-floorplan with it, before the tracker and the top of both revisions are
-built again.
-
-The final revision's lane passes (lane-signoff-7, and lane-signoff-9 built from an empty folder with the steps of `make signoff`). Its tracker on the RTL
-before this change routed clean in 38 minutes with the base's tree settings
-(tracker-final-7), but its routed ECO stopped on the router's DRT-1231 at a
-pin that the ECO had not touched, and its top is not rebuilt.
+The tracker's RTL changed in both revisions after the last signed-off
+layout (7f76ff6), so that error and register records no longer hold the
+ingress behind stripe results that wait inside the tracker: ten retirement
+places instead of eight, a 70-entry held-record queue instead of 48 with
+`hold` at more than 58 waiting records, and re-verify requests written as
+at most two queue words a stripe (692dbc7). In the final revision a stripe
+whose localization tests candidates writes no re-verify word when the queue
+is empty (the front run, 95aecad), so a burst of such stripes no longer
+fills the queue and the places while the localizations run one at a time.
+With both output streams ready, `in_ready` now falls only for drain and
+re-drain steps in every run of the bench, the strict ingress-stall runs and
+the final revision's burst of 48 localizations followed by a record in
+every cycle included (`make test-ingress-strict`, `make
+test-ingress-final-burst`, both in CI). In the final revision it still
+falls beyond those steps behind a burst in which such stripes alternate
+with stripes failing two groups (`make test-ingress-final-mixed`, a listed
+miss in signoff/pending).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records are in
-runs/. Those of lane-signoff-8, tracker-route-16, top-eco-7, top-signoff-9,
-flat-timing-8 and flat-ir-6 come from the base revision's layout of the RTL at
-7f76ff6, with the flow of this README's commit; tracker-final-7 is the
-final revision's tracker on the same RTL. The RTL of this commit differs in
-the tracker (ten retirement places, a 70-entry held-record queue, two-word
-re-verify requests) and is not laid out: its placed utilization comes from
-`make test`'s placement of the tracker at the frozen outline. The bench's
-figures come from `make test` on the RTL of this commit. Figures marked
-"earlier RTL" come from layouts of the tracker before the record queue
-(tracker-signoff-5, top-scan-3, flat-ir-5 and earlier, as their records
-give).
+runs/. Those of lane-signoff-10, tracker-route-17, top-eco-8,
+top-signoff-10, flat-timing-9 and tracker-final-8 come from layouts of
+this commit's RTL (95aecad) with the flow of this README's commit, built
+from an empty build folder in one session. Figures of top-signoff-9,
+flat-ir-6 and the runs before them come from the base revision's layout of
+the tracker RTL at 7f76ff6, as their records give, and are marked
+"7f76ff6". The bench's figures come from `make test` on the RTL of this
+commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +7.5, +6.9 ps; top: +29.5, +10.0 ps; flat: +7.51 ps (SS), +7.83 ps (FF) | lane-signoff-7, tracker-route-16, top-signoff-9, flat-timing-8 |
+| clock period at SS, 5% OCV, 28 ps uncertainty | 943 ps | lane: setup +31.7, hold +7.9 ps (FF), and final revision +13.2, +8.4 ps; tracker: +9.2, +3.6 ps, final revision +6.4, +4.9 ps; top: +5.8, +9.5 ps; flat: -8.71 ps (SS, miss), hold +3.61 ps (FF) | lane-signoff-10, tracker-route-17, tracker-final-8, top-signoff-10, flat-timing-9 |
 | throughput | at least 96.5 transfers per 100 cycles | base 97.11; final revision 96.80, and 67 cycles a stripe with one bad data drive | bench `test=workload` |
 | retirement latency | at most 20 cycles | 14 | bench `test=latency` |
-| clock insertion | at most 595 ps to every flip-flop | 488.2 ps at SS, 336.5 ps at FF (flat) | flat-timing-8 |
-| skew over all flip-flops | at most 100 ps | 64.0 ps at SS and 40.4 ps at FF (flat); lane 26.7 ps, tracker 37.5 ps; instance means 18.2 and 15.5 ps apart against the plan's 20, port registers 33.2 and 33.7 ps against 40 | flat-timing-8, lane-signoff-7, tracker-route-16 |
-| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60%, tracker 0.32%; top as judged by the command 2.67% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-7, tracker-route-16, top-signoff-9, flat-ir-6 |
-| SLVT share | at most 28% of cells | lane 24.8% (final 11.4%), tracker 11.0%, top 12.3% | lane-signoff-7, tracker-route-16, top-eco-7 |
-| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%; tracker of the laid-out RTL 47.4%, of this commit's RTL 51.7% at the frozen outline (miss until the outline is set again); final revision lane 55.29%, tracker 50.7% on the RTL before this change; routed, not judged: lane 51.56% (final 56.84%), tracker 51.5% | lane-signoff-7, tracker-route-12, tracker-final-6, tracker-route-16 |
-| outline | about 2:1, long side east-west | 366.228 x 167.400 um (2.19:1), 61,306.6 um2 | doc/plan.rst |
-| cells | about 106,000 planned for the base | lanes 4 x 10,088, tracker 38,813 and top 11,851, all routed: 91,016 | lane-signoff-7, tracker-route-16, top-eco-7 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker and top not signed off | lane-signoff-7, lane-signoff-8, lane-signoff-9, tracker-route-16, top-signoff-9 |
+| clock insertion | at most 595 ps to every flip-flop | 500.5 ps at SS, 338.2 ps at FF (flat) | flat-timing-9 |
+| skew over all flip-flops | at most 100 ps | 100.57 ps at SS (miss) and 64.6 ps at FF (flat), the tracker's mean 45 ps after the others behind two clock stages that are now left out; lane 26.7 ps, tracker 38.7 ps (final 54.5 ps), top 58.4 ps | flat-timing-9, lane-signoff-10, tracker-route-17, tracker-final-8, top-signoff-10 |
+| static IR drop | 3% a rail: 1% for a partition, 2% for the top | lane 0.60% (final 0.42%), tracker 0.35% (final 0.35%); top as judged by the command 2.51% VDD, 3.65% VSS (miss, open after four design attempts); flat own analysis on 7f76ff6's layout 1.86% VDD and 1.93% VSS in all, the top's share 1.45% and 1.61% (pass) | lane-signoff-10, tracker-route-17, tracker-final-8, top-signoff-10, flat-ir-6 |
+| SLVT share | at most 28% of cells | placed: lane 24.8% (final 11.4%) on 7f76ff6's build, tracker 5.3% (final 7.4%) | lane-signoff-7, tracker-place-7, tracker-final-8 |
+| partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 49.96%; final revision lane 55.29%, tracker 54.36% | lane-signoff-10, tracker-place-7, tracker-final-8 |
+| outline | about 2:1, long side east-west | 369.306 x 167.400 um (2.21:1), 61,821.8 um2 against the goal of 61,900; tracker 14,771.1 um2 against 14,800 | doc/plan.rst, tracker-place-7 |
+| cells | about 106,000 planned for the base | synthesized: lanes 4 x 9,029, tracker 39,880, top 7,224 (83,220) | lane-signoff-10, tracker-route-17, top-signoff-10 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker SIGNOFF FAIL on clock slew (pending) and mutants; final top not signed off | lane-signoff-10, tracker-route-17, top-signoff-10, tracker-final-8 |
 
 ## Status
 
 Closed (items that name tracker or top runs up to top-scan-3 hold for the
 layouts of an earlier tracker RTL):
 
+- The base layout of the RTL at 95aecad, from an empty build folder: the
+  tracker's outline set again so that the base netlist places at 49.96%
+  (tracker-place-7, die 14,771.1 um2 against the goal of 14,800), with the
+  top's die (61,821.8 um2), pin maps and IR feed points written again from
+  its floorplan; the lane (lane-signoff-10) and the tracker
+  (tracker-route-17: setup +9.2 ps, hold +3.6 ps, IR 0.35%, skew 38.7 ps)
+  with SIGNOFF PASS; the top routed with its ECO (top-eco-8) and signed off
+  in every group but `ir` (SIGNOFF OPEN, top-signoff-10).
+- The utilization check holds the base partitions to the specification's
+  50% (a figure that rounds to it) and the final ones to 56% and 55%, with a
+  bad case in CI (`make check-utilization-test`); CI checks the placed base
+  tracker too.
+- The final revision's localization burst: a stripe that tests candidates
+  behind an empty re-verify queue writes no word and joins a front run
+  served by the localizations' outcomes, with one register for the request
+  of a localization that finds nothing (Plan, "Localizations in drive
+  order"). Behind 48 such stripes and a record in every cycle `in_ready`
+  falls 114 times against 116 steps, with at most 11 records waiting (`make
+  test-ingress-final-burst`, in CI; 161 against 118 before). The bench's
+  `localize_nothing_held` holds `reverify_ready` low while twelve
+  localizations find nothing, and the tracker's front-run properties hold,
+  with a bad case (the register written over) that fails them (`make
+  check-tracker-props-final-test`, in CI).
+- The routed ECO goes on after a DRT-1231 in its detailed route: the nets of
+  every cell within 3 um of the named pin are routed again, up to twice
+  (top-eco-8, whose third pass routed to no violation that way).
 - The base revision's layout of the RTL at 7f76ff6: the tracker with SIGNOFF
   PASS (tracker-route-16: setup +7.5 ps, hold +6.9 ps, skew 37.5 ps, IR
   0.32%, clock slew 53.6 ps at TT, no DRC), the top's routed ECO on its
@@ -242,16 +256,36 @@ layouts of an earlier tracker RTL):
 
 Open:
 
-- The layout of this commit's RTL, in both revisions. At the frozen outline
-  the base tracker places at 51.7% against the specification's 50%, so its
-  outline is to be set again from the new base netlist, with the top's
-  floorplan and pin maps, and then the tracker and the top of both
-  revisions built again, signed off, timed flat, scanned and handed off.
-  The mend changes the tracker's retirement and record queue, which the
-  design review has not read yet; the plan's argument that records can no
-  longer hold the ingress in the base revision (Plan, "Waiting records",
-  "Re-verify words") is reasoned from the RTL and checked by the bench's
-  runs, not proven.
+- Flat timing of the base layout of this commit's RTL fails (flat-timing-9):
+  skew 100.57 ps at SS against 100, with the tracker's flip-flops 45 ps
+  after the other instances' behind the two clock stages that the top's
+  routed ECO put in front of the tracker's clock pin, and setup -8.71 ps on
+  the path from `report_ready` to the report egress's clock gate, which the
+  top's own sign-off passes. The stages are left out of the base top's
+  ECO (`flow/lrc_scrub/config.mk`); that ECO and flat timing have not been
+  run again. Flat IR, scan shift and hand-off have not been run on this
+  build.
+- The final revision of this commit's RTL: the tracker (tracker-final-8)
+  fails sign-off on clock slew, 66.3 ps against 60 at TT on the 13 pins of
+  one slot row's leaf group (listed in signoff/pending), and on mutants, 23
+  of 30 caught against 85%. The bench runs `listed_heads` and `mask_rows`
+  that followed fail five of the seven survivors on the mutated netlist,
+  which would make 28 of 30; the mutants group has not been run again, and
+  mutants 5 and 14 survive (Verification, known weaknesses). The top was
+  routed on the tracker's views but neither its ECO nor its sign-off, flat
+  timing, flat IR, scan or hand-off have been run.
+- `make signoff`, which covers both revisions, has not been run end to end.
+  Every stage that it runs was run in this round from an empty build folder
+  for the base revision and for the final partitions, so a whole run of this
+  commit is expected to stop at least on the rows of signoff/pending, the
+  final tracker's mutants, flat timing of the base and whatever the final
+  top's ECO and sign-off find. A run cut short goes on with
+  `SIGNOFF_RESUME=1 make signoff`. A step (a flow stage of a level, a
+  sign-off or a check) that passed is kept while the sources that it reads
+  have the same content, a level whose sources changed is built again from
+  an empty folder, and the build folders that stay get their dates back in
+  their old order after a new checkout. `SIGNOFF_LAST_STAGE=cts` stops
+  every level before routing.
 - Design review of the record queue (design review, "Record queue
   review"): the base revision's 20-cycle latency condition now includes
   `reverify_ready` held high, which is needed but not shown to be
@@ -276,45 +310,15 @@ Open:
   all test candidates passes (`make test-ingress-final-burst`, in CI: 114
   falls against 116, at most 11 records waiting; 161 against 118 before
   the front run).
-- IR drop at the top as the command judges it: 2.67% VDD and 3.65% VSS
+- IR drop at the top as the command judges it: 2.51% VDD and 3.65% VSS
   against 2% at the middles of lane 2's and lane 3's supply pins
-  (top-signoff-6 to top-signoff-9), after the three design attempts of top-ir-a to top-ir-c
-  and the feed-row straps of top-ir-d (3.15% and 3.01% before them on this
-  build). The command puts each lane's whole current on the line of its
+  (top-signoff-10; 2.67% and 3.65% in top-signoff-6 to top-signoff-9), after
+  the three design attempts of top-ir-a to top-ir-c and the feed-row straps
+  of top-ir-d (3.15% and 3.01% before them on 7f76ff6's build). The command puts each lane's whole current on the line of its
   pin middles, 12.3 um from the nearest ground column for lanes 1 and 3.
   The row stands in signoff/pending as a design miss; the flat analysis,
-  with every cell's current where it is drawn, passes (flat-ir-5).
-- The final revision: the lane passes sign-off and scan shift
-  (lane-signoff-7). The tracker on the RTL before this commit's change
-  routed clean in 38 minutes with the base's tree settings, where its
-  global route had stopped on the router's GRT-0183 fault with the trees'
-  non-default rule (tracker-final-6, tracker-final-ndr); setup read
-  -10.3 ps and hold -19.4 ps routed, and its routed ECO (58 threshold
-  swaps, 3 hold cells) stopped in its detailed route on DRT-1231 at a
-  flip-flop's SE pin more than 3 um from every edited cell
-  (tracker-final-7). The top on the views of an earlier final tracker is
-  globally routed (top-final-5) and is to be built again. `make
-  check-revision` passed the lane (outline, pins, 55.29% placed) and
-  failed the tracker and the top for want of their final databases.
-- `make signoff`, which covers both revisions, has not been run end to end.
-  Its steps for the lane of both revisions, from an empty build folder to
-  the final revision's sign-off, pass (lane-signoff-9). The tracker and the
-  top of this commit's RTL have not been built (Open, above), so a whole run
-  of this commit is expected to fail beyond the rows of signoff/pending at
-  least in the final tracker's routed ECO (DRT-1231 on the earlier RTL,
-  tracker-final-7) and in the sign-offs of the final tracker and top; the
-  base tracker would place at 51.7% against the specification's 50%, which
-  `make check-utilization-lrc_tracker` (at most 55%) does not fail. The tracker's
-  detailed route now takes 20 to 40 minutes
-  (tracker-route-16, tracker-final-7), but the top's routed ECO took 82
-  minutes on seven threads (top-eco-7), and a whole run has not been
-  timed. A run cut short goes on with
-  `SIGNOFF_RESUME=1 make signoff`. A step (a flow stage of a level, a
-  sign-off or a check) that passed is kept while the sources that it reads
-  have the same content, a level whose sources changed is built again from
-  an empty folder, and the build folders that stay get their dates back in
-  their old order after a new checkout. `SIGNOFF_LAST_STAGE=cts` stops
-  every level before routing.
+  with every cell's current where it is drawn, passes on 7f76ff6's layout
+  (flat-ir-5, flat-ir-6) and has not been run on this commit's.
 
 ## RTL freeze
 
@@ -322,7 +326,10 @@ The RTL is frozen at commit d8ceb97 (the last change to rtl/: the tracker's
 SRAM clock gates, which the tracker's IR drop called for). The outlines are
 frozen with it and derived in doc/plan.rst (Floorplan): lane core
 107.514 x 62.910 um (die 7,136.5 um2), tracker core 90.072 x 152.820 um (die
-14,294.1 um2), top die 366.228 x 167.400 um (61,306.6 um2). From here an RTL
+14,294.1 um2), top die 366.228 x 167.400 um (61,306.6 um2). The tracker's
+outline was set again for the RTL of 692dbc7, to a core of 93.150 x 152.820
+um (die 14,771.1 um2) and a top die of 369.306 x 167.400 um (61,821.8 um2),
+within the specification's die-area goals (d7a88c0). From here an RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit. Four such changes followed: 458e3d5 removed the
 tracker retirement's early-result queue, which no run of the bench had ever
@@ -374,10 +381,12 @@ ingress-stall runs of both revisions (`make test-ingress-strict`), the lane and
 the tracker through placement with the lane's constraint, macro, supply and
 floorplan checks and the constraint check's bad case (`check-place-test`),
 the top from the placed partitions' views through placement with its
-floorplan check, and `signoff run --early` on every level. The rehearsal
-of e9ca4b0 on a clean clone with an empty home folder passed 21 of 21
-checks in 40 minutes, beside sign-off runs (b9c6814 took 27 minutes alone).
-Later commits change documents and run records. Other targets:
+floorplan check, the final revision's localization burst (`make
+test-ingress-final-burst`), and `signoff run --early` on every level. The
+rehearsal of 01d1c5f on a clean clone with an empty home folder passed 23
+of 23 checks beside layout and sign-off runs. Later commits change
+documents, run records, the pending list and flow settings that CI does
+not run. Other targets:
 
 | target | does |
 |---|---|
