@@ -409,8 +409,13 @@ Known weaknesses
   read sees before a beat rewrites it. The other drops one input of the
   boundary's start select, which matters only when the retirement scan
   wraps the ring of 48 order positions with an abort or beat timed against
-  the slot next in order; no run drives that case. The mutants group has
-  not been run again since ``listed_heads`` and ``mask_rows`` were added.
+  the slot next in order; no run drives that case. With
+  ``listed_heads`` and ``mask_rows`` the final tracker's mutants group
+  caught 28 of 30.
+- Until ``eco/88_partition_bench_runs.patch`` the final partitions' design
+  files listed the base bench's runs, so their sign-offs of the final
+  revision ran no localization test, lane-signoff-10's final lane
+  included.
 - The front run's bound of 80 cycles for a localization record that waits
   for the kept request is reasoned in the plan ("Localizations in drive
   order"); ``localize_nothing_held`` checks the bound only where both

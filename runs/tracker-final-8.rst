@@ -62,5 +62,15 @@ value); 16, 17, 18 and 24 fail the same way when applied to copies of the
 RTL. Mutant 14 only changes a slot row's link field in an open, which no
 later read sees before a beat rewrites it, and mutant 5 needs the
 retirement scan to wrap the ring of 48 order positions with an abort or
-beat timed against the slot next in order; both still survive. The
-mutants group has not been run again on this build with the new runs.
+beat timed against the slot next in order; both still survive.
+
+The partitions' design files of the final revision still listed the base
+revision's twelve bench runs, so the tracker's and the lane's sign-offs ran
+no localization test at all; that is why the sample's localization
+mutants survived. ``eco/88_partition_bench_runs.patch`` gives both files
+the final bench's runs. ``signoff run signoff/lrc_tracker-final.toml --only
+bench,coverage,mutants`` then passed: mutants 93.333% (28 of 30, survivors
+5 and 14) and control 95%; the lane's final sign-off with the same runs
+passed bench, coverage and mutants (29 of 30). The whole sign-off of the
+final tracker has not been run again, so its verdict above stands, with
+the clock slew row now pending.

@@ -268,12 +268,15 @@ Open:
 - The final revision of this commit's RTL: the tracker (tracker-final-8)
   fails sign-off on clock slew, 66.3 ps against 60 at TT on the 13 pins of
   one slot row's leaf group (listed in signoff/pending), and on mutants, 23
-  of 30 caught against 85%. The bench runs `listed_heads` and `mask_rows`
-  that followed fail five of the seven survivors on the mutated netlist,
-  which would make 28 of 30; the mutants group has not been run again, and
-  mutants 5 and 14 survive (Verification, known weaknesses). The top was
-  routed on the tracker's views but neither its ECO nor its sign-off, flat
-  timing, flat IR, scan or hand-off have been run.
+  of 30 caught against 85%, because the final partitions' design files
+  listed only the base bench's runs. With the final runs in them and the
+  new runs `listed_heads` and `mask_rows`, the tracker's bench, coverage and
+  mutants pass (28 of 30, mutants 5 and 14 survive; Verification, known
+  weaknesses), and so do the final lane's (29 of 30); the whole sign-off of
+  the final tracker has not been run again. The top was routed on the
+  tracker's views, and its routed ECO was running when this README was
+  written; its sign-off, flat timing, flat IR, scan and hand-off have not
+  been run.
 - `make signoff`, which covers both revisions, has not been run end to end.
   Every stage that it runs was run in this round from an empty build folder
   for the base revision and for the final partitions, so a whole run of this
