@@ -67,7 +67,8 @@ lrc_tracker-base,setup_slack_ns,0.009196
 lrc_tracker-base,synth_cells,39880
 lrc_tracker-base,timed_endpoints,44592
 lrc_tracker-base,wire_length_um,356003
-lrc_tracker-final,bench_cycles,3420
+lrc_tracker-final,bench_cycles,12546
+lrc_tracker-final,bench_final_bad_drive_cycles_per_stripe,67
 lrc_tracker-final,bench_retire_latency_cycles,14
 lrc_tracker-final,bench_throughput_pct,96.8
 lrc_tracker-final,bench_workload_end_ns,3025.6
@@ -79,7 +80,7 @@ lrc_tracker-final,excepted_endpoints,0
 lrc_tracker-final,exceptions,2
 lrc_tracker-final,hold_slack_ns,0.004931
 lrc_tracker-final,period_ns,0.943
-lrc_tracker-final,power_mw,17.032
+lrc_tracker-final,power_mw,16.2945
 lrc_tracker-final,setup_slack_ns,0.00637
 lrc_tracker-final,synth_cells,44613
 lrc_tracker-final,timed_endpoints,46486

@@ -72,5 +72,10 @@ the final bench's runs. ``signoff run signoff/lrc_tracker-final.toml --only
 bench,coverage,mutants`` then passed: mutants 93.333% (28 of 30, survivors
 5 and 14) and control 95%; the lane's final sign-off with the same runs
 passed bench, coverage and mutants (29 of 30). The whole sign-off of the
-final tracker has not been run again, so its verdict above stands, with
-the clock slew row now pending.
+final tracker, run again with the clock slew row in signoff/pending
+(``signoff run signoff/lrc_tracker-final.toml --record -j 4``):
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 10 items passed
+   SIGNOFF OPEN lrc_tracker-final (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record

@@ -21,10 +21,9 @@ from an empty build folder on the tracker's outline set again at 50%
 (tracker-route-17) pass sign-off, and the top is routed with its scripted
 ECO (top-eco-8). The top's sign-off and flat timing of that build are given
 under Status, with what they found. In the final revision the lane passes
-(lane-signoff-10), and the tracker is laid out at 54.36% placed against the
-55% cap but fails sign-off on clock slew at one slot row's leaf group and
-on mutants (tracker-final-8); its top was being routed when this README
-was written and is not signed off.
+(lane-signoff-10), and the tracker, laid out at 54.36% placed against the
+55% cap, is SIGNOFF OPEN on clock slew at one slot row's leaf group alone
+(tracker-final-8); its top is routed but not through its ECO or sign-off.
 
 The tracker's RTL changed in both revisions after the last signed-off
 layout (7f76ff6), so that error and register records no longer hold the
@@ -68,7 +67,7 @@ commit.
 | partition utilization | 50% for lanes and tracker (base); at most 56% and 55% placed | placed (the specification's basis): lane 50.33%, tracker 49.96%; final revision lane 55.29%, tracker 54.36% | lane-signoff-10, tracker-place-7, tracker-final-8 |
 | outline | about 2:1, long side east-west | 369.306 x 167.400 um (2.21:1), 61,821.8 um2 against the goal of 61,900; tracker 14,771.1 um2 against 14,800 | doc/plan.rst, tracker-place-7 |
 | cells | about 106,000 planned for the base | synthesized: lanes 4 x 9,029, tracker 39,880, top 7,224 (83,220) | lane-signoff-10, tracker-route-17, top-signoff-10 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker SIGNOFF FAIL on clock slew (pending) and mutants; final top not signed off | lane-signoff-10, tracker-route-17, top-signoff-10, tracker-final-8 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS in both revisions; base tracker SIGNOFF PASS; base top SIGNOFF OPEN on `ir` alone; final tracker SIGNOFF OPEN on clock slew alone (pending; mutants failed before the final runs were listed, tracker-final-8); final top not signed off | lane-signoff-10, tracker-route-17, top-signoff-10, tracker-final-8 |
 
 ## Status
 
@@ -266,14 +265,14 @@ Open:
   run again. Flat IR, scan shift and hand-off have not been run on this
   build.
 - The final revision of this commit's RTL: the tracker (tracker-final-8)
-  fails sign-off on clock slew, 66.3 ps against 60 at TT on the 13 pins of
+  is open in sign-off on clock slew, 66.3 ps against 60 at TT on the 13 pins of
   one slot row's leaf group (listed in signoff/pending), and on mutants, 23
   of 30 caught against 85%, because the final partitions' design files
   listed only the base bench's runs. With the final runs in them and the
   new runs `listed_heads` and `mask_rows`, the tracker's bench, coverage and
   mutants pass (28 of 30, mutants 5 and 14 survive; Verification, known
-  weaknesses), and so do the final lane's (29 of 30); the whole sign-off of
-  the final tracker has not been run again. The top was routed on the
+  weaknesses), and so do the final lane's (29 of 30); the final tracker's
+  whole sign-off run again is SIGNOFF OPEN on the clock slew row alone. The top was routed on the
   tracker's views, and its routed ECO was running when this README was
   written; its sign-off, flat timing, flat IR, scan and hand-off have not
   been run.
